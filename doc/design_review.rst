@@ -1,0 +1,94 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their coverage
+.. ============================================================================
+
+=============
+Design review
+=============
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below was shown with a failing case, and the plan was
+changed unless a reason is given. The last column names the testbench run
+(``+test=NAME``) or flow run that covers the case.
+
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID  | Failing case                                | Severity | Fix                                      | Covered by                     |
++=====+=============================================+==========+==========================================+================================+
+| R1  | A link that is never popped fills with      | high     | A searching link pops and discards until | ``link_events``,               |
+|     | samples after a mid-symbol reset, late      |          | a start flag; a waiting header is        | ``reset_link``, aligner model  |
+|     | header or drop, and is late for good.       |          | dropped as early at depth less 4.        |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R2  | A fixed 16-cycle stall timeout cuts the     | high     | A link is dropped only when empty while  | ``skew``                       |
+|     | skew tolerance to 12 words.                 |          | another holds depth less 6 words.        |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R3  | A gapped vec_in tile followed by a gap-free | high     | A tile is 256 consecutive words; a       | ``vec_in``                     |
+|     | one gives the second about 58 cycles of     |          | gapped tile is counted and sent as       |                                |
+|     | latency.                                    |          | zeros.                                   |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R4  | The vec_out cadence jitters by a cycle, so  | medium   | A tile may start 4 cycles ahead of its   | ``loopback_fast``,             |
+|     | a fixed-delay precoder returns tiles 319    |          | slot.                                    | ``loopback_slow``              |
+|     | cycles apart.                               |          |                                          |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R5  | A reset of one domain leaves the aligner    | high     | A FIFO cleared by either reset flags the | ``reset_core``,                |
+|     | out of step by 70 to 100 samples.           |          | other side, which ends the symbol and    | ``reset_link``, ``reset_axi``  |
+|     |                                             |          | searches again; header times readable.   |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R6  | Raising SYM_OFFSET fires a second strobe    | medium   | A new offset lengthens the interval to   | ``offset``                     |
+|     | too soon and cuts the running symbol.       |          | the next strobe.                         |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R7  | Shift mode had no clock limits for the OCC  | medium   | core_clk and link_clk are limited in     | ``signoff run --early`` in all |
+|     | flops and scan ports had no budget.         |          | every mode; scan ports budgeted at 16 ns.| three modes                    |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R8  | The outline was too small for 46 percent    | high     | Core about 3,450 by 1,725 um, west       | first synthesis and global     |
+|     | utilization and the west column could not   |          | column 440 um, set from the first        | placement records in runs/     |
+|     | hold the receive FIFOs.                     |          | synthesis.                               |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R9  | A corner transmit FIFO flop gave 3.1 to 3.6 | medium   | No core_clk register in the corners,     | clock tree trial, insertion    |
+|     | ns of insertion with the OCC.               |          | OCCs at their pins, scripted trunk.      | and skew per mode              |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R10 | A latency that alternates within a run      | medium   | Every run prints least and most latency; | planted fault                  |
+|     | would pass the latency goal.                |          | their spread over all runs must be 0.    | ``latency_alternate``          |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R11 | The latency is defined between internal     | medium   | The block measures it into LATENCY, and  | every run's latency figures    |
+|     | events that the testbench cannot see.       |          | the RTL asserts it.                      | and the RTL assertions         |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R12 | The latency was counted as six stages but   | low      | Every stage is a register; latency is    | ``workload`` latency figures   |
+|     | budgeted as five registers.                 |          | exactly 6.                               |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R13 | Most read address pins face away from the   | low      | addr1[8:2] registered in the gap; SRAM   | placement slew report, global  |
+|     | channel, and the SRAM pin slew limit is met |          | pin slew set in the constraints.         | route overflow in the gaps     |
+|     | by no cell.                                 |          |                                          |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R14 | A 60 um channel between the rows would      | medium   | 60 um between neighbours in a row; the   | floorplan check, global route  |
+|     | carry both read paths at 98 percent.        |          | central channel is about 590 um.         |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R15 | Dropping a lagging link lets the others     | high     | The aligner paces beats at four in five  | ``skew``, aligner model        |
+|     | drain 30 cycles early, so later vec_in      |          | cycles, also on zero lanes.              |                                |
+|     | tiles break the schedule for all lines.     |          |                                          |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R16 | After a reset of one domain the framer      | high     | The scatter ignores vec_in until         | ``reset_link``, ``reset_core`` |
+|     | completes a frame with the wrong tones.     |          | vec_in_start; the framer abandons its    |                                |
+|     |                                             |          | frame; a start always begins a frame.    |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R17 | After a late tile, 316-cycle spacing lets   | high     | The slot moves with a late tile:         | ``vec_in``, tile handoff model |
+|     | tiles outrun the links until a buffer is    |          | ``max(slot, start) + 320``, carried      |                                |
+|     | overwritten.                                |          | across symbols.                          |                                |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R18 | A healthy link can overflow by one word     | medium   | Drop at depth less 6; a loss travels     | ``skew``, ``errors``, aligner  |
+|     | while a stalled one is being dropped.       |          | with the next word and drops the link.   | model                          |
++-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+2. Not changed
+==============
+
+The cell limit stays at twice the planned 39,000 instances. The planned size
+is an estimate of placed instances, and synthesis settings alone move the
+count by half, so the limit guards against a runaway netlist. The size is
+measured by the project's own count against 39,000.
+
+Clock insertion and skew are measured per mode by the project's own script,
+because the sign-off figures count only the registers of one level and not
+the path from the pin through the OCC.

@@ -1,0 +1,309 @@
+.. ============================================================================
+.. plan.rst : specification, floorplan and clocking of Ashtarak-CTX
+.. ============================================================================
+
+===========================
+Ashtarak-CTX implementation
+===========================
+
+1. Design
+=========
+
+Ashtarak-CTX is the corner-turn exchange of a 16-line VDSL2 vectoring
+engine in sky130hd. Four line-card links deliver samples in line-major
+order on the west side, and the block turns them into tone-major 128-bit
+vectors for the precoder on its east side. The scatter direction turns the
+precoder's vectors back into four framed link streams. The block is one flat
+level, ``ashtarak_ctx``, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. The ports, framing and registers are given in the interface
+specification, and this document covers the structure, the sizes and the
+physical plan.
+
+The symbol rate of 4,000 per second and the core clock of 88.32 MHz give
+22,080 core cycles per symbol. Each direction moves four samples per core
+cycle, so a tile of 16 lines by 64 tones takes 256 cycles at a port. The
+links deliver one word per link cycle at most, and a tile of 256 words per
+link takes 320 core cycles, so a symbol's 64 tiles need 20,480 of its
+22,080 cycles.
+
+2. Units
+========
+
+The units and their counts are listed below. Instance names are fixed,
+because the floorplan and constraint scripts find cells by them.
+
++----------------------+-------+------------------------------------------------+-----------+
+| Module               | Count | Function                                       | Domain    |
++======================+=======+================================================+===========+
+| ``ashtarak_ctx``     | 1     | top level, wiring only                         |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_link_rx``      | 4     | input register, receive FIFO write side,       | link_clk  |
+|                      |       | overflow mark                                  |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_async_fifo``   | 8     | Gray-pointer dual-clock FIFO in flip-flops     | both      |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_aligner``      | 1     | symbol timer, header search, release, pace,    | core_clk  |
+|                      |       | drops, receive CRC check                       |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_gather``       | 1     | write rotation, four banks, tile control, read | core_clk  |
+|                      |       | pipeline, vec_out register                     |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_scatter``      | 1     | vec_in register and rules, write rotation,     | core_clk  |
+|                      |       | four banks, paced read pipeline                |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_link_tx``      | 4     | transmit FIFO, framer, output register         | link_clk  |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_crc32``        | 8     | one-word CRC-32 step                           |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_regs``         | 1     | AXI4-Lite slave and control registers          | axi_clk   |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_status``       | 1     | counters, high-water marks, header times,      | core_clk  |
+|                      |       | latency monitor                                |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_occ``          | 2     | on-chip clock controller                       |           |
++----------------------+-------+------------------------------------------------+-----------+
+| ``ctx_sram_512x32``  | 8     | SRAM wrapper, port 0 writes, port 1 reads      | core_clk  |
++----------------------+-------+------------------------------------------------+-----------+
+
+The cell wrappers ``ctx_clock_gate``, ``ctx_clock_mux``, ``ctx_sync`` and
+``ctx_reset_sync`` hold every clock gate, clock mux, synchronizer and reset
+synchronizer.
+
+3. Sizes and margins
+====================
+
+3.1 Receive FIFO
+----------------
+
+The receive FIFO is 32 words of 34 bits (data, start and the loss mark).
+Its depth sets the tolerated skew between links and the thresholds of the
+aligner, which are derived below for a depth of 32.
+
++---------------------------+---------+------------------------------------------------+
+| Quantity                  | Words   | Reason                                         |
++===========================+=========+================================================+
+| tolerated skew            | 24      | depth less 8                                   |
++---------------------------+---------+------------------------------------------------+
+| stall drop threshold      | 26      | depth less 6: a healthy link's FIFO must not   |
+|                           |         | fill while the drop takes effect               |
++---------------------------+---------+------------------------------------------------+
+| early header threshold    | 28      | depth less 4                                   |
++---------------------------+---------+------------------------------------------------+
+
+A drop decided on a level of 26 takes effect after the level crosses the
+core side's pointer synchronizer (two core cycles), the drop register (one),
+the first pop (one) and the read pointer's return through the link side's
+synchronizer (two link cycles). That is about 71 ns, or five link words at
+the full rate, so the healthy FIFO reaches 31 of its 32 words at worst. With
+the planned threshold of depth less 4, one clock phase in four overflowed by
+one word, which is why the threshold is 26. A link that runs 24 words ahead
+is seen with at most 25 words, below the threshold.
+
+3.2 Pace and tile cadence
+-------------------------
+
+The aligner issues at most four beats in five core cycles, the links' own
+rate. Buffered words therefore cannot be drained faster than they arrived,
+and a tile completes no sooner than 319 cycles after the one before, also
+when a lagging link is dropped and the others hold up to 26 words. The
+precoder returns vec_in tiles with the same spacing, and the scatter's slot
+rule accepts them.
+
+3.3 Latency
+-----------
+
+The read side of each direction is a fixed pipeline of six registers after
+the cycle W in which the tile's last sample is written. They are listed
+below.
+
++-------+-----------------------------------------------------------------+
+| Cycle | Register                                                        |
++=======+=================================================================+
+| W+1   | tile-complete flag                                              |
++-------+-----------------------------------------------------------------+
+| W+2   | read address, placed beside the SRAM's read address pins        |
++-------+-----------------------------------------------------------------+
+| W+3   | the SRAM's own input register; data after the falling edge      |
++-------+-----------------------------------------------------------------+
+| W+4   | data register against the dout1 pins (half a cycle)             |
++-------+-----------------------------------------------------------------+
+| W+5   | rotation register, near the middle of the row                   |
++-------+-----------------------------------------------------------------+
+| W+6   | vec_out port register, or the transmit FIFO write               |
++-------+-----------------------------------------------------------------+
+
+The latency is 6 cycles for every tile against the specification's bound of
+7. ``ctx_gather`` and ``ctx_scatter`` assert it, and ``ctx_status`` measures
+it into the LATENCY register.
+
+3.4 Scatter drain margin
+------------------------
+
+A transmit FIFO holds 16 words, and a link drains it at four words in five
+core cycles. A tile's drain therefore ends about 300 cycles after it starts,
+and the next tile, which completes at least 316 + 255 cycles after the
+previous one starts, finds the FIFOs with room. The slot rule keeps this
+true after a late tile, and the three extra cycles before tile 0 cover the
+CRC and header words, which take 2.5 core cycles on the link.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The outline follows from the cell area, the macros and the starting
+utilization of 46 percent, at a 2:1 aspect. The derivation is given below,
+and the flow recomputes it from the synthesized netlist.
+
++-------------------------------+----------------+
+| Item                          | Area (mm2)     |
++===============================+================+
+| eight macros, 683.1 x 416.5   | 2.28           |
++-------------------------------+----------------+
+| standard cells with scan      | about 0.42     |
++-------------------------------+----------------+
+| taps                          | about 0.05     |
++-------------------------------+----------------+
+| core at 46 percent            | about 5.96     |
++-------------------------------+----------------+
+
+The core is therefore about 3,450 by 1,725 um. Two rows of four macros, with
+60 um between neighbours, span 2,912 um, which leaves a west column of about 440 um
+and an east column of about 100 um. The rows are 833 um tall together,
+which leaves a central channel of about 590 um and a strip of about 150 um
+along the north and south edges.
+
+4.2 Regions
+-----------
+
+The regions and their contents are given below.
+
++------------------------+-------------------------------------------------------+
+| Region                 | Contents                                              |
++========================+=======================================================+
+| west column            | receive FIFO storage (link_clk) in the upper half,    |
+|                        | framers in the lower half, link OCC at the top        |
++------------------------+-------------------------------------------------------+
+| west end of channel    | receive FIFO read side, aligner, transmit FIFO        |
+|                        | storage (core_clk)                                    |
++------------------------+-------------------------------------------------------+
+| north strip            | gather write rotation and write registers, register   |
+|                        | file at the middle                                    |
++------------------------+-------------------------------------------------------+
+| central channel        | data registers against each macro, both rotation      |
+|                        | registers, vec_out path east, scatter read path west  |
++------------------------+-------------------------------------------------------+
+| south strip            | scatter write rotation and write registers            |
++------------------------+-------------------------------------------------------+
+| east column            | vec_out and vec_in port registers                     |
++------------------------+-------------------------------------------------------+
+
+The gather row stands in the north half in orientation MX, so that its read
+port faces the channel, and the scatter row stands in the south half in
+orientation R0. The read address bits on the far side of each macro are
+registered in the 60 um gap beside those pins. No core_clk register is
+placed in a corner of the die, because the farthest sink sets the clock
+insertion delay.
+
+4.3 Pins
+--------
+
+Link receive pins take the upper half of the west edge and link transmit
+pins the lower half, with link_clk at the top of the west edge. vec_out
+pins take the middle of the east edge and vec_in pins its lower part. AXI,
+clocks, resets and test pins are on the north edge, with core_clk and
+scan_clk together at its middle.
+
+4.4 Power and routing
+---------------------
+
+The grid has met1 rails, met4 and met5 straps, and a macro grid from each
+SRAM's rings to met5. Signals are routed on met1 to met4, and met5 carries
+power only.
+
+5. Clocking
+===========
+
+5.1 Clocks and modes
+--------------------
+
+core_clk and link_clk each pass through an on-chip clock controller (OCC),
+which is a clock gate followed by a clock mux beside its pin. The three modes
+are set by test_mode and scan_en, as shown below.
+
++----------+-----------+---------+------------------------------------------------+
+| Mode     | test_mode | scan_en | Clocks                                         |
++==========+===========+=========+================================================+
+| func     | 0         | free    | core_clk, link_clk and axi_clk from their pins |
++----------+-----------+---------+------------------------------------------------+
+| shift    | 1         | 1       | every domain on scan_clk                       |
++----------+-----------+---------+------------------------------------------------+
+| capture  | 1         | 0       | two pulses of core_clk and of link_clk, axi    |
+|          |           |         | domain held on scan_clk                        |
++----------+-----------+---------+------------------------------------------------+
+
+Each OCC synchronizes scan_en into its own clock and opens its gate for
+exactly two pulses after scan_en falls. The mux changes only while scan_clk
+is held low and the gate is closed, so no runt pulse can occur. The OCCs'
+own registers run on the raw pin clock and are not scanned, so core_clk and
+link_clk are defined in every mode.
+
+5.2 Insertion budget
+--------------------
+
+The insertion limit of 3.5 ns from each clock pin through its OCC is shared
+as follows in every mode, and skew is held to 0.6 ns.
+
++--------------------------------------------------+---------+
+| Part                                             | Budget  |
++==================================================+=========+
+| OCC, clock gate and mux                          | 0.8 ns  |
++--------------------------------------------------+---------+
+| pin to trunk and trunk to the farthest branch    | 1.8 ns  |
++--------------------------------------------------+---------+
+| branch and leaf buffers                          | 0.7 ns  |
++--------------------------------------------------+---------+
+| margin                                           | 0.2 ns  |
++--------------------------------------------------+---------+
+
+The core_clk tree is driven from the die centre by a trunk of clkbuf_16
+cells on met3 and met4 with a non-default rule. The axi_clk tree is
+balanced to the core_clk insertion, because axi and core paths are timed
+together.
+
+6. Timing budgets
+=================
+
+Each budget below is checked at the slow corner (ss, 1.60 V, 100 C) with
+5 percent OCV and the SRAM's typical view derated by 10 percent.
+
++----------------------------------------------+------------------------------------------+
+| Path                                         | Budget                                   |
++==============================================+==========================================+
+| dout1 to data register                       | 5.66 ns less about 0.6 ns clock to       |
+|                                              | output and 0.34 ns uncertainty           |
++----------------------------------------------+------------------------------------------+
+| data register to rotation register, rotation | 11.32 ns less 0.34 ns each, up to about  |
+| register to port register                    | 1.8 mm of wire each                      |
++----------------------------------------------+------------------------------------------+
+| vec_out register to pin                      | 11.32 less 4.0 and 0.34 ns               |
++----------------------------------------------+------------------------------------------+
+| link_rx pin to input register                | 14.15 less 7.1 and 0.42 ns               |
++----------------------------------------------+------------------------------------------+
+| Gray pointers                                | 11.322 ns maximum delay                  |
++----------------------------------------------+------------------------------------------+
+| SRAM input pins                              | slew set in the constraints, since the   |
+|                                              | view's 0.04 ns limit is met by no cell   |
++----------------------------------------------+------------------------------------------+
+
+7. Verification
+===============
+
+The Python reference model and the self-checking testbench are written from
+the interface specification. The testbench sees only the ports, and reads
+the latency that the block measures from the LATENCY register. Every run
+with traffic prints the least and the most latency over every tile of both
+directions, and the workload run also prints the symbol and tile cycles.
+The release of the links and the tile buffer handoff are model-checked in
+Murphi, as described in the model notes.
