@@ -1,0 +1,113 @@
+# ==============================================================================
+# ashtarak_ctx_common.sdc : environment, port budgets and crossings
+# ==============================================================================
+# Sourced by every mode file after its clocks and case analysis, with ctx_mode
+# set to func, shift, capture or flow.
+
+# ------------------------------------------------------------------------------
+# Environment
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it is derated 10% at every corner.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# Slew
+# The SRAM view's 0.04 ns slew limit on address and mask pins is met by no
+# cell at ss. The run-time view drops it, and the SRAM inputs are held to
+# this design limit instead, which is also tighter than the library's 1.5 ns.
+set_max_transition 0.75 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Vector interface (core_clk)
+# ------------------------------------------------------------------------------
+if {$ctx_mode in {func capture flow}} {
+    set core_arrival [at_mean_arrival core_clk]
+    set_input_delay  {*}$core_arrival -max 4.0 [get_ports vec_in*]
+    set_input_delay  {*}$core_arrival -min 0.0 [get_ports vec_in*]
+    set_output_delay {*}$core_arrival -max 4.0 [get_ports vec_out*]
+    set_output_delay {*}$core_arrival -min 0.0 [get_ports vec_out*]
+}
+
+# ------------------------------------------------------------------------------
+# Link interface (link_clk)
+# ------------------------------------------------------------------------------
+if {$ctx_mode in {func capture flow}} {
+    set link_arrival [at_mean_arrival link_clk]
+    set_input_delay  {*}$link_arrival -max 7.1 [get_ports link_rx*]
+    set_input_delay  {*}$link_arrival -min 0.6 [get_ports link_rx*]
+    set_output_delay {*}$link_arrival -max 7.1 [get_ports link_tx*]
+    set_output_delay {*}$link_arrival -min 0.0 [get_ports link_tx*]
+}
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite (axi_clk)
+# ------------------------------------------------------------------------------
+if {$ctx_mode in {func flow}} {
+    set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
+    set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+    set axi_arrival [at_mean_arrival axi_clk]
+    set_input_delay  {*}$axi_arrival -max 10.2 $axi_inputs
+    set_input_delay  {*}$axi_arrival -min 0.0  $axi_inputs
+    set_output_delay {*}$axi_arrival -max 10.2 $axi_outputs
+    set_output_delay {*}$axi_arrival -min 0.0  $axi_outputs
+}
+
+# ------------------------------------------------------------------------------
+# Test ports (scan_clk)
+# ------------------------------------------------------------------------------
+if {$ctx_mode in {shift capture flow}} {
+    set scan_arrival [at_mean_arrival scan_clk]
+    set_input_delay  {*}$scan_arrival -max 16.0 [get_ports {scan_in* scan_en}]
+    set_input_delay  {*}$scan_arrival -min 0.0  [get_ports {scan_in* scan_en}]
+    set_output_delay {*}$scan_arrival -max 16.0 [get_ports scan_out*]
+    set_output_delay {*}$scan_arrival -min 0.0  [get_ports scan_out*]
+}
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# Link FIFOs: Gray pointers through two-stage synchronizers, and FIFO words
+# read only after their pointer has crossed. Each path is bounded to one core
+# period so that a pointer never arrives later than the word it covers, and
+# hold is not checked between unrelated clocks.
+if {$ctx_mode in {func capture flow}} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+    set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+}
+
+# Resets are asserted asynchronously and released through a reset
+# synchronizer, so only a one-period bound applies to the pins.
+set reset_ports [get_ports {core_rst_n link_rst_n axi_rst_n}]
+set_max_delay 11.322 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# In functional mode scan_en is a static test pin. It reaches the OCC
+# synchronizers and the scan flops, and is bounded like a reset.
+if {$ctx_mode eq "func"} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# In capture the axi domain runs on scan_clk, which the tester holds while
+# the OCCs give their two pulses. The register paths into and out of the
+# core domain are quasi-static then and keep a one-period bound.
+if {$ctx_mode eq "capture"} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks core_clk]
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks scan_clk]
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks scan_clk]
+}

@@ -1,0 +1,97 @@
+# ==============================================================================
+# config.mk : OpenROAD-flow-scripts settings for ashtarak_ctx
+# ==============================================================================
+
+export DESIGN_NAME     = ashtarak_ctx
+export DESIGN_NICKNAME = ashtarak_ctx
+export PLATFORM        = sky130hd
+
+CTX_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CTX_BUILD   := $(CTX_ROOT)/build/flow
+CTX_VIEWS   := $(CTX_BUILD)/views
+CTX_SCRIPTS := $(CTX_ROOT)/flow/scripts
+CTX_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CTX_SRAM    := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export CTX_ROOT CTX_BUILD CTX_SRAM
+
+# Runs repeat exactly only with the same thread count and seed
+export NUM_CORES = 6
+export OR_SEED   = 1
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+CTX_DESIGN_FILES := $(shell cd $(CTX_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export VERILOG_FILES      ?= $(addprefix $(CTX_ROOT)/,$(CTX_DESIGN_FILES))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(CTX_ROOT)/constraints/ashtarak_ctx_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# The SRAM has a typical view only. Its run-time copy serves both corners
+# and is derated in the SDC.
+export ADDITIONAL_LEFS = $(CTX_VIEWS)/$(CTX_SRAM).lef
+export ADDITIONAL_LIBS = $(CTX_VIEWS)/$(CTX_SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(CTX_SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CTX_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CTX_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CTX_VIEWS)/$(CTX_SRAM)_TT_1p8V_25C_fast.lib
+
+# Synthesis maps against the slow corner. The platform sets the typical
+# library later, so the assignment must override it.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ADDER_MAP_FILE        :=
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 11322
+export POST_SYNTH_TCL         = $(CTX_SCRIPTS)/keep_cells.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is derived from the synthesized netlist before this stage.
+export CTX_UTILIZATION = 46
+export CTX_ASPECT      = 0.5
+export CTX_OUTLINE = $(CTX_BUILD)/outline_$(or $(FLOW_VARIANT),base).mk
+-include $(CTX_OUTLINE)
+
+export POST_FLOORPLAN_TCL  = $(CTX_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(CTX_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CTX_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(CTX_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(CTX_SCRIPTS)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+# met5 carries power only
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H           = met3
+export IO_PLACER_V           = met2
+export FASTROUTE_TCL         = $(CTX_SCRIPTS)/fastroute.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CTX_SCRIPTS)/occ_place.tcl
+export GPL_TIMING_DRIVEN    = 1
+export TNS_END_PERCENT      = 100
+export HOLD_SLACK_MARGIN    = 0.15
+
+# ------------------------------------------------------------------------------
+# Clock tree trial
+# ------------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
