@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py : testbench plans and expected results from the model
+# ==============================================================================
+
+import argparse
+import functools
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import ctx_model as model  # noqa: E402
+
+P = model.SYMBOL_CYCLES
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+DATA_IDS     = 16
+MAX_SLOTS    = 4
+SLOT_WORDS   = 64
+LINK_WORDS   = 8
+COUNTER_BASE = 16 + MAX_SLOTS * SLOT_WORDS
+PLAN_WORDS   = COUNTER_BASE + 32
+PLAN_TAG     = 0xC7A50001
+NO_LANE      = 0xFFFFFFFF
+
+# Software timing, in core cycles
+FIRST_OFFSET  = 300          # SYM_OFFSET written before the first core reset release
+FIRST_MARGIN  = 10           # header lead guessed for slot 0, before any HEADER_TIME
+MARGIN        = 6            # header lead once HEADER_TIME is known
+EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
+AXI_DELAY     = 4            # bench issue to register write, roughly
+LOOPBACK      = 40
+
+ACTIONS = {"none": 0, "on": 1, "late": 2, "early": 3, "badsync": 4, "badlink": 5, "crcbad": 6,
+           "premature": 7, "stop": 8, "skew": 9, "continue": 10}
+RESETS = {None: 0, "core": 1, "link": 2, "axi": 3}
+
+FLAG_LOOPBACK   = 1
+FLAG_TABLE_CRC  = 4
+FLAG_PARTIAL    = 8
+
+
+# ------------------------------------------------------------------------------
+# Test data
+# ------------------------------------------------------------------------------
+def mix(value):
+    value &= model.MASK32
+    value ^= value >> 16
+    value = (value * 0x7FEB352D) & model.MASK32
+    value ^= value >> 15
+    value = (value * 0x846CA68B) & model.MASK32
+    value ^= value >> 16
+    return value
+
+
+def sample(data_id, line, tone):
+    return mix(((data_id << 16) | (line << 12) | tone) ^ 0x6A09E667)
+
+
+@functools.lru_cache(maxsize=None)
+def link_samples(data_id, link):
+    words = []
+    for word in range(model.SAMPLES):
+        tile, rest = divmod(word, model.TILE_WORDS)
+        line_in_link, tone = divmod(rest, 64)
+        words.append(sample(data_id, 4 * link + line_in_link, 64 * tile + tone))
+    return tuple(words)
+
+
+def vec_word(data_id, tile, word):
+    tone, group = divmod(word, 4)
+    return sum(sample(data_id, 4 * group + lane, 64 * tile + tone) << (32 * lane) for lane in range(4))
+
+
+# ------------------------------------------------------------------------------
+# Run plans
+# ------------------------------------------------------------------------------
+@dataclass
+class Action:
+    kind: str = "on"
+    param: int = 0
+    full_rate: bool = False
+
+
+@dataclass
+class Slot:
+    actions: list
+    enables: int = 0xF
+    enable_write: int = 0          # cycles after the previous strobe
+    offset_delta: int = 0
+    offset_write: int = 0          # cycles after this strobe
+    gap: int = 0
+    reset: str | None = None
+    reset_time: int = 0
+    reset_length: int = 0
+    rebase: bool = False
+    margin: int = MARGIN
+
+
+@dataclass
+class Run:
+    name: str
+    slots: list
+    data_base: int
+    ppm: int = 0
+    skip: int = 0
+    flags: int = FLAG_LOOPBACK
+    end: int = 21000
+    drop_tolerance: dict = field(default_factory=dict)
+
+
+def on_all(**extra):
+    return [Action("on", **extra) for _ in range(model.LINKS)]
+
+
+def runs():
+    """The plan-driven runs of the bench."""
+    plans = []
+
+    plans.append(Run("workload", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all()), Slot(on_all())],
+                     data_base=0, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC, end=21600))
+
+    plans.append(Run("reset_core", [Slot(on_all(), margin=FIRST_MARGIN, reset="core", reset_time=19000, reset_length=40, rebase=True),
+                                    Slot(on_all()), Slot(on_all())],
+                     data_base=3, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000))
+
+    # the link reset falls at a point of the symbol drawn once with a fixed seed
+    link_reset = random.Random(5).randrange(1000, 19000)
+    plans.append(Run("reset_link", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=link_reset, reset_length=40),
+                                    Slot(on_all())],
+                     data_base=6, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000))
+
+    plans.append(Run("reset_axi", [Slot(on_all(), margin=FIRST_MARGIN, reset="axi", reset_time=9000, reset_length=40),
+                                   Slot(on_all())],
+                     data_base=8, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400))
+
+    skew = [Action("on"), Action("skew", 24), Action("stop", 6000), Action("on")]
+    plans.append(Run("skew", [Slot(on_all(), margin=FIRST_MARGIN, gap=20), Slot(skew, gap=20, margin=2)],
+                     data_base=10, end=23200))
+
+    # link 3, the only one released in slot 1, stops, so the next strobe finds the symbol unfinished
+    events = [Action("late"), Action("early"), Action("on"), Action("stop", 10000)]
+    plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN),
+                                     Slot(events, enables=0b1011, enable_write=5000),
+                                     Slot(on_all(), enables=0xF, enable_write=5000)],
+                     data_base=12, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
+
+    errors = [Action("badsync"), Action("badlink"), Action("crcbad"), Action("premature", 9000)]
+    overflow = [Action("on", full_rate=True), Action("on"), Action("on"), Action("continue")]
+    plans.append(Run("errors", [Slot(errors, margin=FIRST_MARGIN), Slot(overflow)],
+                     data_base=14, ppm=20000, skip=51, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=5000,
+                     drop_tolerance={(1, 0): 600}))
+
+    plans.append(Run("loopback_fast", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
+                     data_base=1, ppm=500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
+    plans.append(Run("loopback_slow", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
+                     data_base=4, ppm=-500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
+
+    plans.append(Run("offset", [Slot(on_all(), margin=FIRST_MARGIN, offset_delta=1000, offset_write=5000),
+                                Slot(on_all(), offset_delta=-3000, offset_write=5000),
+                                Slot(on_all())],
+                     data_base=7, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=1000))
+    return plans
+
+
+# ------------------------------------------------------------------------------
+# Model runs
+# ------------------------------------------------------------------------------
+def slot_frames(run, grid):
+    """Model frames of every link, and the data and header of each slot's frame."""
+    frames = [[] for _ in range(model.LINKS)]
+    sent = [[None] * len(run.slots) for _ in range(model.LINKS)]
+    for number, slot in enumerate(run.slots):
+        strobe = grid[number]
+        for link, action in enumerate(slot.actions):
+            data_id = (run.data_base + number) % DATA_IDS
+            samples = list(link_samples(data_id, link))
+            header = model.header_word(link, number)
+            crc = model.crc32(samples)
+            lead = slot.margin
+            extra = None
+            send_header = True
+            if action.kind == "none":
+                continue
+            if action.kind == "late":
+                lead = -1
+            elif action.kind == "early":
+                lead = EARLY_LEAD
+            elif action.kind == "badsync":
+                header = model.header_word(link, number, sync=0x5A)
+            elif action.kind == "badlink":
+                header = model.header_word((link + 1) % model.LINKS, number)
+            elif action.kind == "crcbad":
+                crc ^= 1
+            elif action.kind == "premature":
+                samples = samples[:action.param]
+                crc = None
+                extra = model.header_word(link, number + 1)
+            elif action.kind == "stop":
+                samples = samples[:action.param]
+                crc = None
+            elif action.kind == "skew":
+                lead = slot.margin + round(action.param * model.LINK_CORE_RATIO)
+            elif action.kind == "continue":
+                send_header = False
+            skip = 0 if action.full_rate else run.skip
+            frame = model.LinkFrame(strobe - lead, samples, header, crc, send_header, slot.gap, skip, extra, run.ppm)
+            frames[link] += model.frame_words(frame)
+            sent[link][number] = data_id
+    for link in range(model.LINKS):
+        frames[link].sort(key=lambda word: word.visible)
+    return frames, sent
+
+
+def simulate(run):
+    grid = [number * P for number in range(len(run.slots))]
+    if any(slot.offset_delta for slot in run.slots):
+        grid = offset_grid(run)
+    frames, sent = slot_frames(run, grid)
+    receiver = model.Receiver(frames, FIRST_OFFSET, run.slots[0].enables)
+    receiver.reset("core", -FIRST_OFFSET - 10, 10)
+    receiver.reset("link", -FIRST_OFFSET - 10, 10)
+    offset = FIRST_OFFSET
+    for number, slot in enumerate(run.slots):
+        strobe = grid[number]
+        if number and slot.enable_write:
+            receiver.write_enables(grid[number - 1] + slot.enable_write + AXI_DELAY, slot.enables)
+        if slot.offset_delta:
+            offset = (offset + slot.offset_delta) % P
+            receiver.write_offset(strobe + slot.offset_write + AXI_DELAY, offset)
+        if slot.reset in ("core", "link"):
+            receiver.reset(slot.reset, strobe + slot.reset_time, slot.reset_length)
+        if slot.reset == "axi":
+            begin = strobe + slot.reset_time
+            receiver.write_enables(begin, 0)
+            receiver.write_offset(begin, 0)
+            receiver.write_enables(begin + slot.reset_length + AXI_DELAY, run.slots[number + 1].enables if number + 1 < len(run.slots) else slot.enables)
+            receiver.write_offset(begin + slot.reset_length + AXI_DELAY + 2, offset)
+    end = grid[-1] + run.end
+    start = -FIRST_OFFSET - 10
+    rebase = [number for number, slot in enumerate(run.slots) if slot.rebase]
+    if rebase:
+        # software reads HEADER_TIME after the next slot's headers and sets SYM_OFFSET from them
+        when = grid[rebase[0] + 1] + 300
+        receiver.run(start, when)
+        kept = receiver.symbols
+        times = [link.header_time for link in receiver.links if link.header_time >= 0]
+        latest = max(times, key=lambda time: (time - times[0] + P // 2) % P)
+        receiver.offset = (latest + MARGIN) % P
+        receiver.symbols = []
+        receiver.run(when, end)
+        receiver.symbols = kept + receiver.symbols
+    else:
+        receiver.run(start, end)
+    return grid, sent, receiver
+
+
+def offset_grid(run):
+    grid = [0]
+    offset = FIRST_OFFSET
+    writes = []
+    for number, slot in enumerate(run.slots[:-1]):
+        if slot.offset_delta:
+            offset = (offset + slot.offset_delta) % P
+            writes.append((grid[number] + slot.offset_write + AXI_DELAY, offset))
+        receiver = model.Receiver([[] for _ in range(model.LINKS)], FIRST_OFFSET, 0)
+        receiver.reset("core", -FIRST_OFFSET - 10, 10)
+        for when, value in writes:
+            receiver.write_offset(when, value)
+        receiver.run(-FIRST_OFFSET - 10, grid[number] + 3 * P)
+        grid.append(min(cycle for cycle in receiver.strobes if cycle > grid[number]))
+    return grid
+
+
+# ------------------------------------------------------------------------------
+# Plan files
+# ------------------------------------------------------------------------------
+def expected_lanes(run, grid, sent, receiver):
+    """Per slot: whether a symbol begins, its tile window, and each lane's source and drop window."""
+    slots = []
+    by_strobe = {symbol.strobe: symbol for symbol in receiver.symbols}
+    for number, slot in enumerate(run.slots):
+        symbol = by_strobe.get(grid[number])
+        if symbol is None:
+            slots.append((0, 0, 0, [(NO_LANE, 0, 0)] * model.LINKS))
+            continue
+        tiles = symbol.tiles_sent
+        low, high = tiles, tiles
+        if symbol.cut == "core reset":
+            low, high = max(tiles - 1, 0), tiles + 1
+        last = number == len(run.slots) - 1
+        if last and run.flags & FLAG_PARTIAL:
+            low = 0
+        lanes = []
+        for link in range(model.LINKS):
+            if link not in symbol.released:
+                lanes.append((NO_LANE, 0, 0))
+                continue
+            drop = symbol.drop_beat[link]
+            tolerance = run.drop_tolerance.get((number, link), 0)
+            drop_low, drop_high = max(drop - tolerance, 0), min(drop + tolerance, model.SAMPLES)
+            if slot.reset == "link":
+                drop_low = max(drop - model.TILE_WORDS, 0)
+                drop_high = min(drop + model.TILE_WORDS, model.SAMPLES)
+            if symbol.cut == "core reset" and drop == model.SAMPLES:
+                drop_low = 0
+            lanes.append((sent[link][number], drop_low, drop_high))
+        slots.append((1, low, high, lanes))
+    return slots
+
+
+def exact_spacing(receiver, grid, number, slot):
+    symbol = next((s for s in receiver.symbols if s.strobe == grid[number]), None)
+    # after a deadline the pace credit is mid-pattern at the next strobe, so only tiles of whole symbols are exact
+    if symbol is None or symbol.cut == "deadline" or slot.gap or len(symbol.tile_done) < 2:
+        return 0
+    steps = {later - earlier for earlier, later in zip(symbol.tile_done, symbol.tile_done[1:])}
+    return int(steps == {model.TILE_SLOT})
+
+
+def plan_words(run):
+    grid, sent, receiver = simulate(run)
+    lanes = expected_lanes(run, grid, sent, receiver)
+    words = [0] * PLAN_WORDS
+    words[0:9] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
+                  FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN]
+    for number, slot in enumerate(run.slots):
+        base = 16 + number * SLOT_WORDS
+        begins, low, high, lane_list = lanes[number]
+        words[base:base + 15] = [grid[number], slot.enables, slot.enable_write, slot.offset_delta & model.MASK32,
+                                 slot.offset_write, slot.gap, begins, low, high, RESETS[slot.reset],
+                                 slot.reset_time, slot.reset_length, int(slot.rebase),
+                                 exact_spacing(receiver, grid, number, slot), slot.margin]
+        for link, action in enumerate(slot.actions):
+            at = base + 16 + link * LINK_WORDS
+            data_id = (run.data_base + number) % DATA_IDS
+            source, drop_low, drop_high = lane_list[link]
+            words[at:at + LINK_WORDS] = [ACTIONS[action.kind], action.param, data_id, number,
+                                         source, drop_low, drop_high, int(action.full_rate)]
+    for link in receiver.links:
+        for index, name in enumerate(model.COUNTERS):
+            words[COUNTER_BASE + 6 * link.number + index] = link.counts[name]
+    words[COUNTER_BASE + 24] = receiver.deadline_misses
+    words[COUNTER_BASE + 25] = 0
+    return words, grid, receiver
+
+
+# ------------------------------------------------------------------------------
+# Scatter schedule
+# ------------------------------------------------------------------------------
+VEC_TAG = 0xC7A50002
+VEC_RUN_WORDS = 8
+NO_CRC = 0xFFFFFFFF
+OUTCOMES = {model.ACCEPTED: 1, model.ZERO: 2, model.NOT_SENT: 3, model.IGNORED: 4}
+
+
+def vec_in_schedule():
+    """Runs of consecutive vec_in words: (start, length, symbol start, data id, tile, first word)."""
+    schedule = []
+    time = 0
+
+    def add(start, length, first, data_id, tile, word=0):
+        schedule.append((start, length, first, data_id, tile, word))
+
+    # symbol A: gapped, minimum spacing, early, late then 316, and two extra tiles
+    add(0, 256, 1, 8, 0)
+    add(320, 256, 0, 8, 1)
+    add(640, 200, 0, 8, 2)
+    add(956, 256, 0, 8, 3)
+    add(1275, 256, 0, 8, 4)
+    add(1600, 256, 0, 8, 5)
+    add(1970, 256, 0, 8, 6)
+    add(2286, 256, 0, 8, 7)
+    time = 2290
+    for tile in range(8, 66):
+        time += 320
+        add(time, 256, 0, 8, tile % model.TILES)
+
+    # symbol B: the tile after vec_in_start at the least spacing, then every tile
+    # four cycles ahead of its slot, and cut after 20 tiles by the start of symbol C
+    time += 323
+    add(time, 256, 1, 9, 0)
+    time += 316
+    add(time, 256, 0, 9, 1)
+    for tile in range(2, 20):
+        time += 320
+        add(time, 256, 0, 9, tile)
+
+    # symbol C: vec_in_start four cycles ahead of its slot, so the next tile 318
+    # cycles later is early; then a tile with a gap inside, which splits into two
+    # runs and leaves the slot running ahead
+    time += 323
+    add(time, 256, 1, 10, 0)
+    add(time + 318, 256, 0, 10, 1)
+    time += 4 + 640
+    add(time, 100, 0, 10, 2, 0)
+    add(time + 110, 156, 0, 10, 2, 100)
+    for tile in range(3, 5):
+        time += 320
+        add(time, 256, 0, 10, tile)
+    return schedule
+
+
+def vec_in_words():
+    schedule = vec_in_schedule()
+    runs = [model.VecRun(start, length, bool(first)) for start, length, first, _, _, _ in schedule]
+    tiles, errors = model.vec_in_rules(runs)
+
+    def tile_words(tile):
+        entry = schedule[runs.index(tile.run)]
+        return [vec_word(entry[3], entry[4], word) for word in range(model.TILE_WORDS)]
+
+    frames = model.transmit_frames(tiles, tile_words)
+    words = [VEC_TAG, len(schedule), errors, len(frames)]
+    words += [0] * 4
+    for entry, tile in zip(schedule, tiles):
+        words += list(entry) + [OUTCOMES[tile.outcome], tile.tile & model.MASK32]
+    for frame in frames:
+        for samples, crc in frame:
+            words += [len(samples), NO_CRC if crc is None else crc]
+    return words
+
+
+
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+def crc_words():
+    return [model.crc32(link_samples(data_id, link)) for data_id in range(DATA_IDS) for link in range(model.LINKS)]
+
+
+def order_words():
+    return [(link << 8) | word for link, word in model.tile_order()]
+
+
+def check_banks():
+    """Every link beat and every vec word touches each of the four banks once."""
+    for tone in range(64):
+        for line_in_link in range(4):
+            banks = {model.gather_bank(link, line_in_link, tone) for link in range(model.LINKS)}
+            assert len(banks) == 4, (tone, line_in_link)
+        for group in range(4):
+            banks = {model.gather_bank(group, lane, tone) for lane in range(4)}
+            assert len(banks) == 4, (tone, group)
+    addresses = {(model.gather_bank(link, line, tone), model.gather_address(buffer, link, line, tone))
+                 for buffer in range(2) for link in range(4) for line in range(4) for tone in range(64)}
+    assert len(addresses) == 2 * model.TILE_WORDS * 4
+
+
+READ, WRITE, READ_LIVE = 0, 1, 2
+SCRIPT_ROW = 7
+RUN_OFFSET, RUN_ENABLES = 4000, 0x7
+
+
+def register_script():
+    """Register accesses of the axi run with the responses and values that the model gives.
+
+    The run has already written SYM_OFFSET and LINK_ENABLE before the core reset ends.
+    """
+    registers = model.RegisterFile()
+    registers.write(0x008, RUN_OFFSET)
+    registers.write(0x004, RUN_ENABLES)
+    rows = []
+
+    def read(address, delay=0):
+        value, response = registers.read(address)
+        kind = READ_LIVE if address == 0x010 else READ
+        rows.append((kind, address, value, 0xF, response, 0, delay))
+
+    def write(address, data, strobe=0xF, order=0, delay=0):
+        response = registers.write(address, data, strobe)
+        rows.append((WRITE, address, data, strobe, response, order, delay))
+
+    for register in model.register_map():
+        read(register.address)
+    write(0x000, 0)
+    read(0x000)
+    write(0x00C, model.MASK32)
+    write(0x010, 0)
+    write(0x13C, model.MASK32)
+    read(0x13C)
+    write(0x004, 0xFFFFFFF5)
+    read(0x004)
+    write(0x004, 0xA, strobe=0)
+    read(0x004)
+    for order in range(3):
+        write(0x004, 8 + order, order=order, delay=order)
+        read(0x004, delay=3 - order)
+    write(0x008, 22080)
+    read(0x008)
+    write(0x008, 22079)
+    read(0x008)
+    for number, address in enumerate((0x020, 0x0FC, 0x180, 0x1FC, 0xFFC)):
+        read(address)
+        write(address, model.MASK32, order=number % 3)
+    write(0x004, RUN_ENABLES)
+    read(0x004)
+    return [len(rows)] + [word for row in rows for word in row]
+
+
+def write_hex(name, title, words):
+    lines = [f"// generated by model/gen_cases.py: {title}; do not edit"]
+    lines += [f"{word & model.MASK32:08x}" for word in words]
+    (CASES / name).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench's plans and expected results into tests/cases")
+    parser.add_argument("--show", action="store_true", help="print each run's strobes, symbols and counters")
+    arguments = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+
+    write_hex("crc.hex", "CRC-32 of the samples of each data set and link", crc_words())
+    write_hex("order.hex", "link and link word of each vec word lane", order_words())
+    check_banks()
+    write_hex("registers.hex", "count, then kind, address, data, strobe, response, order and delay of each access",
+              register_script())
+    write_hex("vec_in.hex", "vec_in schedule, outcome of each run and transmit frames", vec_in_words())
+    for run in runs():
+        words, grid, receiver = plan_words(run)
+        write_hex(f"plan_{run.name}.hex", f"plan and expected results of the {run.name} run", words)
+        if arguments.show:
+            print(f"{run.name}: grid {grid} strobes {receiver.strobes} misses {receiver.deadline_misses}")
+            for symbol in receiver.symbols:
+                print(f"  symbol at {symbol.strobe}: released {symbol.released} drop {symbol.drop_beat} "
+                      f"tiles {symbol.tiles_sent} cut '{symbol.cut}'")
+            for link in receiver.links:
+                print(f"  link {link.number}: {link.counts} high water {link.high_water}")
+
+
+if __name__ == "__main__":
+    main()
