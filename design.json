@@ -36,7 +36,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_link", "+test=reset_axi",
+                 "+test=skew", "+test=link_events", "+test=errors", "+test=loopback_fast",
+                 "+test=loopback_slow", "+test=offset", "+test=vec_in", "+test=axi"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ctx_model.py",

@@ -575,3 +575,62 @@ class RegisterFile:
         elif register.kind == CLR:
             self.values[address] = register.reset
         return OKAY
+
+
+# ------------------------------------------------------------------------------
+# Self-check
+# ------------------------------------------------------------------------------
+def self_check():
+    """Figures worked by hand from the specification."""
+    # "12345678" as two words, least significant byte first
+    assert crc32([0x34333231, 0x38373635]) == 0x9AE0DAAF
+    assert crc32([]) == 0
+
+    assert header_word(2, 7) == 0xA5020007
+    assert header_passes(0xA5020007, 2)
+    assert not header_passes(0xA5020007, 1)
+    assert not header_passes(header_word(2, 7, sync=0x5A), 2)
+    assert link_word_index(3, 2, 5) == 901
+
+    # vec word 5 is tone 1 of lines 4 to 7, and lane 2 is line 6, so link 1, line 2
+    assert tile_order()[4 * 5 + 2] == (1, 129)
+    pattern = [[(link << 16) | word for word in range(TILE_WORDS)] for link in range(LINKS)]
+    assert gather_tile(pattern)[5] >> 64 & MASK32 == (1 << 16) | 129
+    assert scatter_tile(gather_tile(pattern)) == pattern
+
+    # line 14 (link 3, line 2) at tone 7 of buffer 1
+    assert gather_bank(3, 2, 7) == 0
+    assert gather_address(1, 3, 2, 7) == 0x1E1
+
+    # a late tile moves the slot, and 316-cycle spacing then runs early from the third tile on
+    runs = [VecRun(0, 256, True), VecRun(560, 256, False), VecRun(876, 256, False),
+            VecRun(1192, 256, False), VecRun(1508, 256, False)]
+    tiles, errors = vec_in_rules(runs)
+    assert [tile.slot for tile in tiles] == [0, 320, 880, 1200, 1520]
+    assert [tile.outcome for tile in tiles] == [ACCEPTED, ACCEPTED, ACCEPTED, ZERO, ZERO]
+    assert errors == 2
+
+    # a tile with vec_in_start gets three more cycles, and may still be four ahead
+    tiles, errors = vec_in_rules([VecRun(0, 256, True), VecRun(320, 256, False), VecRun(639, 256, True)])
+    assert tiles[2].slot == 643 and tiles[2].outcome == ACCEPTED and errors == 0
+    tiles, errors = vec_in_rules([VecRun(0, 256, True), VecRun(320, 256, False), VecRun(638, 256, True)])
+    assert tiles[2].outcome == ZERO and errors == 1
+
+    registers = RegisterFile()
+    assert registers.write(0x008, 22080) == SLVERR and registers.read(0x008) == (0, OKAY)
+    assert registers.write(0x008, 22079) == OKAY and registers.read(0x008) == (22079, OKAY)
+    assert registers.write(0x004, 0xA, strobe=0) == OKAY and registers.read(0x004) == (0, OKAY)
+    assert registers.read(0x020) == (0, SLVERR)
+    assert registers.read(0x01C) == (0x00FF00FF, OKAY)
+
+    # one link at the full rate: four beats in five cycles, 320 cycles a tile
+    words = frame_words(LinkFrame(0, [0] * (2 * TILE_WORDS), header_word(0, 0), None))
+    receiver = Receiver([words, [], [], []], 20, 0b0001)
+    receiver.run(0, 20 + 2 * TILE_WORDS * 5 // 4 + 40)
+    done = receiver.symbols[0].tile_done
+    assert len(done) == 2 and done[1] - done[0] == TILE_SLOT
+
+
+if __name__ == "__main__":
+    self_check()
+    print("model self-check passed")

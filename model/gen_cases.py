@@ -109,6 +109,7 @@ class Run:
     skip: int = 0
     flags: int = FLAG_LOOPBACK
     end: int = 21000
+    phase: int = 7076                  # link_clk first rising edge, in ps
     drop_tolerance: dict = field(default_factory=dict)
 
 
@@ -117,52 +118,62 @@ def on_all(**extra):
 
 
 def runs():
-    """The plan-driven runs of the bench."""
+    """The plan-driven runs of the bench.
+
+    Each run has its own link clock phase. The four runs with a stalled link
+    (skew, link_events, loopback_slow and offset) place the link edges at
+    different points of the quarter core period that the 4:5 ratio repeats,
+    and stop the lagging link at a different word modulo 4.
+    """
     plans = []
 
     plans.append(Run("workload", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all()), Slot(on_all())],
-                     data_base=0, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC, end=21600))
+                     data_base=0, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC, end=21600, phase=7076))
 
     plans.append(Run("reset_core", [Slot(on_all(), margin=FIRST_MARGIN, reset="core", reset_time=19000, reset_length=40, rebase=True),
                                     Slot(on_all()), Slot(on_all())],
-                     data_base=3, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000))
+                     data_base=3, ppm=-40, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000, phase=1200))
 
     # the link reset falls at a point of the symbol drawn once with a fixed seed
     link_reset = random.Random(5).randrange(1000, 19000)
     plans.append(Run("reset_link", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=link_reset, reset_length=40),
                                     Slot(on_all())],
-                     data_base=6, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000))
+                     data_base=6, ppm=60, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=4000, phase=9800))
 
     plans.append(Run("reset_axi", [Slot(on_all(), margin=FIRST_MARGIN, reset="axi", reset_time=9000, reset_length=40),
                                    Slot(on_all())],
-                     data_base=8, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400))
+                     data_base=8, ppm=-20, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400, phase=4400))
 
-    skew = [Action("on"), Action("skew", 24), Action("stop", 6000), Action("on")]
+    # links 0, 1 and 3 run 24 words ahead of link 2, which stops after tile 23
+    skew = [Action("skew", 24), Action("skew", 24), Action("stop", 24 * model.TILE_WORDS), Action("skew", 24)]
     plans.append(Run("skew", [Slot(on_all(), margin=FIRST_MARGIN, gap=20), Slot(skew, gap=20, margin=2)],
-                     data_base=10, end=23200))
+                     data_base=10, end=23200, phase=300))
 
     # link 3, the only one released in slot 1, stops, so the next strobe finds the symbol unfinished
     events = [Action("late"), Action("early"), Action("on"), Action("stop", 10000)]
-    plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN),
+    stalled = [Action("on"), Action("stop", 1025), Action("on"), Action("on")]
+    plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=15000, reset_length=30),
                                      Slot(events, enables=0b1011, enable_write=5000),
-                                     Slot(on_all(), enables=0xF, enable_write=5000)],
-                     data_base=12, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
+                                     Slot(stalled, enables=0xF, enable_write=5000)],
+                     data_base=12, ppm=30, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=9500))
 
     errors = [Action("badsync"), Action("badlink"), Action("crcbad"), Action("premature", 9000)]
     overflow = [Action("on", full_rate=True), Action("on"), Action("on"), Action("continue")]
     plans.append(Run("errors", [Slot(errors, margin=FIRST_MARGIN), Slot(overflow)],
                      data_base=14, ppm=20000, skip=51, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=5000,
-                     drop_tolerance={(1, 0): 600}))
+                     drop_tolerance={(1, 0): 600}, phase=2600))
 
     plans.append(Run("loopback_fast", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
-                     data_base=1, ppm=500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
-    plans.append(Run("loopback_slow", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
-                     data_base=4, ppm=-500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400))
+                     data_base=1, ppm=500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=13100))
+    stalled = [Action("on"), Action("on"), Action("stop", 12002), Action("on")]
+    plans.append(Run("loopback_slow", [Slot(stalled, margin=FIRST_MARGIN), Slot(on_all())],
+                     data_base=4, ppm=-500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=7360))
 
+    stalled = [Action("stop", 7003), Action("on"), Action("on"), Action("on")]
     plans.append(Run("offset", [Slot(on_all(), margin=FIRST_MARGIN, offset_delta=1000, offset_write=5000),
-                                Slot(on_all(), offset_delta=-3000, offset_write=5000),
+                                Slot(stalled, offset_delta=-3000, offset_write=5000),
                                 Slot(on_all())],
-                     data_base=7, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=1000))
+                     data_base=7, ppm=-60, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=1000, phase=5230))
     return plans
 
 
@@ -312,21 +323,36 @@ def expected_lanes(run, grid, sent, receiver):
     return slots
 
 
+SPACING_ANY, SPACING_EXACT, SPACING_PACE = 0, 1, 2
+
+
 def exact_spacing(receiver, grid, number, slot):
+    """How strictly the bench holds the symbol's tiles to the 320-cycle cadence.
+
+    Tiles of a whole symbol at the nominal link rate are exactly 320 cycles
+    apart. Across a link reset, a drop or a drifting link clock the cadence
+    may move by one cycle as the beats pass from the links' pace to the
+    aligner's own, so 319 to 321 cycles are accepted there.
+    """
     symbol = next((s for s in receiver.symbols if s.strobe == grid[number]), None)
-    # after a deadline the pace credit is mid-pattern at the next strobe, so only tiles of whole symbols are exact
+    # after a deadline the pace credit is mid-pattern at the next strobe, so only tiles of whole symbols are held
     if symbol is None or symbol.cut == "deadline" or slot.gap or len(symbol.tile_done) < 2:
-        return 0
+        return SPACING_ANY
     steps = {later - earlier for earlier, later in zip(symbol.tile_done, symbol.tile_done[1:])}
-    return int(steps == {model.TILE_SLOT})
+    if not steps <= {model.TILE_SLOT - 1, model.TILE_SLOT, model.TILE_SLOT + 1}:
+        return SPACING_ANY
+    dropped = any(beat < model.SAMPLES for beat in symbol.drop_beat)
+    if steps == {model.TILE_SLOT} and not dropped and slot.reset != "link":
+        return SPACING_EXACT
+    return SPACING_PACE
 
 
 def plan_words(run):
     grid, sent, receiver = simulate(run)
     lanes = expected_lanes(run, grid, sent, receiver)
     words = [0] * PLAN_WORDS
-    words[0:9] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
-                  FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN]
+    words[0:10] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
+                   FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN, run.phase]
     for number, slot in enumerate(run.slots):
         base = 16 + number * SLOT_WORDS
         begins, low, high, lane_list = lanes[number]
@@ -401,6 +427,18 @@ def vec_in_schedule():
     for tile in range(3, 5):
         time += 320
         add(time, 256, 0, 10, tile)
+
+    # symbol D: tile 1 comes 240 cycles late and every later tile 316 cycles
+    # after the one before. The slot follows the late tile, so tile 2 is four
+    # cycles ahead of its slot and accepted, and from tile 3 on every tile is
+    # more than four cycles ahead and sent as zeros.
+    time += 660
+    add(time, 256, 1, 11, 0)
+    time += 560
+    add(time, 256, 0, 11, 1)
+    for tile in range(2, 64):
+        time += 316
+        add(time, 256, 0, 11, tile)
     return schedule
 
 
@@ -511,6 +549,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the bench's plans and expected results into tests/cases")
     parser.add_argument("--show", action="store_true", help="print each run's strobes, symbols and counters")
     arguments = parser.parse_args()
+    model.self_check()
     CASES.mkdir(parents=True, exist_ok=True)
 
     write_hex("crc.hex", "CRC-32 of the samples of each data set and link", crc_words())
@@ -522,6 +561,10 @@ def main():
     for run in runs():
         words, grid, receiver = plan_words(run)
         write_hex(f"plan_{run.name}.hex", f"plan and expected results of the {run.name} run", words)
+        if run.name == "workload":
+            # 64 tiles at the links' rate take 20,480 of the symbol's 22,080 cycles
+            done = receiver.symbols[0].tile_done
+            assert len(done) == model.TILES and done[-1] - done[0] == (model.TILES - 1) * model.TILE_SLOT
         if arguments.show:
             print(f"{run.name}: grid {grid} strobes {receiver.strobes} misses {receiver.deadline_misses}")
             for symbol in receiver.symbols:

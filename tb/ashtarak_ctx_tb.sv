@@ -57,6 +57,11 @@ module ashtarak_ctx_tb;
   localparam int SCRIPT_WRITE     = 1;
   localparam int SCRIPT_READ_LIVE = 2;
 
+  // tile spacing at vec_out within a symbol
+  localparam int SPACING_ANY   = 0;
+  localparam int SPACING_EXACT = 1;
+  localparam int SPACING_PACE  = 2;
+
   // vec_in outcomes
   localparam int TILE_ACCEPTED = 1;
   localparam int TILE_ZERO     = 2;
@@ -95,15 +100,14 @@ module ashtarak_ctx_tb;
   real    period_ns = 11.322;
   longint core_half_ps = 5661;
   longint link_period_fs = 14152500;
-  longint link_phase_ps = 7076;
+  longint link_phase_ps = 5000;
   int     link_ppm = 0;
   bit     clocks_on = 0;
-  bit     scan_clock_on = 0;
 
   logic   core_clk = 0;
   logic   link_clk = 0;
   logic   axi_clk = 0;
-  logic   scan_clk = 0;
+  logic   scan_clk = 0;              // held, since every run is functional
   longint cycle = 0;
   longint link_edge = 0;
 
@@ -131,14 +135,6 @@ module ashtarak_ctx_tb;
       now_ps = next_ps;
       link_clk = (half % 2 == 0);
       half++;
-    end
-  end
-
-  initial begin : scan_clock
-    wait (scan_clock_on);
-    forever begin
-      #20.0;
-      scan_clk = ~scan_clk;
     end
   end
 
@@ -594,7 +590,7 @@ module ashtarak_ctx_tb;
   int     expect_drop_high [MAX_SYMBOLS][LINKS];
   int     expect_tiles_low [MAX_SYMBOLS];
   int     expect_tiles_high [MAX_SYMBOLS];
-  bit     expect_exact [MAX_SYMBOLS];
+  int     expect_exact [MAX_SYMBOLS];
   bit     expect_common [MAX_SYMBOLS];
   longint expect_strobe [MAX_SYMBOLS];
 
@@ -613,6 +609,7 @@ module ashtarak_ctx_tb;
   longint tile_first_cycle = 0;
   bit     spacing_reset = 1;
   int     tile_cycles_max = 0;
+  int     tile_spacing_least = 0;
   int     gather_symbol_cycles = 0;
 
   function automatic void push_expectation(int slot, longint strobe, bit common);
@@ -625,7 +622,7 @@ module ashtarak_ctx_tb;
     expect_slot[index] = slot;
     expect_tiles_low[index] = slot_word(slot, 7);
     expect_tiles_high[index] = slot_word(slot, 8);
-    expect_exact[index] = slot_word(slot, 13) != 0;
+    expect_exact[index] = slot_word(slot, 13);
     expect_common[index] = common;
     expect_strobe[index] = strobe;
     for (int n = 0; n < LINKS; n++) begin
@@ -687,7 +684,7 @@ module ashtarak_ctx_tb;
       return;
     end
     expect_next++;
-    if (index > 0 && out_symbol == index - 1 && expect_exact[index] && expect_exact[index - 1]
+    if (index > 0 && out_symbol == index - 1 && expect_exact[index] == SPACING_EXACT && expect_exact[index - 1] == SPACING_EXACT
         && expect_slot[index] == expect_slot[index - 1] + 1) begin
       longint spacing;
       longint planned;
@@ -813,10 +810,16 @@ module ashtarak_ctx_tb;
           tile_first_cycle = cycle;
           if (!spacing_reset && tile_start >= 0 && cycle - tile_start < 319)
             error($sformatf("vec_out tile started %0d cycles after the previous one", cycle - tile_start));
-          if (!vec_out_start && out_symbol >= 0 && expect_exact[out_symbol] && !spacing_reset
+          if (!vec_out_start && out_symbol >= 0 && expect_exact[out_symbol] == SPACING_EXACT && !spacing_reset
               && cycle - tile_start != 320)
             error($sformatf("tile %0d of slot %0d started %0d cycles after the previous one, expected 320",
                             tile_number, expect_slot[out_symbol], cycle - tile_start));
+          if (!vec_out_start && out_symbol >= 0 && expect_exact[out_symbol] == SPACING_PACE && !spacing_reset
+              && (cycle - tile_start < 319 || cycle - tile_start > 321))
+            error($sformatf("tile %0d of slot %0d started %0d cycles after the previous one, expected 319 to 321",
+                            tile_number, expect_slot[out_symbol], cycle - tile_start));
+          if (!spacing_reset && tile_start >= 0 && (tile_spacing_least == 0 || cycle - tile_start < tile_spacing_least))
+            tile_spacing_least = int'(cycle - tile_start);
           tile_start = cycle;
           spacing_reset = 0;
           if (out_symbol >= 0 && tile_number >= TILES)
@@ -1012,9 +1015,15 @@ module ashtarak_ctx_tb;
     end
   end
 
-  // A reset of either domain clears the transmit FIFOs, so the running frames may end without CRC.
-  bit tx_abandon [LINKS];
-  int tx_next [LINKS];
+  // A reset of either domain clears the transmit FIFOs and ends the running frames
+  // without CRC. A link reset stops them at once. After a core reset the framers
+  // may go on for a few link cycles until the clear reaches them, and every word
+  // they send then must still be the right sample.
+  localparam int CLEAR_CYCLES = 4;
+
+  int     tx_next [LINKS];
+  int     tx_clearing [LINKS];
+  longint tx_sample_edge = -1000;
 
   function automatic void transmit_cleared(bit link_side);
     run_active = 0;
@@ -1024,9 +1033,16 @@ module ashtarak_ctx_tb;
       tx_cut[tx_symbols - 1] = 1;
     end
     for (int n = 0; n < LINKS; n++) begin
-      tx_abandon[n] = 1;
       tx_next[n] = tx_symbols;
+      tx_clearing[n] = link_side ? -1 : CLEAR_CYCLES;
     end
+  endfunction
+
+  // The resets are placed while transmit tiles drain, and this confirms it.
+  function automatic void expect_transmit_busy(string reset_name);
+    if (link_edge - tx_sample_edge > 8)
+      error($sformatf("%s fell %0d link cycles after the last link_tx sample, not while tiles drain", reset_name,
+                      link_edge - tx_sample_edge));
   endfunction
 
   always @(negedge core_rst_n)
@@ -1051,11 +1067,18 @@ module ashtarak_ctx_tb;
     int          frame_index = 0;
 
     initial begin
-      tx_abandon[n] = 0;
       tx_next[n] = 0;
+      tx_clearing[n] = -1;
     end
 
     always @(negedge link_clk) begin
+      if (tx_clearing[n] > 0) begin
+        tx_clearing[n]--;
+      end else if (tx_clearing[n] == 0) begin
+        active = 0;
+        tx_clearing[n] = -1;
+      end
+
       if (!checks_on) begin
       end else if (!link_rst_n) begin
         if (link_reset_held && (tx_valid[n] || tx_start[n] || tx_data[n] != '0))
@@ -1066,9 +1089,8 @@ module ashtarak_ctx_tb;
         if (tx_start[n] || tx_data[n] != '0)
           error($sformatf("link_tx%0d data or start is not zero while valid is low", n));
       end else if (tx_start[n]) begin
-        if (active && !crc_done && !tx_abandon[n] && !(tx_ended[symbol] && tx_tiles[symbol] < TILES))
+        if (active && !crc_done && !(tx_ended[symbol] && tx_tiles[symbol] < TILES))
           error($sformatf("link_tx%0d frame %0d ended after %0d samples without its CRC word", n, frame_index - 1, words));
-        tx_abandon[n] = 0;
         if (tx_data[n] != {8'hA5, 8'(n), 16'(frame_index)})
           error($sformatf("link_tx%0d header 0x%08h, expected 0x%08h", n, tx_data[n], {8'hA5, 8'(n), 16'(frame_index)}));
         frame_index++;
@@ -1084,8 +1106,7 @@ module ashtarak_ctx_tb;
           crc = '1;
         end
       end else if (!active) begin
-        if (!tx_abandon[n])
-          error($sformatf("link_tx%0d sends a word outside a frame", n));
+        error($sformatf("link_tx%0d sends 0x%08h outside a frame", n, tx_data[n]));
       end else if (words < TILE_WORDS * tx_tiles[symbol]) begin
         logic [31:0] expected;
         int tile;
@@ -1099,6 +1120,7 @@ module ashtarak_ctx_tb;
         crc = crc_step(crc, tx_data[n]);
         words++;
         tx_samples_seen[symbol][n] = words;
+        tx_sample_edge = link_edge;
       end else if (words == SAMPLES && !crc_done) begin
         int out_index;
         if (tx_data[n] != ~crc)
@@ -1490,7 +1512,9 @@ module ashtarak_ctx_tb;
       1: begin
         collect_latency();
         @(negedge core_clk);
+        expect_transmit_busy("core_rst_n");
         core_rst_n = 0;
+        $display("NOTE core_rst_n low at core cycle %0d for %0d cycles", cycle, length);
         repeat (length) @(negedge core_clk);
         core_rst_n = 1;
         timer_zero_cycle = cycle + 2;
@@ -1498,7 +1522,9 @@ module ashtarak_ctx_tb;
       end
       2: begin
         @(negedge link_clk);
+        expect_transmit_busy("link_rst_n");
         link_rst_n = 0;
+        $display("NOTE link_rst_n low at core cycle %0d for %0d link cycles", cycle, length * 4 / 5);
         repeat (length * 4 / 5) @(negedge link_clk);
         link_rst_n = 1;
         fork
@@ -1511,16 +1537,23 @@ module ashtarak_ctx_tb;
         read_counters(counts_before, deadline_before, vec_before);
         axi_sync();
         axi_rst_n = 0;
+        $display("NOTE axi_rst_n low at core cycle %0d for %0d axi cycles", cycle, length / 2);
         repeat (length / 2) axi_sync();
         axi_rst_n = 1;
         begin
           logic [31:0] offset_value;
           logic [1:0]  offset_response;
           longint      offset_taken;
+          longint      released;
+          released = cycle;
           fork
             axi_write(REG_LINK_ENABLE, 32'(enables), 4'hF, 0, 0, response, taken);
             axi_read(REG_SYM_OFFSET, 0, offset_value, offset_response, offset_taken);
           join
+          // two synchronizer stages, then the first axi cycle: the third axi edge after the pin
+          if (taken < 0 || taken > released + 6 || offset_taken < 0 || offset_taken > released + 6)
+            error($sformatf("requests held from the axi reset release were accepted %0d and %0d core cycles later, expected 6",
+                            taken - released, offset_taken - released));
           if (response != RESP_OKAY)
             error("first write after the axi reset was not answered OKAY");
           if (offset_response != RESP_OKAY || offset_value != 0)
@@ -1697,7 +1730,11 @@ module ashtarak_ctx_tb;
       read_register(link_register(n, REG_HIGH_WATER), value);
       if (value > 32 || (plan[COUNTER_BASE + 6 * n + 3] == 0 && value > 31))
         error($sformatf("HIGH_WATER of link %0d reads %0d", n, value));
+      $display("NOTE link %0d: LATE %0d EARLY %0d STALL %0d OVERFLOW %0d HEADER_ERRORS %0d CRC_ERRORS %0d HIGH_WATER %0d", n,
+               counts[n][0], counts[n][1], counts[n][2], counts[n][3], counts[n][4], counts[n][5], value);
     end
+    $display("NOTE DEADLINE_MISSES %0d, VEC_IN_ERRORS %0d, vec_out tiles at least %0d cycles apart", deadline,
+             vec_in_errors, tile_spacing_least);
 
     // a full transmit symbol that began a symbol period before the end must have left every link
     for (int symbol = 0; symbol < tx_symbols; symbol++)
@@ -1738,6 +1775,15 @@ module ashtarak_ctx_tb;
                         vec_field(run, 0), outcomes[run], vec_field(run, 6)));
     if (outcome_count != runs)
       error($sformatf("%0d vec_in runs seen, %0d planned", outcome_count, runs));
+    begin
+      int tally [5];
+      for (int outcome = 0; outcome < 5; outcome++)
+        tally[outcome] = 0;
+      for (int run = 0; run < outcome_count && run < 256; run++)
+        tally[outcomes[run]]++;
+      $display("NOTE vec_in: %0d runs, %0d accepted, %0d sent as zeros, %0d not sent, %0d ignored", outcome_count,
+               tally[TILE_ACCEPTED], tally[TILE_ZERO], tally[TILE_NOT_SENT], tally[TILE_IGNORED]);
+    end
     if (vec_errors != int'(vec_plan[2]))
       error($sformatf("the bench counts %0d vec_in errors, the model %0d", vec_errors, vec_plan[2]));
     expect_register(REG_VEC_ERRORS, vec_plan[2], "VEC_IN_ERRORS");
@@ -1797,7 +1843,6 @@ module ashtarak_ctx_tb;
     int          events_seen;
     longint      strobe;
 
-    scan_clock_on = 1;
     offset_at[0] = 4000;
     start_up(4000, 4'b0111);
 
@@ -1862,7 +1907,7 @@ module ashtarak_ctx_tb;
     while (strobe < cycle)
       strobe += SYMBOL_CYCLES;
     strobe0_cycle = strobe;
-    $display("NOTE register checks done at cycle %0d, strobe expected at cycle %0d", cycle, strobe);
+    $display("NOTE register checks done at cycle %0d, strobe due at cycle %0d", cycle, strobe);
 
     // traffic: links 0 and 1 run, link 2 stops and is dropped, link 3 is disabled
     for (int n = 0; n < 3; n++) begin
@@ -1895,7 +1940,7 @@ module ashtarak_ctx_tb;
     expect_slot[0] = 0;
     expect_tiles_low[0] = 0;
     expect_tiles_high[0] = TILES;
-    expect_exact[0] = 0;
+    expect_exact[0] = SPACING_ANY;
     expect_common[0] = 0;
     expect_strobe[0] = strobe;
     for (int n = 0; n < LINKS; n++) begin
@@ -1965,7 +2010,7 @@ module ashtarak_ctx_tb;
       ;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
-    core_half_ps = longint'(period_ns * 500.0 + 0.5);
+    core_half_ps = longint'(period_ns * 500.0);
 
     $readmemh("tests/cases/crc.hex", crc_table_file);
     $readmemh("tests/cases/order.hex", tile_order);
@@ -1978,6 +2023,7 @@ module ashtarak_ctx_tb;
         path = {"tests/cases/plan_", test, ".hex"};
         $readmemh(path, plan);
         link_ppm = int'(plan[2]);
+        link_phase_ps = longint'(plan[9]);
       end
       "vec_in":
         $readmemh("tests/cases/vec_in.hex", vec_plan);
@@ -1987,11 +2033,11 @@ module ashtarak_ctx_tb;
     endcase
 
     link_period_fs = (2 * core_half_ps * 1250 * 1000000) / (1000000 + longint'(link_ppm));
-    link_phase_ps = (5 * core_half_ps) / 4;
-    watchdog_cycles = test == "axi" ? 40000 : test == "vec_in" ? 40000 : 4 * SYMBOL_CYCLES;
+    watchdog_cycles = test == "axi" ? 40000 : test == "vec_in" ? 70000 : 4 * SYMBOL_CYCLES;
     for (int phase = 0; phase < 4; phase++)
       phase_known[phase] = 0;
     clocks_on = 1;
+    $display("NOTE link_clk first edge at %0d ps, period %0d fs (%0d ppm)", link_phase_ps, link_period_fs, link_ppm);
 
     // the CRC of the bench must agree with the model's
     begin
