@@ -379,9 +379,13 @@ in that same cycle returns the value before the write. An access to an
 unmapped address is answered SLVERR, and a read then returns 0. Writes to a
 read-only register are ignored and answered OKAY.
 
-A write of any value to a counter clears it. The clear acts in one core
-cycle, and an event in that cycle counts after the clear, so the counter then
-reads 1. Counters hold at ``16'hFFFF``.
+A write of any value to a counter clears it at the axi_clk edge of the
+write. A read whose address handshake falls at that edge returns the events
+counted before it, and every later event counts after the clear, so a read
+followed by a clear in the same cycle loses no event. Up to two events can
+therefore stand in the counter right after the clear, one from the core
+cycle before that edge and one from the core cycle after it. Counters hold
+at ``16'hFFFF``.
 
 7.2 Map
 -------

@@ -45,9 +45,11 @@ module ctx_status #(
     localparam logic [2:0]  KIND_HIGH      = 3'd6;
     localparam logic [2:0]  KIND_HEADER    = 3'd7;
 
-    function automatic logic [15:0] count_next(input logic [15:0] count, input logic event_in, input logic clear);
+    // A clear acts one core cycle after the axi edge that read the counter,
+    // so the event counted at that edge is carried past the clear.
+    function automatic logic [15:0] count_next(input logic [15:0] count, input logic event_in, input logic event_last, input logic clear);
         if (clear) begin
-            return {15'd0, event_in};
+            return 16'(event_in) + 16'(event_last);
         end
         if (event_in && count != 16'hFFFF) begin
             return count + 16'd1;
@@ -62,6 +64,9 @@ module ctx_status #(
     logic [15:0]            deadline_count;
     logic [15:0]            vec_in_count;
     logic [LINK_COUNTERS-1:0] link_event [LINKS];
+    logic [LINK_COUNTERS-1:0] link_event_last [LINKS];
+    logic                   deadline_last;
+    logic                   vec_in_last;
     logic [15:0]            link_count [LINKS][LINK_COUNTERS];
     logic [LEVEL_WIDTH-1:0] level [LINKS];
     logic [LEVEL_WIDTH-1:0] high_water [LINKS];
@@ -109,17 +114,23 @@ module ctx_status #(
         if (!rst_n) begin
             deadline_count <= '0;
             vec_in_count <= '0;
+            deadline_last <= 1'b0;
+            vec_in_last <= 1'b0;
             for (int link = 0; link < LINKS; link++) begin
+                link_event_last[link] <= '0;
                 for (int kind = 0; kind < LINK_COUNTERS; kind++) begin
                     link_count[link][kind] <= '0;
                 end
             end
         end else begin
-            deadline_count <= count_next(deadline_count, deadline_miss, clear_pulse && clear_word == WORD_DEADLINE);
-            vec_in_count <= count_next(vec_in_count, vec_in_error, clear_pulse && clear_word == WORD_VEC_IN);
+            deadline_last <= deadline_miss;
+            vec_in_last <= vec_in_error;
+            deadline_count <= count_next(deadline_count, deadline_miss, deadline_last, clear_pulse && clear_word == WORD_DEADLINE);
+            vec_in_count <= count_next(vec_in_count, vec_in_error, vec_in_last, clear_pulse && clear_word == WORD_VEC_IN);
             for (int link = 0; link < LINKS; link++) begin
+                link_event_last[link] <= link_event[link];
                 for (int kind = 0; kind < LINK_COUNTERS; kind++) begin
-                    link_count[link][kind] <= count_next(link_count[link][kind], link_event[link][kind], clear_pulse && clear_word == WORD_LINK_BASE + 10'(8 * link + kind));
+                    link_count[link][kind] <= count_next(link_count[link][kind], link_event[link][kind], link_event_last[link][kind], clear_pulse && clear_word == WORD_LINK_BASE + 10'(8 * link + kind));
                 end
             end
         end
