@@ -77,8 +77,9 @@ changed unless a reason is given. The last column names the testbench run
 |     | tiles outrun the links until a buffer is    |          | ``max(slot, start) + 320``, carried      |                                |
 |     | overwritten.                                |          | across symbols.                          |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R18 | A healthy link can overflow by one word     | medium   | Drop at depth less 6; a loss travels     | ``skew``, ``errors``, aligner  |
-|     | while a stalled one is being dropped.       |          | with the next word and drops the link.   | model                          |
+| R18 | A healthy link can overflow by one word     | medium   | Drop at depth less 6; a loss travels     | ``skew``, ``link_events``,     |
+|     | while a stalled one is being dropped.       |          | with the next word and drops the link.   | ``loopback_slow``, ``offset``, |
+|     |                                             |          |                                          | ``errors``, aligner model      |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 2. Not changed

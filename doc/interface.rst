@@ -353,10 +353,11 @@ reset alone is given below.
 +------------+-------------------------------------------------------------------+
 | link_rst_n | The input registers, framers and FIFOs are cleared, and the       |
 |            | transmit symbol index returns to 0. The aligner drops every       |
-|            | released link. The unfinished tile leaves vec_out as zeros and    |
-|            | the rest of the symbol is zero-filled at the pace. Every link     |
-|            | searches again. The scatter abandons its tiles and ignores vec_in |
-|            | until the next vec_in_start.                                      |
+|            | released link, and the symbol goes on at the pace with zero       |
+|            | beats, so the tile cadence at vec_out is unchanged. The           |
+|            | unfinished tile leaves vec_out as zeros in every word, at its     |
+|            | usual time. Every link searches again. The scatter abandons its   |
+|            | tiles and ignores vec_in until the next vec_in_start.             |
 +------------+-------------------------------------------------------------------+
 | axi_rst_n  | LINK_ENABLE and SYM_OFFSET return to 0. Counters, which live in   |
 |            | the core domain, keep their values. The slave accepts a request   |
