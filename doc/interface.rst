@@ -303,6 +303,14 @@ VEC_IN_ERRORS.
 | 65th or later tile of a symbol           | nothing                                        |
 +------------------------------------------+------------------------------------------------+
 
+A word with vec_in_start always begins a tile, and a tile that it
+interrupts counts as gapped. Words that arrive while vec_in is ignored after
+a reset are not counted. The zero beats of discarded tiles queue behind the
+tile that is draining, up to four tiles deep. A discarded tile beyond that
+is counted but sends nothing, which only a precoder sending more than about
+ten early tiles back to back can cause. The LATENCY register measures
+accepted tiles only.
+
 5.2 Transmit streams
 --------------------
 
