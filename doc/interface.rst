@@ -168,7 +168,7 @@ delivers them, one word per link cycle at most, and the CRC word follows the
 -----------------
 
 Each link word with valid high is registered at the pins and written into
-its receive FIFO, which is ``RX_FIFO_DEPTH`` words deep (32 in this
+its receive FIFO, which is ``RX_FIFO_DEPTH`` words deep (16 in this
 implementation). A word that finds the FIFO full is dropped, and the next
 word written on that link is marked as following a loss. The mark travels
 with the word, so the loss is seen in stream order. The largest FIFO level

@@ -75,29 +75,36 @@ synchronizer.
 3.1 Receive FIFO
 ----------------
 
-The receive FIFO is 32 words of 34 bits (data, start and the loss mark).
-Its depth sets the tolerated skew between links and the thresholds of the
-aligner, which are derived below for a depth of 32.
+The receive FIFO is ``RX_FIFO_DEPTH`` words of 34 bits (data, start and the
+loss mark). Its depth sets the tolerated skew between links and the
+thresholds of the aligner, which are derived below for the chosen depth of
+16.
 
 +---------------------------+---------+------------------------------------------------+
 | Quantity                  | Words   | Reason                                         |
 +===========================+=========+================================================+
-| tolerated skew            | 24      | depth less 8                                   |
+| tolerated skew            | 8       | depth less 8                                   |
 +---------------------------+---------+------------------------------------------------+
-| stall drop threshold      | 26      | depth less 6: a healthy link's FIFO must not   |
+| stall drop threshold      | 10      | depth less 6: a healthy link's FIFO must not   |
 |                           |         | fill while the drop takes effect               |
 +---------------------------+---------+------------------------------------------------+
-| early header threshold    | 28      | depth less 4                                   |
+| early header threshold    | 12      | depth less 4                                   |
 +---------------------------+---------+------------------------------------------------+
 
-A drop decided on a level of 26 takes effect after the level crosses the
+A drop decided on a level of 10 takes effect after the level crosses the
 core side's pointer synchronizer (two core cycles), the drop register (one),
 the first pop (one) and the read pointer's return through the link side's
 synchronizer (two link cycles). That is about 71 ns, or five link words at
-the full rate, so the healthy FIFO reaches 31 of its 32 words at worst. With
-the planned threshold of depth less 4, one clock phase in four overflowed by
-one word, which is why the threshold is 26. A link that runs 24 words ahead
-is seen with at most 25 words, below the threshold.
+the full rate, so the healthy FIFO reaches 15 of its 16 words at worst. With
+a threshold of depth less 4, one clock phase in four overflowed by one word,
+which is why the threshold is depth less 6. A link that runs 8 words ahead
+is seen with at most 9 words, below the threshold.
+
+The depth was planned at 32 and may lie between 16 and 32. It is the
+parameter that moves the size most, and it is set to the value that brings
+the placed design nearest to the planned 39,000 instances. At 32 the first
+placement held 49,566 standard cells besides 47,966 taps, so the depth is
+16, the smallest accepted value.
 
 3.2 Pace and tile cadence
 -------------------------
@@ -105,7 +112,7 @@ is seen with at most 25 words, below the threshold.
 The aligner issues at most four beats in five core cycles, the links' own
 rate. Buffered words therefore cannot be drained faster than they arrived,
 and a tile completes no sooner than 319 cycles after the one before, also
-when a lagging link is dropped and the others hold up to 26 words. The
+when a lagging link is dropped and the others hold up to 10 words. The
 precoder returns vec_in tiles with the same spacing, and the scatter's slot
 rule accepts them.
 

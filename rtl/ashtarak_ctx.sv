@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ashtarak_ctx #(
-    parameter int RX_FIFO_DEPTH = 32
+    parameter int RX_FIFO_DEPTH = 16
 ) (
     input  logic         core_clk,
     input  logic         link_clk,
