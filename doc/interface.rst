@@ -452,7 +452,7 @@ After a core reset, software enables the links, reads HEADER_TIME of each
 link once headers arrive, and sets SYM_OFFSET a few cycles after the latest
 of them (modulo 22,080). The waiting headers are released at the following
 strobe. The strobe must come before a waiting link's FIFO reaches
-``RX_FIFO_DEPTH - 4`` words, which is about 35 core cycles after a header
+``RX_FIFO_DEPTH - 4`` words, which is about 15 core cycles after a header
 at the full link rate, and the tolerated skew between links is
 ``RX_FIFO_DEPTH - 8`` words.
 

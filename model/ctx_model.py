@@ -16,9 +16,10 @@ TILES         = 64
 TILE_WORDS    = 256
 LINKS         = 4
 SYNC          = 0xA5
-RX_FIFO_DEPTH = 32
+RX_FIFO_DEPTH = 16
 EARLY_LEVEL   = RX_FIFO_DEPTH - 4
 STALL_LEVEL   = RX_FIFO_DEPTH - 6
+SKEW_WORDS    = RX_FIFO_DEPTH - 8
 PACE_MAX      = 8
 TILE_SLOT     = 320
 FIRST_SLOT    = 323
@@ -128,6 +129,7 @@ class RxLink:
     header_time: int = -1
     lose_next: bool = False
     high_water: int = 0
+    least_high_water: int = 0                    # level that an early discard proves
     counts: dict = field(default_factory=lambda: {name: 0 for name in COUNTERS})
 
 
@@ -158,6 +160,7 @@ class Receiver:
         self.symbols = []
         self.strobes = []
         self.deadline_misses = 0
+        self.stall_witnesses = set()              # links of which one held the stall level at a drop
         self.offset_writes = []
         self.enable_writes = []
         self.resets = []
@@ -253,7 +256,9 @@ class Receiver:
                 link.counts = {name: 0 for name in COUNTERS}
                 link.header_time = -1
                 link.high_water = 0
+                link.least_high_water = 0
             self.deadline_misses = 0
+            self.stall_witnesses = set()
             self.timer_zero = cycle
             self.last_strobe = None
             self.credit = PACE_MAX
@@ -325,6 +330,7 @@ class Receiver:
                     self._pop(link)
             elif link.state == WAITING:
                 if self._level(link, cycle) >= EARLY_LEVEL:
+                    link.least_high_water = max(link.least_high_water, EARLY_LEVEL)
                     self._pop(link)
                     link.state = SEARCHING
                     if enabled:
@@ -337,6 +343,7 @@ class Receiver:
             live = [link for link in self.links if link.lane_live]
             for link in live:
                 if self._head(link, cycle) is None and any(self._level(other, cycle) >= STALL_LEVEL for other in live if other is not link):
+                    self.stall_witnesses |= {other.number for other in live if other is not link}
                     link.lane_live = False
                     link.state = SEARCHING
                     symbol.drop_beat[link.number] = min(symbol.drop_beat[link.number], symbol.beats)
@@ -486,6 +493,28 @@ def vec_in_rules(runs, discard=True):
     return tiles, errors
 
 
+def zero_queue_depth(tiles):
+    """Most discarded tiles waiting behind the draining tile, at 320 cycles a tile on the links.
+
+    Beyond four, a discarded tile sends nothing, and where that starts depends
+    on the exact drain timing, so a schedule should stay well below it.
+    """
+    drain_end = None
+    waiting = []
+    deepest = 0
+    for tile in tiles:
+        if tile.outcome in (IGNORED, NOT_SENT):
+            continue
+        ready = tile.run.start + tile.run.length
+        waiting = [begin for begin in waiting if begin > ready]
+        begin = ready if drain_end is None else max(ready, drain_end)
+        if tile.outcome == ZERO and begin > ready:
+            waiting.append(begin)
+            deepest = max(deepest, len(waiting))
+        drain_end = begin + TILE_SLOT
+    return deepest
+
+
 def transmit_frames(tiles, tile_words):
     """Per transmit symbol: the four links' sample lists and whether the frame ends with its CRC.
 
@@ -624,11 +653,36 @@ def self_check():
     assert registers.read(0x01C) == (0x00FF00FF, OKAY)
 
     # one link at the full rate: four beats in five cycles, 320 cycles a tile
-    words = frame_words(LinkFrame(0, [0] * (2 * TILE_WORDS), header_word(0, 0), None))
+    words = frame_words(LinkFrame(14, [0] * (2 * TILE_WORDS), header_word(0, 0), None))
     receiver = Receiver([words, [], [], []], 20, 0b0001)
     receiver.run(0, 20 + 2 * TILE_WORDS * 5 // 4 + 40)
     done = receiver.symbols[0].tile_done
     assert len(done) == 2 and done[1] - done[0] == TILE_SLOT
+
+    # the header and 11 samples reach 12 words 14 cycles after the header, so a lead of 15 is early
+    for lead, early in ((14, 0), (15, 1)):
+        words = frame_words(LinkFrame(40 - lead, [0] * 64, header_word(0, 0), None))
+        receiver = Receiver([words, [], [], []], 40, 0b0001)
+        receiver.run(0, 200)
+        assert receiver.links[0].counts["early"] == early
+
+    # a link 8 words ahead holds at most 9 while the other is empty, and 10 words ahead is a stall
+    for skew, stall in ((SKEW_WORDS, 0), (SKEW_WORDS + 2, 1)):
+        ahead = frame_words(LinkFrame(38 - round(skew * LINK_CORE_RATIO), [0] * 1024, header_word(0, 0), None))
+        behind = frame_words(LinkFrame(38, [0] * 1024, header_word(1, 0), None))
+        receiver = Receiver([ahead, behind, [], []], 40, 0b0011)
+        receiver.run(0, 1500)
+        assert receiver.links[1].counts["stall"] == stall
+        assert stall or receiver.links[0].high_water == SKEW_WORDS + 1
+    assert receiver.stall_witnesses == {0}
+
+    # a link that stops is dropped at its last beat once the other holds 10 words
+    running = frame_words(LinkFrame(35, [0] * 400, header_word(0, 0), None))
+    stopped = frame_words(LinkFrame(35, [0] * 100, header_word(1, 0), None))
+    receiver = Receiver([running, stopped, [], []], 40, 0b0011)
+    receiver.run(0, 700)
+    assert receiver.links[1].counts["stall"] == 1 and receiver.symbols[0].drop_beat[1] == 100
+    assert receiver.links[0].counts["overflow"] == 0 and receiver.stall_witnesses == {0}
 
 
 if __name__ == "__main__":

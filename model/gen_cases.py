@@ -28,7 +28,7 @@ NO_LANE      = 0xFFFFFFFF
 
 # Software timing, in core cycles
 FIRST_OFFSET  = 300          # SYM_OFFSET written before the first core reset release
-FIRST_MARGIN  = 10           # header lead guessed for slot 0, before any HEADER_TIME
+FIRST_MARGIN  = 5            # header lead guessed for slot 0, before any HEADER_TIME
 MARGIN        = 6            # header lead once HEADER_TIME is known
 EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
 AXI_DELAY     = 4            # bench issue to register write, roughly
@@ -144,8 +144,9 @@ def runs():
                                    Slot(on_all())],
                      data_base=8, ppm=-20, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400, phase=4400))
 
-    # links 0, 1 and 3 run 24 words ahead of link 2, which stops after tile 23
-    skew = [Action("skew", 24), Action("skew", 24), Action("stop", 24 * model.TILE_WORDS), Action("skew", 24)]
+    # links 0, 1 and 3 run the tolerated 8 words ahead of link 2, which stops after tile 23
+    ahead = model.SKEW_WORDS
+    skew = [Action("skew", ahead), Action("skew", ahead), Action("stop", 24 * model.TILE_WORDS), Action("skew", ahead)]
     plans.append(Run("skew", [Slot(on_all(), margin=FIRST_MARGIN, gap=20), Slot(skew, gap=20, margin=2)],
                      data_base=10, end=23200, phase=300))
 
@@ -157,14 +158,18 @@ def runs():
                                      Slot(stalled, enables=0xF, enable_write=5000)],
                      data_base=12, ppm=30, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=9500))
 
+    # in slot 1 link 0 alone runs at the full rate of a 2 percent fast clock, and its FIFO
+    # overflows after about 500 beats; the pointer crossings move that by a few words
     errors = [Action("badsync"), Action("badlink"), Action("crcbad"), Action("premature", 9000)]
     overflow = [Action("on", full_rate=True), Action("on"), Action("on"), Action("continue")]
     plans.append(Run("errors", [Slot(errors, margin=FIRST_MARGIN), Slot(overflow)],
                      data_base=14, ppm=20000, skip=51, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=5000,
-                     drop_tolerance={(1, 0): 600}, phase=2600))
+                     drop_tolerance={(1, 0): 300}, phase=2600))
 
+    # The links gain about 1.6 words on the aligner's pace in a symbol. At 500 ppm they
+    # gained 8 and overflowed a 16-word FIFO, which is right for a clock that far off.
     plans.append(Run("loopback_fast", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
-                     data_base=1, ppm=500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=13100))
+                     data_base=1, ppm=100, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=13100))
     stalled = [Action("on"), Action("on"), Action("stop", 12002), Action("on")]
     plans.append(Run("loopback_slow", [Slot(stalled, margin=FIRST_MARGIN), Slot(on_all())],
                      data_base=4, ppm=-500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=7360))
@@ -330,9 +335,10 @@ def exact_spacing(receiver, grid, number, slot):
     """How strictly the bench holds the symbol's tiles to the 320-cycle cadence.
 
     Tiles of a whole symbol at the nominal link rate are exactly 320 cycles
-    apart. Across a link reset, a drop or a drifting link clock the cadence
-    may move by one cycle as the beats pass from the links' pace to the
-    aligner's own, so 319 to 321 cycles are accepted there.
+    apart, and a link reset leaves that cadence unchanged. Across a drop or
+    with a drifting link clock the cadence may move by one cycle as the beats
+    pass from the links' pace to the aligner's own, so 319 to 321 cycles are
+    accepted there.
     """
     symbol = next((s for s in receiver.symbols if s.strobe == grid[number]), None)
     # after a deadline the pace credit is mid-pattern at the next strobe, so only tiles of whole symbols are held
@@ -342,7 +348,7 @@ def exact_spacing(receiver, grid, number, slot):
     if not steps <= {model.TILE_SLOT - 1, model.TILE_SLOT, model.TILE_SLOT + 1}:
         return SPACING_ANY
     dropped = any(beat < model.SAMPLES for beat in symbol.drop_beat)
-    if steps == {model.TILE_SLOT} and not dropped and slot.reset != "link":
+    if steps == {model.TILE_SLOT} and (not dropped or slot.reset == "link"):
         return SPACING_EXACT
     return SPACING_PACE
 
@@ -351,8 +357,8 @@ def plan_words(run):
     grid, sent, receiver = simulate(run)
     lanes = expected_lanes(run, grid, sent, receiver)
     words = [0] * PLAN_WORDS
-    words[0:10] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
-                   FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN, run.phase]
+    words[0:11] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
+                   FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN, run.phase, model.RX_FIFO_DEPTH]
     for number, slot in enumerate(run.slots):
         base = 16 + number * SLOT_WORDS
         begins, low, high, lane_list = lanes[number]
@@ -371,6 +377,10 @@ def plan_words(run):
             words[COUNTER_BASE + 6 * link.number + index] = link.counts[name]
     words[COUNTER_BASE + 24] = receiver.deadline_misses
     words[COUNTER_BASE + 25] = 0
+    for link in receiver.links:
+        words[COUNTER_BASE + 26 + link.number] = link.least_high_water
+    words[COUNTER_BASE + 30] = sum(1 << number for number in receiver.stall_witnesses)
+    words[COUNTER_BASE + 31] = model.STALL_LEVEL if receiver.stall_witnesses else 0
     return words, grid, receiver
 
 
@@ -390,6 +400,9 @@ def vec_in_schedule():
 
     def add(start, length, first, data_id, tile, word=0):
         schedule.append((start, length, first, data_id, tile, word))
+
+    # words before the first vec_in_start are ignored and not counted
+    add(-320, 64, 0, 8, 0)
 
     # symbol A: gapped, minimum spacing, early, late then 316, and two extra tiles
     add(0, 256, 1, 8, 0)
@@ -439,6 +452,17 @@ def vec_in_schedule():
     for tile in range(2, 64):
         time += 316
         add(time, 256, 0, 11, tile)
+
+    # symbol E: its tile 0 is cut after 100 words by the vec_in_start of symbol
+    # F, so it counts as gapped. F's tile 0 is early and sent as zeros, and its
+    # next two tiles come at their slots.
+    time += 600
+    add(time, 100, 1, 12, 0)
+    add(time + 100, 256, 1, 13, 0)
+    time += 643
+    add(time, 256, 0, 13, 1)
+    time += 320
+    add(time, 256, 0, 13, 2)
     return schedule
 
 
@@ -451,6 +475,7 @@ def vec_in_words():
         entry = schedule[runs.index(tile.run)]
         return [vec_word(entry[3], entry[4], word) for word in range(model.TILE_WORDS)]
 
+    assert model.zero_queue_depth(tiles) <= 2
     frames = model.transmit_frames(tiles, tile_words)
     words = [VEC_TAG, len(schedule), errors, len(frames)]
     words += [0] * 4
@@ -539,28 +564,30 @@ def register_script():
     return [len(rows)] + [word for row in rows for word in row]
 
 
-def write_hex(name, title, words):
+def hex_text(title, words):
     lines = [f"// generated by model/gen_cases.py: {title}; do not edit"]
     lines += [f"{word & model.MASK32:08x}" for word in words]
-    (CASES / name).write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench's plans and expected results into tests/cases")
     parser.add_argument("--show", action="store_true", help="print each run's strobes, symbols and counters")
+    parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
     arguments = parser.parse_args()
     model.self_check()
-    CASES.mkdir(parents=True, exist_ok=True)
-
-    write_hex("crc.hex", "CRC-32 of the samples of each data set and link", crc_words())
-    write_hex("order.hex", "link and link word of each vec word lane", order_words())
     check_banks()
-    write_hex("registers.hex", "count, then kind, address, data, strobe, response, order and delay of each access",
-              register_script())
-    write_hex("vec_in.hex", "vec_in schedule, outcome of each run and transmit frames", vec_in_words())
+
+    files = {
+        "crc.hex": hex_text("CRC-32 of the samples of each data set and link", crc_words()),
+        "order.hex": hex_text("link and link word of each vec word lane", order_words()),
+        "registers.hex": hex_text("count, then kind, address, data, strobe, response, order and delay of each access",
+                                  register_script()),
+        "vec_in.hex": hex_text("vec_in schedule, outcome of each run and transmit frames", vec_in_words()),
+    }
     for run in runs():
         words, grid, receiver = plan_words(run)
-        write_hex(f"plan_{run.name}.hex", f"plan and expected results of the {run.name} run", words)
+        files[f"plan_{run.name}.hex"] = hex_text(f"plan and expected results of the {run.name} run", words)
         if run.name == "workload":
             # 64 tiles at the links' rate take 20,480 of the symbol's 22,080 cycles
             done = receiver.symbols[0].tile_done
@@ -571,7 +598,19 @@ def main():
                 print(f"  symbol at {symbol.strobe}: released {symbol.released} drop {symbol.drop_beat} "
                       f"tiles {symbol.tiles_sent} cut '{symbol.cut}'")
             for link in receiver.links:
-                print(f"  link {link.number}: {link.counts} high water {link.high_water}")
+                print(f"  link {link.number}: {link.counts} high water {link.high_water} "
+                      f"least {link.least_high_water}")
+            print(f"  one of links {sorted(receiver.stall_witnesses)} held {model.STALL_LEVEL} words at a stall")
+
+    if arguments.check:
+        stale = [name for name, text in files.items()
+                 if not (CASES / name).is_file() or (CASES / name).read_text() != text]
+        for name in stale:
+            print(f"tests/cases/{name} differs from what the model gives")
+        sys.exit(1 if stale else 0)
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name, text in files.items():
+        (CASES / name).write_text(text)
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ module ashtarak_ctx_tb;
   localparam int LINKS          = 4;
   localparam int DATA_IDS       = 16;
   localparam int LATENCY_CYCLES = 6;
+  localparam int RX_FIFO_DEPTH  = 16;
 
   localparam int MAX_SLOTS      = 4;
   localparam int SLOT_WORDS     = 64;
@@ -85,7 +86,7 @@ module ashtarak_ctx_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // software timing, in core cycles
-  localparam int LEAD_GUESS   = 6;
+  localparam int LEAD_GUESS   = 4;
   localparam int MARGIN       = 6;
   localparam int EARLY_LEAD   = 60;
 
@@ -1637,11 +1638,14 @@ module ashtarak_ctx_tb;
     int vec_in_errors;
     logic [31:0] value;
     longint end_cycle;
+    int stall_witness_most;
 
     if (plan[0] !== PLAN_TAG) begin
       error($sformatf("tests/cases/plan_%s.hex is missing or is not a plan", name));
       finish_run();
     end
+    if (plan[10] != RX_FIFO_DEPTH)
+      error($sformatf("tests/cases/plan_%s.hex was made for a receive FIFO of %0d words", name, plan[10]));
     plan_slots = int'(plan[1]);
     plan_flags = int'(plan[3]);
     loop_delay = int'(plan[4]);
@@ -1726,13 +1730,25 @@ module ashtarak_ctx_tb;
     if (loopback && vec_errors != 0)
       error($sformatf("%0d looped-back vec_in tiles broke the vec_in rules", vec_errors));
 
+    // An early discard proves its link's level, a stall proves the level of one of the
+    // other released links, and only a lost word may show a full FIFO.
+    stall_witness_most = 0;
     for (int n = 0; n < LINKS; n++) begin
+      int least;
+      int most;
+      least = int'(plan[COUNTER_BASE + 26 + n]);
+      most = plan[COUNTER_BASE + 6 * n + 3] == 0 ? RX_FIFO_DEPTH - 1 : RX_FIFO_DEPTH;
       read_register(link_register(n, REG_HIGH_WATER), value);
-      if (value > 32 || (plan[COUNTER_BASE + 6 * n + 3] == 0 && value > 31))
-        error($sformatf("HIGH_WATER of link %0d reads %0d", n, value));
+      if (int'(value) < least || int'(value) > most)
+        error($sformatf("HIGH_WATER of link %0d reads %0d, expected %0d to %0d", n, value, least, most));
+      if (plan[COUNTER_BASE + 30][n] && int'(value) > stall_witness_most)
+        stall_witness_most = int'(value);
       $display("NOTE link %0d: LATE %0d EARLY %0d STALL %0d OVERFLOW %0d HEADER_ERRORS %0d CRC_ERRORS %0d HIGH_WATER %0d", n,
                counts[n][0], counts[n][1], counts[n][2], counts[n][3], counts[n][4], counts[n][5], value);
     end
+    if (stall_witness_most < int'(plan[COUNTER_BASE + 31]))
+      error($sformatf("a stall drop needs %0d words on another link, but HIGH_WATER of links %04b reaches %0d",
+                      plan[COUNTER_BASE + 31], plan[COUNTER_BASE + 30][3:0], stall_witness_most));
     $display("NOTE DEADLINE_MISSES %0d, VEC_IN_ERRORS %0d, vec_out tiles at least %0d cycles apart", deadline,
              vec_in_errors, tile_spacing_least);
 
@@ -1922,7 +1938,7 @@ module ashtarak_ctx_tb;
       frame.gap = 0;
       frame.skip = 0;
       frame.burst = 0;
-      frame.start_edge = header_edge(timer_mod(4000 - 12), strobe, 4000, 0);
+      frame.start_edge = header_edge(timer_mod(4000 - MARGIN), strobe, 4000, 0);
       add_frame(n, frame);
     end
     events_sent = 300;
@@ -1969,6 +1985,14 @@ module ashtarak_ctx_tb;
     wait_cycle(strobe + 8000);
     expect_register(REG_LINK_STATE, 32'b01_11_10_10, "LINK_STATE with links 0 and 1 released, 2 dropped, 3 waiting");
     expect_register(link_register(2, 2), 32'd1, "STALL of link 2");
+
+    // links 0 and 1 held the drop level and never overflowed
+    read_register(link_register(0, REG_HIGH_WATER), first);
+    read_register(link_register(1, REG_HIGH_WATER), second);
+    if ((first < RX_FIFO_DEPTH - 6 && second < RX_FIFO_DEPTH - 6) || first >= RX_FIFO_DEPTH || second >= RX_FIFO_DEPTH)
+      error($sformatf("HIGH_WATER of links 0 and 1 reads %0d and %0d after the stall of link 2", first, second));
+    expect_register(link_register(0, 3), 32'd0, "OVERFLOW of link 0");
+    expect_register(link_register(1, 3), 32'd0, "OVERFLOW of link 1");
     read_register(link_register(3, REG_HEADER_TIME), value);
     if (!value[31] || signed_cycles(longint'(value[14:0]) - 4000 - 2000) < 0
         || signed_cycles(longint'(value[14:0]) - 4000 - 2000) > 30)
@@ -1984,7 +2008,7 @@ module ashtarak_ctx_tb;
     read_register(link_register(2, REG_HIGH_WATER), first);
     write_register(link_register(2, REG_HIGH_WATER), 32'hFFFF_FFFF);
     read_register(link_register(2, REG_HIGH_WATER), second);
-    if (first < 4 || first > 31 || second != 0)
+    if (first < 4 || first > RX_FIFO_DEPTH - 1 || second != 0)
       error($sformatf("HIGH_WATER of link 2 read %0d before and %0d after a clear", first, second));
     collect_latency();
     write_register(REG_LATENCY, 32'h0);
