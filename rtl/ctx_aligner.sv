@@ -43,9 +43,10 @@ module ctx_aligner #(
     localparam logic [7:0]             SYNC        = 8'hA5;
     localparam logic [LEVEL_WIDTH-1:0] EARLY_LEVEL = LEVEL_WIDTH'(DEPTH - 4);
     localparam logic [LEVEL_WIDTH-1:0] STALL_LEVEL = LEVEL_WIDTH'(DEPTH - 6);
-    localparam logic [3:0]             PACE_MAX    = 4'd8;
-    localparam logic [3:0]             PACE_GAIN   = 4'd4;
-    localparam logic [3:0]             PACE_COST   = 4'd5;
+    localparam logic [4:0]             PACE_MAX    = 5'd8;
+    localparam logic [4:0]             PACE_LIMIT  = 5'd16;
+    localparam logic [4:0]             PACE_GAIN   = 5'd4;
+    localparam logic [4:0]             PACE_COST   = 5'd5;
 
     typedef enum logic [1:0] {
         LINK_SEARCHING = 2'd0,
@@ -65,11 +66,17 @@ module ctx_aligner #(
     logic                   symbol_active;
     logic [13:0]            beat_index;
     logic                   tile_partial;
+    logic                   tile_last;
     logic                   last_beat;
     logic                   any_release;
-    logic [3:0]             pace;
+    logic [4:0]             pace;
+    logic [4:0]             pace_next;
     logic                   pace_ready;
     logic                   all_held;
+    logic                   starved;
+    logic [2:0]             spill;
+    logic [2:0]             spill_previous;
+    logic [2:0]             spill_earlier;
     logic                   beat;
 
     link_state_t            state [LINKS];
@@ -127,7 +134,8 @@ module ctx_aligner #(
     // ------------------------------------------------------------------------
     // The clear rises asynchronously with a link reset, so it is synchronized
     // before it ends a symbol. The FIFOs are already empty meanwhile, which
-    // only holds the beats and keeps waiting links from being released.
+    // holds the beats for two cycles and keeps waiting links from being
+    // released.
     ctx_sync #(
         .WIDTH (1)
     ) u_clear_sync (
@@ -169,33 +177,60 @@ module ctx_aligner #(
     // Beats and pace
     // ------------------------------------------------------------------------
     // A stalled link is dropped through its state register, so the beat
-    // decision itself sees only registers and the gather's ready.
+    // decision itself sees only registers and the gather's ready. When the
+    // clear is seen, the released links still read their cleared FIFOs, whose
+    // head registers are zero, so a beat in that cycle carries zero lanes.
     always_comb begin
         for (int link = 0; link < LINKS; link++) begin
             stall_now[link] = symbol_active & released[link] & ~head_valid[link] & |(stall_level & ~(LINKS'(1) << link));
         end
     end
 
-    assign all_held = &(~released | head_valid);
+    assign all_held = &(~released | head_valid) | clear_synced;
     assign pace_ready = pace >= PACE_COST;
-    assign beat = symbol_active & ~strobe & ~clear_start & pace_ready & gather_ready & all_held;
+    assign beat = symbol_active & ~strobe & pace_ready & gather_ready & all_held;
+    assign starved = symbol_active & ~strobe & pace_ready & gather_ready & ~all_held;
     assign last_beat = beat & (beat_index == LAST_BEAT);
+    assign tile_last = beat & (beat_index[7:0] == 8'd255);
     assign tile_partial = beat_index[7:0] != 8'd0;
     assign any_release = strobe & ~clear_synced & |(link_enable & waiting & head_valid);
+
+    // Credit lost at the cap
+    assign spill = starved ? 3'(pace - (PACE_MAX - PACE_GAIN)) : 3'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spill_previous <= '0;
+            spill_earlier <= '0;
+        end else begin
+            spill_previous <= spill;
+            spill_earlier <= spill_previous;
+        end
+    end
+
+    // The beats wait on the emptied FIFOs for the two cycles before the clear
+    // is seen. The credit that the cap dropped in those cycles is given back
+    // at the clear, so that the zero beats catch up and the tile cadence is
+    // kept. Credit above the cap is dropped at the end of a tile, so that the
+    // next tile still takes at least 319 cycles.
+    always_comb begin
+        pace_next = beat ? pace + PACE_GAIN - PACE_COST : pace + PACE_GAIN;
+        if (clear_start && symbol_active) begin
+            pace_next = pace_next + 5'(spill_previous) + 5'(spill_earlier);
+        end
+        if ((!beat || tile_last) && pace_next > PACE_MAX) begin
+            pace_next = PACE_MAX;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pace <= PACE_MAX;
-        end else if (beat) begin
-            pace <= pace + PACE_GAIN - PACE_COST;
-        end else if (pace > PACE_MAX - PACE_GAIN) begin
-            pace <= PACE_MAX;
         end else begin
-            pace <= pace + PACE_GAIN;
+            pace <= pace_next;
         end
     end
 
-    // A clear restarts the unfinished tile, which is then sent as zeros.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_active <= 1'b0;
@@ -203,16 +238,16 @@ module ctx_aligner #(
         end else if (strobe) begin
             symbol_active <= any_release;
             beat_index <= '0;
-        end else if (clear_start && symbol_active) begin
-            beat_index <= {beat_index[13:8], 8'd0};
         end else if (beat) begin
             symbol_active <= ~last_beat;
             beat_index <= beat_index + 14'd1;
         end
     end
 
-    assign tile_abandon = (strobe | clear_start) & symbol_active & tile_partial;
-    assign tile_zero = 1'b0;
+    // A clear keeps the beat count and zeroes the tile being filled, since
+    // its earlier beats carry samples. The gather sends it at its usual time.
+    assign tile_zero = clear_start & symbol_active & ~strobe & tile_partial;
+    assign tile_abandon = strobe & symbol_active & tile_partial;
 
     assign beat_valid = beat;
     assign beat_first = beat & (beat_index == 14'd0);
@@ -368,14 +403,25 @@ module ctx_aligner #(
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    // A beat costs one credit net and the credit never exceeds eight, so no
-    // five beats fall in five consecutive cycles. The reset only disables the
-    // checks here.
+    // Simulation can start from any register values, so the checks wait for
+    // a reset. The flag is two-state and starts at zero, and synthesis removes
+    // it with the assertions.
+    bit reset_seen;
+
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk) begin
-        if (rst_n) begin
-            pace_bound : assert (pace <= PACE_MAX);
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Credit above eight follows only a clear, which leaves no released link
+    // to starve before the next strobe.
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+            pace_bound : assert (pace <= PACE_LIMIT);
             pace_paid : assert (!beat_valid || pace >= PACE_COST);
+            spill_bound : assert (!starved || pace <= PACE_MAX);
             pop_held : assert ((fifo_pop & fifo_empty) == 4'd0);
         end
     end
