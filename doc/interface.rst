@@ -346,7 +346,9 @@ Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its own clock. While a domain
 is in reset, no port behind it accepts a transfer and its outputs are zero.
 Each FIFO between two domains is cleared on both sides when either domain is
-reset, and the side that was not reset sees the clear. The effect of each
+reset. The side that was not reset sees the clear on its own clock, asserted
+and released two cycles after the other domain's reset pin changes, so its
+running logic never sees the FIFO change inside a cycle. The effect of each
 reset alone is given below.
 
 +------------+-------------------------------------------------------------------+

@@ -108,7 +108,8 @@ module ashtarak_ctx #(
     logic core_reset_n;
     logic link_reset_n;
     logic axi_reset_n;
-    logic fifo_reset_in_n;
+    logic link_clear_n;
+    logic core_clear_n;
     logic core_fifo_reset_n;
     logic link_fifo_reset_n;
     logic fifo_clear;
@@ -134,23 +135,30 @@ module ashtarak_ctx #(
         .rst_n_out (axi_reset_n)
     );
 
-    // Either domain's reset clears both sides of every FIFO
-    assign fifo_reset_in_n = core_rst_n & link_rst_n;
-
-    ctx_reset_sync u_core_fifo_reset_sync (
+    // FIFO clears
+    // Either domain's reset clears both sides of every FIFO. The reset of the
+    // other domain is asserted on this side's clock, so that the FIFO head
+    // and the aligner, which keep running, see the clear in the same cycle.
+    ctx_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_core_fifo_reset_sync (
         .clk       (core_clock),
-        .rst_n_in  (fifo_reset_in_n),
+        .rst_n_in  (link_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (core_fifo_reset_n)
+        .rst_n_out (link_clear_n)
     );
 
-    ctx_reset_sync u_link_fifo_reset_sync (
+    ctx_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_link_fifo_reset_sync (
         .clk       (link_clock),
-        .rst_n_in  (fifo_reset_in_n),
+        .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (link_fifo_reset_n)
+        .rst_n_out (core_clear_n)
     );
 
+    assign core_fifo_reset_n = core_reset_n & link_clear_n;
+    assign link_fifo_reset_n = link_reset_n & core_clear_n;
     assign fifo_clear = ~core_fifo_reset_n;
 
     // ------------------------------------------------------------------------
