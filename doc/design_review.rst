@@ -65,7 +65,7 @@ changed unless a reason is given. The last column names the testbench run
 | R14 | A 60 um channel between the rows would      | medium   | 60 um between neighbours in a row; the   | floorplan check, global route  |
 |     | carry both read paths at 98 percent.        |          | central channel is about 590 um.         |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R15 | Dropping a lagging link lets the others     | high     | The aligner paces beats at four in five  | ``skew``, aligner model        |
+| R15 | Dropping a lagging link lets the others     | high     | The aligner paces beats at four in five  | ``skew``, tile handoff model   |
 |     | drain 30 cycles early, so later vec_in      |          | cycles, also on zero lanes.              |                                |
 |     | tiles break the schedule for all lines.     |          |                                          |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -73,7 +73,7 @@ changed unless a reason is given. The last column names the testbench run
 |     | completes a frame with the wrong tones.     |          | vec_in_start; the framer abandons its    |                                |
 |     |                                             |          | frame; a start always begins a frame.    |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R17 | After a late tile, 316-cycle spacing lets   | high     | The slot moves with a late tile:         | ``vec_in``, tile handoff model |
+| R17 | After a late tile, 316-cycle spacing lets   | high     | The slot moves with a late tile:         | ``vec_in``                     |
 |     | tiles outrun the links until a buffer is    |          | ``max(slot, start) + 320``, carried      |                                |
 |     | overwritten.                                |          | across symbols.                          |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -198,20 +198,25 @@ behaviour in each state is as follows.
 | searching   | Words are popped and discarded until a start-flagged word      |
 |             | reaches the head. A header that passes its check is kept at    |
 |             | the head, its arrival time is stored in HEADER_TIME, and the   |
-|             | link is waiting. A failing one is counted and discarded.       |
+|             | link is waiting. A failing one is counted and discarded. A     |
+|             | good header that reaches the head with the FIFO at             |
+|             | ``RX_FIFO_DEPTH - 4`` words or more is discarded at once and   |
+|             | the link counts early.                                         |
 +-------------+----------------------------------------------------------------+
 | waiting     | The header is held at the head. If the FIFO level reaches      |
 |             | ``RX_FIFO_DEPTH - 4`` before the strobe, the header is         |
 |             | discarded, the link counts early and searches again.           |
 +-------------+----------------------------------------------------------------+
 | released    | The header has been popped at the strobe. Sample words are     |
-|             | popped in lockstep with the other released links, then the CRC |
-|             | word is popped and checked, and the link searches again.       |
+|             | popped in lockstep with the other released links. From the     |
+|             | cycle after the last beat the CRC word is popped and checked,  |
+|             | and the link searches again.                                   |
 +-------------+----------------------------------------------------------------+
 
 The link enables are sampled at each strobe. At the strobe, every enabled
-waiting link is released. Every other enabled link counts late and is put in
-(or left in) the searching state. A disabled link searches and waits like the
+waiting link is released. Every other link is put in (or left in) the
+searching state, a link still released from the previous symbol (waiting for
+its CRC word) included, and counts late if it is enabled. A disabled link searches and waits like the
 others, but it is never released and counts no late, early or stall event.
 If no link is released at a strobe, no symbol begins.
 
@@ -221,10 +226,10 @@ If no link is released at a strobe, no symbol begins.
 A beat is one word from each released link, popped together. Its lane for a
 late, disabled or dropped link is zero. A beat is issued when every released
 link that is not dropped holds a word, the gather can accept it and the pace
-allows it. The pace is a credit ``k`` from 0 to 8 that gains 4 in every core
+allows it, and never in a strobe cycle. The pace is a credit ``k`` from 0 to 8 that gains 4 in every core
 cycle and loses 5 for each beat, and a beat needs ``k`` of 5 or more. Beats
 therefore leave at most four in five core cycles, which is the links' own
-rate, and consecutive tiles complete at least 319 cycles apart. When every
+rate, and consecutive tiles complete at least 320 cycles apart. When every
 lane is zero the symbol goes on at the pace with zero beats, so the tile
 cadence at vec_out never depends on which links are present.
 
@@ -247,8 +252,13 @@ for the next header.
 |                                           |                    | and checked for the next strobe      |
 +-------------------------------------------+--------------------+--------------------------------------+
 
-A word that follows a loss on a link that is not released counts an overflow
-and is otherwise treated as usual.
+A stall drop applies only while beats remain. A link that is empty after
+the last beat waits for its CRC word until the next strobe. A word that
+follows a loss on a link that is not released counts an overflow and is
+otherwise treated as usual. A header that follows a loss is released as
+usual, because the lost words belong to the previous frame, and OVERFLOW
+counts when it is popped. When a beat meets a start-flagged word with a loss
+mark, CRC_ERRORS counts and the header keeps its mark.
 
 4.6 Deadline
 ------------
@@ -256,7 +266,8 @@ and is otherwise treated as usual.
 A symbol whose 16,384 beats are not all issued at the next strobe counts a
 deadline miss. Its unfinished tile is abandoned and never appears at
 vec_out, the rest of the symbol is not sent, every released link searches
-again, and the strobe then releases the waiting links as usual.
+again, and the strobe then releases the waiting links as usual. The next
+symbol's first tile refills the abandoned tile buffer from its first beat.
 
 4.7 Vector output
 -----------------
@@ -348,7 +359,8 @@ is in reset, no port behind it accepts a transfer and its outputs are zero.
 Each FIFO between two domains is cleared on both sides when either domain is
 reset. The side that was not reset sees the clear on its own clock, asserted
 and released two cycles after the other domain's reset pin changes, so its
-running logic never sees the FIFO change inside a cycle. The effect of each
+running logic never sees the FIFO change inside a cycle. The aligner sees
+the clear no later than the first word written after the reset. The effect of each
 reset alone is given below.
 
 +------------+-------------------------------------------------------------------+

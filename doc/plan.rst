@@ -97,8 +97,11 @@ the first pop (one) and the read pointer's return through the link side's
 synchronizer (two link cycles). That is about 71 ns, or five link words at
 the full rate, so the healthy FIFO reaches 15 of its 16 words at worst. With
 a threshold of depth less 4, one clock phase in four overflowed by one word,
-which is why the threshold is depth less 6. A link that runs 8 words ahead
-is seen with at most 9 words, below the threshold.
+which is why the threshold is depth less 6. The first beat without the
+dropped lane leaves one cycle after the decision, and the margin holds
+without that cycle too. A link that runs 8 words ahead is seen with at most
+9 words, below the threshold. A waiting link can fill all 16 words before an
+early discard takes effect, but it loses none.
 
 The depth was planned at 32 and may lie between 16 and 32. It is the
 parameter that moves the size most, and it is set to the value that brings
@@ -142,6 +145,12 @@ below.
 The latency is 6 cycles for every tile against the specification's bound of
 7. ``ctx_gather`` and ``ctx_scatter`` assert it, and ``ctx_status`` measures
 it into the LATENCY register.
+
+A tile buffer is free for refilling from the cycle in which its last read
+address is registered. A beat taken then reaches the array three registers
+later, after the last read. At the pace, the next tile's first beat for a
+buffer comes no sooner than 319 cycles after its previous last write, and the
+buffer is free 257 cycles after it, so the fill never waits in practice.
 
 3.4 Scatter drain margin
 ------------------------
