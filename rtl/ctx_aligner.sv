@@ -43,10 +43,9 @@ module ctx_aligner #(
     localparam logic [7:0]             SYNC        = 8'hA5;
     localparam logic [LEVEL_WIDTH-1:0] EARLY_LEVEL = LEVEL_WIDTH'(DEPTH - 4);
     localparam logic [LEVEL_WIDTH-1:0] STALL_LEVEL = LEVEL_WIDTH'(DEPTH - 6);
-    localparam logic [4:0]             PACE_MAX    = 5'd8;
-    localparam logic [4:0]             PACE_LIMIT  = 5'd16;
-    localparam logic [4:0]             PACE_GAIN   = 5'd4;
-    localparam logic [4:0]             PACE_COST   = 5'd5;
+    localparam logic [3:0]             PACE_MAX    = 4'd8;
+    localparam logic [3:0]             PACE_GAIN   = 4'd4;
+    localparam logic [3:0]             PACE_COST   = 4'd5;
 
     typedef enum logic [1:0] {
         LINK_SEARCHING = 2'd0,
@@ -59,24 +58,17 @@ module ctx_aligner #(
     logic [14:0]            hold_count;
     logic                   hold_done;
     logic                   strobe;
-    logic                   clear_synced;
     logic                   clear_previous;
     logic                   clear_start;
 
     logic                   symbol_active;
     logic [13:0]            beat_index;
     logic                   tile_partial;
-    logic                   tile_last;
     logic                   last_beat;
     logic                   any_release;
-    logic [4:0]             pace;
-    logic [4:0]             pace_next;
+    logic [3:0]             pace;
     logic                   pace_ready;
     logic                   all_held;
-    logic                   starved;
-    logic [2:0]             spill;
-    logic [2:0]             spill_previous;
-    logic [2:0]             spill_earlier;
     logic                   beat;
 
     link_state_t            state [LINKS];
@@ -132,28 +124,19 @@ module ctx_aligner #(
     // ------------------------------------------------------------------------
     // FIFO clear
     // ------------------------------------------------------------------------
-    // The clear rises asynchronously with a link reset, so it is synchronized
-    // before it ends a symbol. The FIFOs are already empty meanwhile, which
-    // holds the beats for two cycles and keeps waiting links from being
-    // released.
-    ctx_sync #(
-        .WIDTH (1)
-    ) u_clear_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (fifo_clear),
-        .q     (clear_synced)
-    );
-
+    // The clear of a link reset is asserted and released on this clock, at
+    // the edge that empties the FIFO read sides, so it is used as a plain
+    // level. The FIFOs read as empty while it is high, so a strobe then
+    // releases no link. A core reset resets the aligner as well.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_previous <= 1'b0;
         end else begin
-            clear_previous <= clear_synced;
+            clear_previous <= fifo_clear;
         end
     end
 
-    assign clear_start = clear_synced & ~clear_previous;
+    assign clear_start = fifo_clear & ~clear_previous;
 
     // ------------------------------------------------------------------------
     // Link heads
@@ -177,57 +160,32 @@ module ctx_aligner #(
     // Beats and pace
     // ------------------------------------------------------------------------
     // A stalled link is dropped through its state register, so the beat
-    // decision itself sees only registers and the gather's ready. When the
-    // clear is seen, the released links still read their cleared FIFOs, whose
-    // head registers are zero, so a beat in that cycle carries zero lanes.
+    // decision itself sees only registers and the gather's ready. In the
+    // first cycle of a clear the released links still read their FIFOs, which
+    // are held empty with zero head registers, so a beat then carries zero
+    // lanes.
     always_comb begin
         for (int link = 0; link < LINKS; link++) begin
             stall_now[link] = symbol_active & released[link] & ~head_valid[link] & |(stall_level & ~(LINKS'(1) << link));
         end
     end
 
-    assign all_held = &(~released | head_valid) | clear_synced;
+    assign all_held = &(~released | head_valid) | fifo_clear;
     assign pace_ready = pace >= PACE_COST;
     assign beat = symbol_active & ~strobe & pace_ready & gather_ready & all_held;
-    assign starved = symbol_active & ~strobe & pace_ready & gather_ready & ~all_held;
     assign last_beat = beat & (beat_index == LAST_BEAT);
-    assign tile_last = beat & (beat_index[7:0] == 8'd255);
     assign tile_partial = beat_index[7:0] != 8'd0;
-    assign any_release = strobe & ~clear_synced & |(link_enable & waiting & head_valid);
-
-    // Credit lost at the cap
-    assign spill = starved ? 3'(pace - (PACE_MAX - PACE_GAIN)) : 3'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            spill_previous <= '0;
-            spill_earlier <= '0;
-        end else begin
-            spill_previous <= spill;
-            spill_earlier <= spill_previous;
-        end
-    end
-
-    // The beats wait on the emptied FIFOs for the two cycles before the clear
-    // is seen. The credit that the cap dropped in those cycles is given back
-    // at the clear, so that the zero beats catch up and the tile cadence is
-    // kept. Credit above the cap is dropped at the end of a tile, so that the
-    // next tile still takes at least 319 cycles.
-    always_comb begin
-        pace_next = beat ? pace + PACE_GAIN - PACE_COST : pace + PACE_GAIN;
-        if (clear_start && symbol_active) begin
-            pace_next = pace_next + 5'(spill_previous) + 5'(spill_earlier);
-        end
-        if ((!beat || tile_last) && pace_next > PACE_MAX) begin
-            pace_next = PACE_MAX;
-        end
-    end
+    assign any_release = strobe & |(link_enable & waiting & head_valid);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pace <= PACE_MAX;
+        end else if (beat) begin
+            pace <= pace + PACE_GAIN - PACE_COST;
+        end else if (pace > PACE_MAX - PACE_GAIN) begin
+            pace <= PACE_MAX;
         end else begin
-            pace <= pace_next;
+            pace <= pace + PACE_GAIN;
         end
     end
 
@@ -245,7 +203,8 @@ module ctx_aligner #(
     end
 
     // A clear keeps the beat count and zeroes the tile being filled, since
-    // its earlier beats carry samples. The gather sends it at its usual time.
+    // its earlier beats carry samples. The zero beats go on at the pace, so
+    // the gather sends that tile at its usual time.
     assign tile_zero = clear_start & symbol_active & ~strobe & tile_partial;
     assign tile_abandon = strobe & symbol_active & tile_partial;
 
@@ -272,7 +231,7 @@ module ctx_aligner #(
             crc_error_event[link] = 1'b0;
             seen_event[link] = 1'b0;
 
-            if (clear_synced) begin
+            if (fifo_clear) begin
                 state_next[link] = LINK_SEARCHING;
                 late_event[link] = strobe & link_enable[link];
             end else if (strobe) begin
@@ -415,13 +374,10 @@ module ctx_aligner #(
         end
     end
 
-    // Credit above eight follows only a clear, which leaves no released link
-    // to starve before the next strobe.
     always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
-            pace_bound : assert (pace <= PACE_LIMIT);
+            pace_bound : assert (pace <= PACE_MAX);
             pace_paid : assert (!beat_valid || pace >= PACE_COST);
-            spill_bound : assert (!starved || pace <= PACE_MAX);
             pop_held : assert ((fifo_pop & fifo_empty) == 4'd0);
         end
     end

@@ -387,7 +387,8 @@ module ctx_gather (
     // Latency check
     // ------------------------------------------------------------------------
     // Neither Icarus nor Verilator takes a sequence delay in a property, so the
-    // check keeps its own history of tile_done. Synthesis removes it.
+    // check keeps its own history of tile_done. Synthesis removes the history
+    // and the flag below with the assertion.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             latency_history <= '0;
@@ -396,6 +397,22 @@ module ctx_gather (
         end
     end
 
-    latency_six_cycles : assert property (@(posedge clk) latency_history[5] == first_word);
+    // Simulation can start from any register values, so the check waits for
+    // a reset. The flag is two-state and starts at zero.
+    bit reset_seen;
+
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+            latency_six_cycles : assert (latency_history[5] == first_word);
+        end
+    end
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule
