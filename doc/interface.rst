@@ -386,7 +386,9 @@ reset alone is given below.
 |            | in the first axi_clk cycle after the synchronized reset ends.     |
 +------------+-------------------------------------------------------------------+
 
-In test_mode the reset pins act directly, without their synchronizers.
+A reset pulse must last at least two cycles of each clock of the block, so
+that both sides of every FIFO see it. In test_mode the reset pins act
+directly, without their synchronizers.
 
 7. Registers
 ============
