@@ -369,9 +369,7 @@ state it.
 |     | 320 cycles at full size.                    |                                                 |               |
 +-----+---------------------------------------------+-------------------------------------------------+---------------+
 
-``ctx_aligner`` and ``ctx_gather`` follow every row except M3.
-``ctx_aligner`` puts a good header that reaches the head at the early level
-in the waiting state, and a strobe in the next cycle releases it.
+``ctx_aligner`` and ``ctx_gather`` follow every row.
 
 6. Failing variants
 ===================

@@ -250,7 +250,12 @@ module ctx_aligner #(
                         if (!symbol_active) begin
                             state_next[link] = LINK_SEARCHING;
                         end
-                        if (head_valid[link] && fifo_start[link] && header_good[link]) begin
+                        // A header that arrives at the early level would
+                        // let the FIFO fill before a strobe could release it.
+                        if (head_valid[link] && fifo_start[link] && header_good[link] && early_level[link]) begin
+                            pop[link] = 1'b1;
+                            early_event[link] = link_enable[link];
+                        end else if (head_valid[link] && fifo_start[link] && header_good[link]) begin
                             state_next[link] = LINK_WAITING;
                             seen_event[link] = 1'b1;
                         end else if (head_valid[link]) begin
