@@ -32,6 +32,7 @@ FIRST_MARGIN  = 5            # header lead guessed for slot 0, before any HEADER
 MARGIN        = 6            # header lead once HEADER_TIME is known
 EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
 AXI_DELAY     = 4            # bench issue to register write, roughly
+QUIET_CYCLES  = 3000         # cycles after a run in which the bench clears the counters
 LOOPBACK      = 40
 
 ACTIONS = {"none": 0, "on": 1, "late": 2, "early": 3, "badsync": 4, "badlink": 5, "crcbad": 6,
@@ -158,17 +159,25 @@ def runs():
                                      Slot(stalled, enables=0xF, enable_write=5000)],
                      data_base=12, ppm=30, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=9500))
 
-    # in slot 1 link 0 alone runs at the full rate of a 2 percent fast clock, and its FIFO
-    # overflows after about 500 beats; the pointer crossings move that by a few words
+    # In slot 1 link 0 alone runs at the full rate of a 2 percent fast clock, and its FIFO
+    # overflows after about 500 beats; the pointer crossings move that by a few words.
+    # In slot 2 the next header of link 3 reaches the head while link 2, the only other
+    # released link, is empty. No beat reaches the header, so the next strobe finds the
+    # symbol unfinished with link 3 still released.
     errors = [Action("badsync"), Action("badlink"), Action("crcbad"), Action("premature", 9000)]
-    overflow = [Action("on", full_rate=True), Action("on"), Action("on"), Action("continue")]
-    plans.append(Run("errors", [Slot(errors, margin=FIRST_MARGIN), Slot(overflow)],
-                     data_base=14, ppm=20000, skip=51, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=5000,
+    overflow = [Action("on", full_rate=True), Action("crcbad"), Action("on"), Action("continue")]
+    held = [Action("badlink"), Action("badsync"), Action("stop", 6000), Action("premature", 6000)]
+    quiet = [Action("none") for _ in range(model.LINKS)]
+    plans.append(Run("errors", [Slot(errors, margin=FIRST_MARGIN), Slot(overflow), Slot(held), Slot(quiet)],
+                     data_base=14, ppm=20000, skip=51, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=3000,
                      drop_tolerance={(1, 0): 300}, phase=2600))
 
     # The links gain about 1.6 words on the aligner's pace in a symbol. At 500 ppm they
     # gained 8 and overflowed a 16-word FIFO, which is right for a clock that far off.
-    plans.append(Run("loopback_fast", [Slot(on_all(), margin=FIRST_MARGIN), Slot(on_all())],
+    # Links 1 and 3 send a bad CRC word. Link 3 runs three words ahead of link 0 in
+    # slot 0, so its CRC word waits at the head when the symbol ends.
+    crc_errors = [Action("on"), Action("crcbad"), Action("on"), Action("crcbad")]
+    plans.append(Run("loopback_fast", [Slot(crc_errors, margin=FIRST_MARGIN), Slot(on_all())],
                      data_base=1, ppm=100, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=13100))
     stalled = [Action("on"), Action("on"), Action("stop", 12002), Action("on")]
     plans.append(Run("loopback_slow", [Slot(stalled, margin=FIRST_MARGIN), Slot(on_all())],
@@ -231,7 +240,7 @@ def slot_frames(run, grid):
     return frames, sent
 
 
-def simulate(run):
+def simulate(run, extra=0):
     grid = [number * P for number in range(len(run.slots))]
     if any(slot.offset_delta for slot in run.slots):
         grid = offset_grid(run)
@@ -255,7 +264,7 @@ def simulate(run):
             receiver.write_offset(begin, 0)
             receiver.write_enables(begin + slot.reset_length + AXI_DELAY, run.slots[number + 1].enables if number + 1 < len(run.slots) else slot.enables)
             receiver.write_offset(begin + slot.reset_length + AXI_DELAY + 2, offset)
-    end = grid[-1] + run.end
+    end = grid[-1] + run.end + extra
     start = -FIRST_OFFSET - 10
     rebase = [number for number, slot in enumerate(run.slots) if slot.rebase]
     if rebase:
@@ -353,12 +362,19 @@ def exact_spacing(receiver, grid, number, slot):
     return SPACING_PACE
 
 
+def counter_values(receiver):
+    return [link.counts for link in receiver.links], receiver.deadline_misses
+
+
 def plan_words(run):
     grid, sent, receiver = simulate(run)
+    # The bench clears every counter after the run and expects 0, where no event follows.
+    _, _, later = simulate(run, extra=QUIET_CYCLES)
+    quiet = QUIET_CYCLES if counter_values(later) == counter_values(receiver) else 0
     lanes = expected_lanes(run, grid, sent, receiver)
     words = [0] * PLAN_WORDS
-    words[0:11] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
-                   FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN, run.phase, model.RX_FIFO_DEPTH]
+    words[0:12] = [PLAN_TAG, len(run.slots), run.ppm & model.MASK32, run.flags, LOOPBACK,
+                   FIRST_OFFSET, run.skip, run.end, FIRST_MARGIN, run.phase, model.RX_FIFO_DEPTH, quiet]
     for number, slot in enumerate(run.slots):
         base = 16 + number * SLOT_WORDS
         begins, low, high, lane_list = lanes[number]

@@ -1150,6 +1150,21 @@ module ashtarak_ctx_tb;
                                     || s_axi_arready || s_axi_rvalid || s_axi_rdata != 0 || s_axi_rresp != 0))
       error("AXI outputs are not zero during the axi reset");
 
+  // Registered outputs change only at a rising edge of their clock, or when their reset asserts.
+  for (genvar n = 0; n < LINKS; n++) begin : g_link_edge
+    always @(tx_data[n], tx_start[n], tx_valid[n])
+      if (checks_on && link_rst_n && !link_clk)
+        error($sformatf("link_tx%0d changed while link_clk was low", n));
+  end
+
+  always @(vec_out_data, vec_out_start, vec_out_valid)
+    if (checks_on && core_rst_n && !core_clk)
+      error("vec_out changed while core_clk was low");
+
+  always @(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp)
+    if (checks_on && axi_rst_n && !axi_clk)
+      error("an AXI output changed while axi_clk was low");
+
   // ===========================================================================
   // AXI master
   // ===========================================================================
@@ -1362,6 +1377,26 @@ module ashtarak_ctx_tb;
     deadline = int'(value);
     read_register(REG_VEC_ERRORS, value);
     vec_in_errors = int'(value);
+  endtask
+
+  // A read before the clear shows that no earlier write cleared the counter.
+  task automatic clear_counter(input logic [11:0] address, input int expected, input string name);
+    expect_register(address, 32'(expected), {name, " before its clear"});
+    write_register(address, {16'hFFFF, 4'h0, address});
+    expect_register(address, 32'h0, {name, " after a write"});
+  endtask
+
+  // Writes to the registers below 0x014 clear nothing.
+  task automatic write_low_registers();
+    logic [31:0] enables;
+    logic [31:0] offset;
+    read_register(REG_LINK_ENABLE, enables);
+    read_register(REG_SYM_OFFSET, offset);
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    write_register(REG_LINK_ENABLE, enables);
+    write_register(REG_SYM_OFFSET, offset);
+    write_register(REG_LINK_STATE, 32'hFFFF_FFFF);
+    write_register(REG_SYMBOL_TIMER, 32'hFFFF_FFFF);
   endtask
 
   function automatic string counter_name(int index);
@@ -1752,6 +1787,19 @@ module ashtarak_ctx_tb;
     $display("NOTE DEADLINE_MISSES %0d, VEC_IN_ERRORS %0d, vec_out tiles at least %0d cycles apart", deadline,
              vec_in_errors, tile_spacing_least);
 
+    // The model gives no counter event for plan[11] cycles after the run, so every counter clears to 0.
+    if (plan[11] != 0) begin
+      write_low_registers();
+      clear_counter(REG_DEADLINE, deadline, "DEADLINE_MISSES");
+      clear_counter(REG_VEC_ERRORS, vec_in_errors, "VEC_IN_ERRORS");
+      for (int n = 0; n < LINKS; n++)
+        for (int index = 0; index < 6; index++)
+          clear_counter(link_register(n, index), counts[n][index], $sformatf("%s of link %0d", counter_name(index), n));
+      if (cycle > end_cycle + longint'(plan[11]))
+        error($sformatf("the counter clears ended %0d cycles after the run, later than the model's %0d", cycle - end_cycle,
+                        plan[11]));
+    end
+
     // a full transmit symbol that began a symbol period before the end must have left every link
     for (int symbol = 0; symbol < tx_symbols; symbol++)
       if (!tx_cut[symbol] && tx_tiles[symbol] == TILES && tx_vec_start[symbol] + SYMBOL_CYCLES < end_cycle)
@@ -1824,6 +1872,14 @@ module ashtarak_ctx_tb;
                           tx_crc_word[symbol][n], tx_crc_seen[symbol][n], crc));
       end
     collect_latency();
+
+    // vec_in and the links are quiet now, so the clears leave nothing behind
+    read_register(REG_LATENCY, value);
+    write_low_registers();
+    expect_register(REG_LATENCY, value, "LATENCY after writes to the registers below it");
+    clear_counter(REG_VEC_ERRORS, int'(vec_plan[2]), "VEC_IN_ERRORS");
+    write_register(REG_LATENCY, 32'h0);
+    expect_register(REG_LATENCY, 32'h00FF_00FF, "LATENCY after a write");
     print_latency();
   endtask
 
