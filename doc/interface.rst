@@ -316,9 +316,9 @@ VEC_IN_ERRORS.
 
 A word with vec_in_start always begins a tile, and a tile that it
 interrupts counts as gapped. Words that arrive while vec_in is ignored after
-a reset are not counted. The zero beats of discarded tiles queue behind the
-tile that is draining, up to four tiles deep. A discarded tile beyond that
-is counted but sends nothing, which only a precoder sending more than about
+a reset are not counted. The zero beats of discarded tiles queue with the
+tile that is draining, up to four tiles in all, the draining tile included.
+A discarded tile beyond that is counted but sends nothing, which only a precoder sending more than about
 ten early tiles back to back can cause. The LATENCY register measures
 accepted tiles only.
 
