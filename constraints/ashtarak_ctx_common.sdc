@@ -76,6 +76,36 @@ if {$ctx_mode in {shift capture flow}} {
 }
 
 # ------------------------------------------------------------------------------
+# Ports held still
+# ------------------------------------------------------------------------------
+# A mode holds the interfaces that it does not use: the scan ports in
+# functional operation, the functional ports while the chains shift, and the
+# AXI ports while the tester holds their clock in capture.
+set held_inputs  {}
+set held_outputs {}
+if {$ctx_mode eq "func"} {
+    set held_inputs  [get_ports scan_in*]
+    set held_outputs [get_ports scan_out*]
+}
+if {$ctx_mode eq "shift"} {
+    set held_inputs  [get_ports -filter "direction == input" {link_rx* vec_in* s_axi_*}]
+    set held_outputs [get_ports -filter "direction == output" {link_tx* vec_out* s_axi_*}]
+}
+if {$ctx_mode eq "capture"} {
+    set held_inputs  [get_ports -filter "direction == input" s_axi_*]
+    set held_outputs [get_ports -filter "direction == output" s_axi_*]
+}
+if {[llength $held_inputs]} {
+    # A held input is static, so like a reset it keeps a one-period bound
+    # and no hold check.
+    set_max_delay 11.322 -ignore_clock_latency -from $held_inputs
+    set_false_path -hold -from $held_inputs
+    # A held output is ignored by the tester or the chip, and is bounded the same way.
+    set_max_delay 11.322 -ignore_clock_latency -to $held_outputs
+    set_false_path -hold -to $held_outputs
+}
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 # Link FIFOs: Gray pointers through two-stage synchronizers, and FIFO words
@@ -102,12 +132,15 @@ if {$ctx_mode eq "func"} {
     set_false_path -hold -from [get_ports scan_en]
 }
 
-# In capture the axi domain runs on scan_clk, which the tester holds while
-# the OCCs give their two pulses. The register paths into and out of the
-# core domain are quasi-static then and keep a one-period bound.
+# In capture the axi domain and the scan ports run on scan_clk, which the
+# tester holds while the OCCs give their two pulses. Paths between scan_clk
+# and the core and link domains are quasi-static then and keep a one-period
+# bound.
 if {$ctx_mode eq "capture"} {
-    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks core_clk]
-    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks scan_clk]
-    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks scan_clk]
+    foreach domain {core_clk link_clk} {
+        set_max_delay 11.322 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks $domain]
+        set_max_delay 11.322 -ignore_clock_latency -from [get_clocks $domain] -to [get_clocks scan_clk]
+        set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks $domain]
+        set_false_path -hold -from [get_clocks $domain] -to [get_clocks scan_clk]
+    }
 }

@@ -19,6 +19,10 @@ export CTX_ROOT CTX_BUILD CTX_SRAM
 export NUM_CORES = 6
 export OR_SEED   = 1
 
+# The stock metrics reports time paths from every input, and those through
+# the OCC clock muxes never end.
+export SKIP_REPORT_METRICS = 1
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
@@ -29,7 +33,7 @@ export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(CTX_ROOT)/constraints/ashtarak_ctx_flow.sdc
 
 # ------------------------------------------------------------------------------
-# Libraries and corners
+# Corners
 # ------------------------------------------------------------------------------
 # The SRAM has a typical view only. Its run-time copy serves both corners
 # and is derated in the SDC.
@@ -53,7 +57,6 @@ export ABC_AREA               = 1
 export ADDER_MAP_FILE        :=
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 11322
-export POST_SYNTH_TCL         = $(CTX_SCRIPTS)/keep_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -64,6 +67,10 @@ export CTX_ASPECT      = 0.5
 export CTX_OUTLINE = $(CTX_BUILD)/outline_$(or $(FLOW_VARIANT),base).mk
 -include $(CTX_OUTLINE)
 
+# Timing repair at the floorplan sees no buffering yet, and it ran for
+# many minutes without gain, so synthesis buffers are removed instead.
+export REMOVE_ABC_BUFFERS = 1
+
 export POST_FLOORPLAN_TCL  = $(CTX_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(CTX_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CTX_SCRIPTS)/macro_place.tcl
@@ -72,26 +79,49 @@ export TAPCELL_TCL         = $(CTX_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(CTX_SCRIPTS)/pdn.tcl
 
 # ------------------------------------------------------------------------------
-# Routing layers
+# Layers
 # ------------------------------------------------------------------------------
 # met5 carries power only
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
-export IO_PLACER_H           = met3
-export IO_PLACER_V           = met2
+export CTX_PIN_LAYER_H       = met3
+export CTX_PIN_LAYER_V       = met2
+export IO_PLACER_H           = $(CTX_PIN_LAYER_H)
+export IO_PLACER_V           = $(CTX_PIN_LAYER_V)
 export FASTROUTE_TCL         = $(CTX_SCRIPTS)/fastroute.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Timing repair at the floorplan, after the tree and at global route
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.15
+export TNS_END_PERCENT    = 100
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY        = 0.60
-export POST_GLOBAL_PLACE_TCL = $(CTX_SCRIPTS)/occ_place.tcl
-export GPL_TIMING_DRIVEN    = 1
-export TNS_END_PERCENT      = 100
-export HOLD_SLACK_MARGIN    = 0.15
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(CTX_SCRIPTS)/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(CTX_SCRIPTS)/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(CTX_SCRIPTS)/supply_connect.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree trial
+# Clocks
 # ------------------------------------------------------------------------------
+# The flow's own repair after the tree is skipped, because the port budgets
+# follow the built tree. The SDC is read again and repair runs in POST_CTS_TCL.
+export PRE_CTS_TCL            = $(CTX_SCRIPTS)/clock_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CTX_SCRIPTS)/clock_repair.tcl
+export CTX_FLOW_SDC           = $(CTX_ROOT)/constraints/ashtarak_ctx_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(CTX_SCRIPTS)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(CTX_SCRIPTS)/supply_connect.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

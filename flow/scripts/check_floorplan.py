@@ -212,29 +212,100 @@ check("scan_flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} p
 check("occ_not_scanned", not scanned_occ, f"{len(scanned_occ)} OCC flops are scan flops")
 
 
-def driver_through_buffers(net):
-    """The port or cell output that drives a net, looking back through buffers."""
+def enable_source(net):
+    """The port that drives a net through buffers and inverters, and whether it arrives inverted."""
+    inverted = False
     for _ in range(64):
         if net is None:
-            return None
-        if net.getBTerms():
-            return net.getBTerms()[0].getName()
-        drivers = [term for term in net.getITerms() if term.isOutput()]
+            return None, inverted
+        ports = [term for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName(), inverted
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
         if not drivers:
-            return None
+            return None, inverted
         inst = drivers[0].getInst()
-        if not re.match(r"sky130_fd_sc_hd__(clk)?buf_", inst.getMaster().getName()):
-            return f"{inst.getName()}/{drivers[0].getMTerm().getName()}"
+        master = inst.getMaster().getName()
+        if re.match(r"sky130_fd_sc_hd__(clk)?inv_", master):
+            inverted = not inverted
+        elif not re.match(r"sky130_fd_sc_hd__(clk)?buf_", master):
+            return f"{inst.getName()}/{drivers[0].getMTerm().getName()}", inverted
         net = inst.findITerm("A").getNet()
-    return None
+    return None, inverted
 
 
-enables = [inst.getName() for inst in scan if driver_through_buffers(inst.findITerm("SCE").getNet()) != "scan_en"]
+enables = [inst.getName() for inst in scan if enable_source(inst.findITerm("SCE").getNet()) != ("scan_en", False)]
 check("scan_enable", not enables, f"{len(enables)} scan flops not enabled from scan_en" + (f", first {enables[0]}" if enables else ""))
 
 looped = sum(1 for inst in scan if inst.findITerm("SCD").getNet() is not None
-             and inst.findITerm("SCD").getNet() == (inst.findITerm("Q") or inst.findITerm("Q_N")).getNet())
-stitched = looped < len(scan)
-print(f"INFO scan_chains             {'stitched' if stitched else 'not stitched yet'}: {looped} of {len(scan)} flops shift their own output")
+             and inst.findITerm("SCD").getNet() == inst.findITerm("Q").getNet())
+if looped == len(scan):
+    print(f"INFO scan_chains             not stitched yet: every flop shifts its own output")
+    finish()
+
+# ------------------------------------------------------------------------------
+# Scan chains, once stitched
+# ------------------------------------------------------------------------------
+BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|clkdlybuf)")
+ROOTS = {"u_core_occ/u_clock_mux/u_cell": "core", "u_link_occ/u_clock_mux/u_cell": "link", "u_axi_clock_mux/u_cell": "axi"}
+CHAIN_DOMAINS = ["core"] * 4 + ["link"] * 3 + ["axi"]
+
+
+def clock_domain(net):
+    """The domain whose clock mux drives a net, through buffers, inverters and clock gates."""
+    for _ in range(32):
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getName() in ROOTS:
+            return ROOTS[inst.getName()]
+        master = inst.getMaster().getName()
+        if not re.search(r"__(clk)?(buf|inv|dlygate|dlclkp|sdlclkp)", master):
+            return None
+        net = inst.findITerm("CLK" if "dlclkp" in master else "A").getNet()
+    return None
+
+
+def shift_loads(net):
+    """Scan inputs and scan outputs that a net reaches through buffers."""
+    found, nets = [], [net]
+    while nets:
+        current = nets.pop()
+        found += [("port", term.getName()) for term in current.getBTerms() if term.getName().startswith("scan_out")]
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            if term.getMTerm().getName() == "SCD":
+                found.append(("flop", inst))
+            elif BUFFER.match(inst.getMaster().getName()):
+                nets += [inst.findITerm("X").getNet()] if inst.findITerm("X").getNet() else []
+    return found
+
+
+chains, faults, seen = [], [], set()
+for index in range(8):
+    term = placed.findBTerm(f"scan_in[{index}]")
+    loads = shift_loads(term.getNet()) if term and term.getNet() else []
+    order = []
+    while len(loads) == 1 and loads[0][0] == "flop" and len(order) <= len(scan):
+        inst = loads[0][1]
+        order.append(inst)
+        loads = shift_loads(inst.findITerm("Q").getNet())
+    if not (len(loads) == 1 and loads[0] == ("port", f"scan_out[{index}]")):
+        faults.append(f"chain {index} breaks after {len(order)} flops")
+        continue
+    domains = {clock_domain(inst.findITerm("CLK").getNet() or inst.findITerm("CLK_N").getNet()) for inst in order}
+    if domains != {CHAIN_DOMAINS[index]}:
+        faults.append(f"chain {index} is clocked by {sorted(str(domain) for domain in domains)}, {CHAIN_DOMAINS[index]} wanted")
+    if order and "sync_stage1" in order[-1].getName():
+        faults.append(f"chain {index} ends on the synchronizer stage {order[-1].getName()}")
+    seen.update(inst.getName() for inst in order)
+    chains.append(len(order))
+missing = len(scan) - len(seen)
+check("scan_chains", not faults and missing == 0,
+      f"{len(chains)} chains of {', '.join(str(length) for length in chains)} flops, {missing} flops in none" +
+      (f", {faults[0]}" if faults else ""))
 
 finish()

@@ -8,10 +8,12 @@ set skew_limit      0.6
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
+read_db $::env(RESULTS_DIR)/$::env(CTX_TRIAL_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CTX_ROOT)/constraints/ashtarak_ctx_$mode.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer met4
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -81,7 +83,7 @@ proc arrival {name} {
 # ------------------------------------------------------------------------------
 # Measure
 # ------------------------------------------------------------------------------
-set report [open $::env(REPORTS_DIR)/clock_trial_$mode.txt w]
+set report [open $::env(REPORTS_DIR)/clock_trial_[file rootname $::env(CTX_TRIAL_DB)]_$mode.txt w]
 set failed 0
 foreach {domain pattern judged} {core u_core_occ/* 1 link u_link_occ/* 1 axi u_axi_clock_mux/* 0} {
   set times {}
@@ -110,6 +112,8 @@ foreach {domain pattern judged} {core u_core_occ/* 1 link u_link_occ/* 1 axi u_a
 }
 close $report
 
-if {$failed} {
+# The trial fails on a miss. After the real tree the figures are a report,
+# and sign-off judges them.
+if {$failed && [info exists ::env(CTX_TRIAL_ENFORCE)] && $::env(CTX_TRIAL_ENFORCE)} {
   error "clock_trial: $failed domain trees over $insertion_limit ns of insertion or $skew_limit ns of skew in $mode"
 }

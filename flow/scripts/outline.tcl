@@ -28,8 +28,11 @@ foreach inst [$block getInsts] {
 
   # Scan flops replace plain ones at the floorplan, OCC flops aside
   set name [$master getName]
-  set twin [$db findMaster [regsub {^sky130_fd_sc_hd__df} $name sky130_fd_sc_hd__sdf]]
-  if {$twin eq "NULL" || $twin eq $master} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df.*)$} $name -> kind]} {
+    continue
+  }
+  set twin [$db findMaster sky130_fd_sc_hd__s$kind]
+  if {$twin eq "NULL"} {
     continue
   }
   if {[string match u_core_occ/* [$inst getName]] || [string match u_link_occ/* [$inst getName]]} {

@@ -12,19 +12,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
 
-# global_connect skips dont_touch cells, so the kept clock cells are
-# released for it and kept again afterwards.
-set kept {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend kept $inst
-    $inst setDoNotTouch 0
-  }
-}
 global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -82,5 +82,6 @@ set_io_pin_constraint -group -order -pin_names $scan \
 # Placement
 # ------------------------------------------------------------------------------
 # Every pin has a region and the buses an order, so the pins are placed now
-# and the flow's placement without pins is skipped.
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# and the flow's placement without pins is skipped. The database keeps the
+# regions, so the flow's own pin step after global placement honours them.
+place_pins -hor_layers $::env(CTX_PIN_LAYER_H) -ver_layers $::env(CTX_PIN_LAYER_V)

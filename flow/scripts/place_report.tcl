@@ -1,59 +1,75 @@
 # ==============================================================================
-# place_report.tcl : placed timing per clock and a layout picture
+# place_report.tcl : placed timing of one mode, per clock
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set mode $::env(CTX_REPORT_MODE)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(CTX_ROOT)/constraints/ashtarak_ctx_$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/place_timing.txt
-set out [open $report w]
+set report [open $::env(REPORTS_DIR)/place_timing_$mode.txt w]
 
 # ------------------------------------------------------------------------------
 # Summary per clock
 # ------------------------------------------------------------------------------
-puts $out "Placed timing, slow corner for setup and fast corner for hold"
-puts $out [format "%-10s %10s %10s %10s" clock setup_wns setup_tns hold_wns]
-foreach clock [lsort [get_object_name [all_clocks]]] {
-  set setup [sta::worst_slack_cmd max]
-  set registers [all_registers -clock $clock]
-  set setup_wns 1e9
-  set setup_tns 0.0
-  set hold_wns 1e9
-  foreach path [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set slack [get_property $path slack]
-    set setup_wns [expr {min($setup_wns, $slack)}]
-    if {$slack < 0} {
-      set setup_tns [expr {$setup_tns + $slack}]
+# Setup at the slow corner and hold at the fast one, over every endpoint that
+# the clock captures. TNS sums the endpoints' worst slacks below zero.
+proc endpoint_slacks {clock delay corner} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend slacks [get_property $path slack]
+  }
+  if {![llength $slacks]} {
+    set worst [find_timing_paths -path_delay $delay -corner $corner -path_group $clock -group_path_count 1]
+    if {[llength $worst]} {
+      lappend slacks [get_property [lindex $worst 0] slack]
     }
   }
-  foreach path [find_timing_paths -path_delay min -corner fast -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
-    set hold_wns [expr {min($hold_wns, [get_property $path slack])}]
-  }
-  puts $out [format "%-10s %10.3f %10.3f %10.3f" $clock $setup_wns $setup_tns $hold_wns]
+  return $slacks
 }
-close $out
+
+puts $report "Placed timing, mode $mode: setup at ss (slow), hold at ff (fast), in ns"
+puts $report [format "%-9s %-9s %9s %10s %9s %9s %10s %9s" mode clock setup_wns setup_tns failing hold_wns hold_tns failing]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set row [list $mode $clock]
+  foreach {delay corner} {max slow min fast} {
+    set slacks [endpoint_slacks $clock $delay $corner]
+    set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "nan"}]
+    set total 0.0
+    set failing 0
+    foreach slack $slacks {
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    lappend row $worst $total $failing
+  }
+  puts $report [format "%-9s %-9s %9.3f %10.3f %9d %9.3f %10.3f %9d" {*}$row]
+}
 
 # ------------------------------------------------------------------------------
 # Worst paths per clock
 # ------------------------------------------------------------------------------
-foreach clock [lsort [get_object_name [all_clocks]]] {
-  report_checks -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 >> $report
+puts $report "\nWorst setup endpoints per clock at ss"
+puts $report [format "%-9s %8s  %-60s %s" clock slack startpoint endpoint]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  foreach path [find_timing_paths -path_delay max -corner slow -path_group $clock -group_path_count 10 -endpoint_path_count 1] {
+    puts $report [format "%-9s %8.3f  %-60s %s" $clock [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+close $report
 
-puts [exec head -8 $report]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/place_timing_$mode.txt
+}
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $::env(REPORTS_DIR)/place_timing_$mode.txt
 
-# ------------------------------------------------------------------------------
-# Picture
-# ------------------------------------------------------------------------------
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
-save_image -resolution 2.0 $::env(REPORTS_DIR)/place.png
+puts [exec sed -n {1,/^$/p} $::env(REPORTS_DIR)/place_timing_$mode.txt]

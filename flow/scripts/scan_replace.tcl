@@ -7,11 +7,12 @@ set db    [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept    0
+set enables {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
-  if {![string match sky130_fd_sc_hd__df* $name]} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df.*)$} $name -> kind]} {
     continue
   }
 
@@ -21,7 +22,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set twin [$db findMaster [regsub {^sky130_fd_sc_hd__df} $name sky130_fd_sc_hd__sdf]]
+  # Plain flops become sdf and enable flops sedf of the same size
+  set twin [$db findMaster sky130_fd_sc_hd__s$kind]
   if {$twin eq "NULL"} {
     error "scan_replace: no scan flop for [$inst getName] ($name)"
   }
@@ -46,11 +48,10 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
 
-  # Until the chains are stitched, each flop shifts its own output and
-  # the enable comes straight from the pin, so that placement and repair
-  # see the scan mux and the enable tree.
-  [$inst findITerm SCE] connect $scan_enable
+  # Until the chains are stitched, each flop shifts its own output, so
+  # that placement and repair see the scan mux.
   [$inst findITerm SCD] connect $data
+  lappend enables [$inst findITerm SCE]
   incr swapped
 }
 
@@ -58,3 +59,36 @@ puts "scan_replace: $swapped flops swapped for scan flops, $kept OCC flops kept"
 if {$swapped == 0} {
   error "scan_replace: no flop swapped"
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+# The enable reaches every scan flop. Left as one net of that size, each
+# buffer that repair inserts recomputes the whole net's Steiner tree, and
+# placement stalled for more than ten minutes. So the enable is given two
+# levels of inverters, leaves of 32 flops in name order, which keeps a
+# module's flops together, and branches of 16 leaves. Inverters are used
+# because timing-driven placement first removes every buffer. Placement
+# then moves them to their loads and repair sizes them.
+proc enable_stage {block master name input} {
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  [$stage findITerm A] connect $input
+  [$stage findITerm Y] connect $net
+  return $net
+}
+
+set enables [lsort -command {apply {{left right} {string compare [[$left getInst] getName] [[$right getInst] getName]}}} $enables]
+set leaf_size   32
+set branch_size 16
+set leaves [expr {int(ceil([llength $enables] / double($leaf_size)))}]
+for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+  if {$leaf % $branch_size == 0} {
+    set branch_net [enable_stage $block sky130_fd_sc_hd__inv_8 scan_enable_branch_[expr {$leaf / $branch_size}] $scan_enable]
+  }
+  set leaf_net [enable_stage $block sky130_fd_sc_hd__inv_4 scan_enable_leaf_$leaf $branch_net]
+  foreach term [lrange $enables [expr {$leaf * $leaf_size}] [expr {($leaf + 1) * $leaf_size - 1}]] {
+    $term connect $leaf_net
+  }
+}
+puts "scan_replace: scan enable through [expr {int(ceil($leaves / double($branch_size)))}] branch and $leaves leaf inverters"

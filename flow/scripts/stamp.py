@@ -7,15 +7,36 @@ import argparse
 import glob
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
 
-def digest(files, values):
-    """One hash over every input file's path and content, and the given values."""
+RULE = re.compile(r"^# -{20,}$")
+
+
+def section(path, title):
+    """The lines of a settings file before its first ruled title, and those under the given title."""
+    lines = open(path).read().splitlines()
+    starts = [index for index in range(len(lines) - 2)
+              if RULE.match(lines[index]) and RULE.match(lines[index + 2])]
+    found = [index for index in starts if lines[index + 1] == "# " + title]
+    if not found:
+        sys.exit(f"stamp: no section '{title}' in {path}")
+    head = lines[:starts[0]] if starts else lines
+    later = [index for index in starts if index > found[0]]
+    body = lines[found[0]:later[0] if later else len(lines)]
+    return "\n".join(head + body)
+
+
+def digest(files, parts, values):
+    """One hash over every input file's path and content, the named sections and the given values."""
     total = hashlib.sha256()
     for value in values:
         total.update(b"value\0" + value.encode() + b"\0")
+    for part in parts:
+        path, title = part.split(":", 1)
+        total.update(b"part\0" + part.encode() + b"\0" + section(path, title).encode())
     for pattern in files:
         names = sorted(glob.glob(pattern)) if glob.has_magic(pattern) else [pattern]
         if not names:
@@ -34,13 +55,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--input", action="append", default=[])
+    parser.add_argument("--part", action="append", default=[], help="FILE:TITLE, a ruled section of a settings file")
     parser.add_argument("--value", action="append", default=[])
     parser.add_argument("--output", action="append", default=[])
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
     name = os.path.basename(args.stamp)
-    wanted = digest(args.input, args.value)
+    wanted = digest(args.input, args.part, args.value)
     previous = open(args.stamp).read().strip() if os.path.exists(args.stamp) else ""
     present = all(os.path.exists(output) for output in args.output)
     if wanted == previous and present:

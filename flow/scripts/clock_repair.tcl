@@ -1,0 +1,20 @@
+# ==============================================================================
+# clock_repair.tcl : timing repair at both corners after the tree
+# ==============================================================================
+
+# The port budgets count from the mean clock arrival, which the SDC finds
+# once the tree is built, so the SDC is read again first.
+set ::clock_tree_built 1
+read_sdc $::env(CTX_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+source $::env(CTX_ROOT)/flow/scripts/supply_connect.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
