@@ -214,9 +214,10 @@ behaviour in each state is as follows.
 +-------------+----------------------------------------------------------------+
 
 The link enables are sampled at each strobe. At the strobe, every enabled
-waiting link is released. Every other link is put in (or left in) the
-searching state, a link still released from the previous symbol (waiting for
-its CRC word) included, and counts late if it is enabled. A disabled link searches and waits like the
+waiting link is released. Every other enabled link, and every link still
+released from the previous symbol (waiting for its CRC word), is put in (or
+left in) the searching state and counts late if it is enabled. A disabled
+waiting link keeps its header. A disabled link searches and waits like the
 others, but it is never released and counts no late, early or stall event.
 If no link is released at a strobe, no symbol begins.
 

@@ -426,12 +426,16 @@ listed below.
 7. Bench cases
 ==============
 
-Each counterexample that can be seen at the ports becomes a testbench run.
-The runs below are still to be added to the testbench. M1, M4 and M10 cannot
-be seen at the ports and are left to assertions in the RTL.
+Each counterexample that can be seen at the ports becomes a directed case
+inside one of the testbench runs, as listed in the last column. M1, M4 and
+M10 cannot be seen at the ports and are left to assertions in the RTL. The
+two loss cases are not in the testbench: a word is lost only when a link
+overruns the pace, and which word is lost then depends on the phase of the
+pointer synchronizer, which the specification does not fix, so no port
+stimulus gives them a fixed expected result. They stay open.
 
 +------------------------+------+-----------------------------------------------+----------------------------------------------+
-| Bench case to add      | From | Stimulus                                      | Expected                                     |
+| Bench case             | From | Stimulus                                      | Expected                                     |
 +========================+======+===============================================+==============================================+
 | ``disable_before_crc`` | M2   | link 1's enable is cleared after its last     | LATE of link 1 unchanged, CRC_ERRORS         |
 |                        |      | sample, and its CRC word is held back until   | unchanged, link 1's lane zero in the next    |
@@ -455,3 +459,21 @@ be seen at the ports and are left to assertions in the RTL.
 | ``reset_link_first``   | M9   | a link word in the first link cycle after     | no sample of that word at vec_out, the link  |
 |                        |      | link_rst_n is released, in mid-symbol         | released at the next strobe after a header   |
 +------------------------+------+-----------------------------------------------+----------------------------------------------+
+
+The cases are carried by the runs below.
+
++------------------------+------------------------------------------------------+
+| Bench case             | Run                                                  |
++========================+======================================================+
+| ``disable_before_crc`` | ``loopback_slow``                                    |
++------------------------+------------------------------------------------------+
+| ``early_restart``      | ``skew``, slot 3                                     |
++------------------------+------------------------------------------------------+
+| ``stall_high_water``   | ``skew``, slot 2                                     |
++------------------------+------------------------------------------------------+
+| ``loss_before_header`` | none, open                                           |
++------------------------+------------------------------------------------------+
+| ``loss_at_restart``    | none, open                                           |
++------------------------+------------------------------------------------------+
+| ``reset_link_first``   | ``reset_link``, ``link_events``                      |
++------------------------+------------------------------------------------------+

@@ -99,8 +99,9 @@ the full rate, so the healthy FIFO reaches 15 of its 16 words at worst. With
 a threshold of depth less 4, one clock phase in four overflowed by one word,
 which is why the threshold is depth less 6. The first beat without the
 dropped lane leaves one cycle after the decision, and the margin holds
-without that cycle too. A link that runs 8 words ahead is seen with at most
-9 words, below the threshold. A waiting link can fill all 16 words before an
+without that cycle too. A link that runs 8 words ahead reaches at most 10
+words, one more than its lead because no beat leaves in the strobe cycle,
+and the lagging link is not empty then, so no link is dropped. A waiting link can fill all 16 words before an
 early discard takes effect, but it loses none.
 
 The depth was planned at 32 and may lie between 16 and 32. It is the

@@ -141,6 +141,7 @@ class SymbolRecord:
     beats: int = 0
     tiles_sent: int = 0
     tile_done: list = field(default_factory=list)  # cycle of each tile's last beat
+    last_beat: int = -1
     cut: str = ""
 
 
@@ -216,6 +217,13 @@ class Receiver:
     def _count(self, link, name):
         link.counts[name] = min(link.counts[name] + 1, 0xFFFF)
 
+    def _discard_early(self, link, enabled):
+        link.least_high_water = max(link.least_high_water, EARLY_LEVEL)
+        self._pop(link)
+        link.state = SEARCHING
+        if enabled:
+            self._count(link, "early")
+
     def _end_symbol(self, cut=""):
         if self.symbol is not None:
             self.symbol.cut = cut
@@ -261,6 +269,7 @@ class Receiver:
             self.stall_witnesses = set()
             self.timer_zero = cycle
             self.last_strobe = None
+            self.sampled_enables = 0
             self.credit = PACE_MAX
 
         # link reset empties the FIFOs and flags the core side
@@ -304,8 +313,10 @@ class Receiver:
                     link.lane_live = True
                     link.crc_words = []
                     released.append(link.number)
-                elif enabled:
+                    continue
+                if enabled:
                     self._count(link, "late")
+                if enabled or link.state in (RELEASED, DROPPED):
                     link.state = SEARCHING
                     link.lane_live = False
             if released:
@@ -314,33 +325,31 @@ class Receiver:
 
         # searching and waiting links
         for link in self.links:
-            enabled = (self.enables >> link.number) & 1
+            enabled = (self.sampled_enables >> link.number) & 1
             if link.state == SEARCHING:
                 head = self._head(link, cycle)
                 if head is None:
                     pass
+                elif head.start and not header_passes(head.data, link.number):
+                    self._pop(link)
+                    self._count(link, "header_errors")
+                elif head.start and self._level(link, cycle) < EARLY_LEVEL:
+                    link.state = WAITING
+                    link.header_time = self.timer(cycle)
                 elif head.start:
-                    if header_passes(head.data, link.number):
-                        link.state = WAITING
-                        link.header_time = self.timer(cycle)
-                    else:
-                        self._pop(link)
-                        self._count(link, "header_errors")
+                    self._discard_early(link, enabled)
                 else:
                     self._pop(link)
             elif link.state == WAITING:
                 if self._level(link, cycle) >= EARLY_LEVEL:
-                    link.least_high_water = max(link.least_high_water, EARLY_LEVEL)
-                    self._pop(link)
-                    link.state = SEARCHING
-                    if enabled:
-                        self._count(link, "early")
+                    self._discard_early(link, enabled)
             link.high_water = max(link.high_water, self._level(link, cycle))
 
         # beats of the running symbol
         symbol = self.symbol
         if symbol is not None and symbol.beats < SAMPLES:
             live = [link for link in self.links if link.lane_live]
+            dropped = False
             for link in live:
                 if self._head(link, cycle) is None and any(self._level(other, cycle) >= STALL_LEVEL for other in live if other is not link):
                     self.stall_witnesses |= {other.number for other in live if other is not link}
@@ -348,8 +357,9 @@ class Receiver:
                     link.state = SEARCHING
                     symbol.drop_beat[link.number] = min(symbol.drop_beat[link.number], symbol.beats)
                     self._count(link, "stall")
+                    dropped = True
             live = [link for link in self.links if link.lane_live]
-            beat = self.credit >= 5 and all(self._head(link, cycle) is not None for link in live)
+            beat = not strobe and not dropped and self.credit >= 5 and all(self._head(link, cycle) is not None for link in live)
             if beat:
                 for link in live:
                     word = self._pop(link)
@@ -363,6 +373,7 @@ class Receiver:
                     else:
                         link.crc_words.append(word.data)
                 symbol.beats += 1
+                symbol.last_beat = cycle
                 if symbol.beats % TILE_WORDS == 0:
                     symbol.tiles_sent += 1
                     symbol.tile_done.append(cycle)
@@ -370,8 +381,8 @@ class Receiver:
         else:
             self.credit = min(self.credit + 4, PACE_MAX)
 
-        # CRC words of the finished symbol
-        if symbol is not None and symbol.beats == SAMPLES:
+        # CRC words of the finished symbol, from the cycle after the last beat
+        if symbol is not None and symbol.beats == SAMPLES and cycle > symbol.last_beat:
             for link in self.links:
                 if link.lane_live and link.state == RELEASED:
                     head = self._head(link, cycle)
@@ -401,6 +412,8 @@ class LinkFrame:
     skip: int = 0                      # one idle link cycle in every skip
     extra_header: int | None = None    # header sent straight after the samples
     ppm: int = 0
+    repeat_header: bool = False        # the header sent twice, as by a sender that restarts
+    crc_cycle: int | None = None       # core cycle before which the CRC word is held back
 
 
 def frame_words(frame):
@@ -423,6 +436,9 @@ def frame_words(frame):
 
     if frame.send_header:
         words.append(Word(1, frame.header, visible(edge)))
+    if frame.repeat_header:
+        advance()
+        words.append(Word(1, frame.header, visible(edge)))
     for index, sample in enumerate(frame.data):
         advance()
         words.append(Word(0, sample, visible(edge)))
@@ -433,7 +449,8 @@ def frame_words(frame):
         words.append(Word(1, frame.extra_header, visible(edge)))
     if frame.crc is not None:
         advance()
-        words.append(Word(0, frame.crc, visible(edge)))
+        held = visible(edge) if frame.crc_cycle is None else max(visible(edge), frame.crc_cycle)
+        words.append(Word(0, frame.crc, held))
     return words
 
 
@@ -441,6 +458,9 @@ def frame_words(frame):
 # Scatter side
 # ------------------------------------------------------------------------------
 ACCEPTED, ZERO, NOT_SENT, IGNORED = "accepted", "zero", "not sent", "ignored"
+QUEUE_FULL   = "queue full"
+QUEUE_TILES  = 4
+QUEUE_MARGIN = 40
 
 
 @dataclass
@@ -493,44 +513,76 @@ def vec_in_rules(runs, discard=True):
     return tiles, errors
 
 
-def zero_queue_depth(tiles):
-    """Most discarded tiles waiting behind the draining tile, at 320 cycles a tile on the links.
+def zero_queue(tiles):
+    """Mark the discarded tiles that find four tiles queued for the links, which send nothing.
 
-    Beyond four, a discarded tile sends nothing, and where that starts depends
-    on the exact drain timing, so a schedule should stay well below it.
+    A tile drains for 320 cycles, the links' time for it, and an accepted tile
+    begins 8 cycles after its last word at the pins. A discarded tile joins
+    the queue when it is discarded, which for an early tile may be anywhere
+    from its first word to its last. The verdict must not change with the
+    drain moved by QUEUE_MARGIN cycles either way, so that no drain timing
+    that the specification leaves free can change it.
     """
-    drain_end = None
-    waiting = []
-    deepest = 0
+    verdicts = set()
+    for shift in (-QUEUE_MARGIN, 0, QUEUE_MARGIN):
+        for late_decision in (False, True):
+            drains = []
+            verdict = []
+            for tile in tiles:
+                if tile.outcome == ACCEPTED:
+                    entered = tile.run.start + tile.run.length - 1
+                    ready = entered + 8
+                elif tile.outcome == ZERO:
+                    gapped = tile.run.length < TILE_WORDS
+                    entered = tile.run.start + (tile.run.length if gapped or late_decision else 0)
+                    ready = entered
+                    queued = sum(1 for since, _, end in drains if since <= entered < end + shift)
+                    if queued >= QUEUE_TILES:
+                        verdict.append(True)
+                        continue
+                else:
+                    continue
+                verdict.append(False)
+                begin = max([ready] + [end for _, _, end in drains[-1:]])
+                drains.append((entered, begin, begin + TILE_SLOT))
+            verdicts.add(tuple(verdict))
+    if len(verdicts) != 1:
+        raise ValueError("a discarded tile meets the zero queue too close to its limit")
+    marked = iter(verdicts.pop())
     for tile in tiles:
-        if tile.outcome in (IGNORED, NOT_SENT):
-            continue
-        ready = tile.run.start + tile.run.length
-        waiting = [begin for begin in waiting if begin > ready]
-        begin = ready if drain_end is None else max(ready, drain_end)
-        if tile.outcome == ZERO and begin > ready:
-            waiting.append(begin)
-            deepest = max(deepest, len(waiting))
-        drain_end = begin + TILE_SLOT
-    return deepest
+        if tile.outcome in (ACCEPTED, ZERO) and next(marked):
+            tile.outcome = QUEUE_FULL
+    return tiles
 
 
 def transmit_frames(tiles, tile_words):
-    """Per transmit symbol: the four links' sample lists and whether the frame ends with its CRC.
+    """Frames that the framers send: per frame, the four links' sample lists and CRC words.
 
-    tile_words(tile) gives the 256 vec words of an accepted tile.
+    tile_words(tile) gives the 256 vec words of an accepted tile. The first
+    sample of tile 0 carries the start of a frame. An idle framer discards
+    unflagged words, a flagged one in mid-frame ends the frame without its
+    CRC word, and a frame with all its samples ends with its CRC word.
     """
-    symbols = {}
+    frames = []
+    current = None
     for tile in tiles:
-        if tile.outcome in (IGNORED, NOT_SENT):
+        if tile.outcome not in (ACCEPTED, ZERO):
             continue
         words = tile_words(tile) if tile.outcome == ACCEPTED else [0] * TILE_WORDS
-        symbols.setdefault(tile.symbol, []).append(scatter_tile(words))
-    frames = []
-    for number in sorted(symbols):
-        links = [[word for link_tile in symbols[number] for word in link_tile[link]] for link in range(LINKS)]
-        complete = len(symbols[number]) == TILES
-        frames.append([(samples, crc32(samples) if complete else None) for samples in links])
+        links = scatter_tile(words)
+        if tile.tile == 0:
+            if current is not None:
+                frames.append([(samples, None) for samples in current])
+            current = [[] for _ in range(LINKS)]
+        elif current is None:
+            continue
+        for link in range(LINKS):
+            current[link] += links[link]
+        if len(current[0]) == SAMPLES:
+            frames.append([(samples, crc32(samples)) for samples in current])
+            current = None
+    if current is not None:
+        frames.append([(samples, None) for samples in current])
     return frames
 
 
@@ -645,6 +697,25 @@ def self_check():
     tiles, errors = vec_in_rules([VecRun(0, 256, True), VecRun(320, 256, False), VecRun(638, 256, True)])
     assert tiles[2].outcome == ZERO and errors == 1
 
+    # an accepted tile drains while three one-word tiles queue with it, so the fourth, and the next
+    # symbol's tile 0 with it, find the queue full
+    runs = [VecRun(0, 256, True), VecRun(400, 1, False), VecRun(402, 1, False), VecRun(404, 1, False),
+            VecRun(406, 1, False), VecRun(408, 1, True)]
+    tiles, errors = vec_in_rules(runs)
+    zero_queue(tiles)
+    assert [tile.outcome for tile in tiles] == [ACCEPTED, ZERO, ZERO, ZERO, QUEUE_FULL, QUEUE_FULL] and errors == 5
+
+    # a frame short of one tile takes the next unflagged tile and ends with its CRC word, and an idle
+    # framer discards the tile after it until the next symbol's tile 0
+    def stream_tile(number, outcome=ACCEPTED):
+        return VecTile(VecRun(0, 256, number == 0), outcome, number, 0, 0)
+
+    stream = [stream_tile(number) for number in range(63)]
+    stream += [stream_tile(0, QUEUE_FULL), stream_tile(1), stream_tile(2), stream_tile(0), stream_tile(1)]
+    frames = transmit_frames(stream, lambda tile: [(tile.tile + 1) * 0x00000001_00000001_00000001_00000001] * TILE_WORDS)
+    assert [(len(frame[0][0]), frame[0][1] is None) for frame in frames] == [(SAMPLES, False), (2 * TILE_WORDS, True)]
+    assert frames[0][0][0][-1] == 2 and frames[1][0][0][0] == 1
+
     registers = RegisterFile()
     assert registers.write(0x008, 22080) == SLVERR and registers.read(0x008) == (0, OKAY)
     assert registers.write(0x008, 22079) == OKAY and registers.read(0x008) == (22079, OKAY)
@@ -659,22 +730,29 @@ def self_check():
     done = receiver.symbols[0].tile_done
     assert len(done) == 2 and done[1] - done[0] == TILE_SLOT
 
-    # the header and 11 samples reach 12 words 14 cycles after the header, so a lead of 15 is early
+    # the header and 11 samples reach 12 words 14 cycles after the header, so a lead of 15 is early;
+    # the strobe at 40 samples the enable that the second symbol's early discard counts against
     for lead, early in ((14, 0), (15, 1)):
-        words = frame_words(LinkFrame(40 - lead, [0] * 64, header_word(0, 0), None))
+        words = frame_words(LinkFrame(SYMBOL_CYCLES + 40 - lead, [0] * 64, header_word(0, 0), None))
         receiver = Receiver([words, [], [], []], 40, 0b0001)
-        receiver.run(0, 200)
+        receiver.run(0, SYMBOL_CYCLES + 200)
         assert receiver.links[0].counts["early"] == early
 
-    # a link 8 words ahead holds at most 9 while the other is empty, and 10 words ahead is a stall
-    for skew, stall in ((SKEW_WORDS, 0), (SKEW_WORDS + 2, 1)):
-        ahead = frame_words(LinkFrame(38 - round(skew * LINK_CORE_RATIO), [0] * 1024, header_word(0, 0), None))
-        behind = frame_words(LinkFrame(38, [0] * 1024, header_word(1, 0), None))
-        receiver = Receiver([ahead, behind, [], []], 40, 0b0011)
-        receiver.run(0, 1500)
-        assert receiver.links[1].counts["stall"] == stall
-        assert stall or receiver.links[0].high_water == SKEW_WORDS + 1
-    assert receiver.stall_witnesses == {0}
+    # a header right behind an early one reaches the head at the early level and is discarded at once,
+    # so a strobe one cycle later finds the link searching
+    for lead in (15, 16, 17):
+        words = frame_words(LinkFrame(SYMBOL_CYCLES + 40 - lead, [0] * 64, header_word(0, 0), None, repeat_header=True))
+        receiver = Receiver([words, [], [], []], 40, 0b0001)
+        receiver.run(0, SYMBOL_CYCLES + 200)
+        assert receiver.links[0].counts["early"] == 2 and receiver.links[0].counts["late"] == 2
+        assert len(receiver.symbols) == 0
+
+    # a link 8 words ahead reaches 10 words, because no beat leaves in the strobe cycle, and causes no stall
+    ahead = frame_words(LinkFrame(38 - round(SKEW_WORDS * LINK_CORE_RATIO), [0] * 1024, header_word(0, 0), None))
+    behind = frame_words(LinkFrame(38, [0] * 1024, header_word(1, 0), None))
+    receiver = Receiver([ahead, behind, [], []], 40, 0b0011)
+    receiver.run(0, 1500)
+    assert receiver.links[1].counts["stall"] == 0 and receiver.links[0].high_water == SKEW_WORDS + 2
 
     # a link that stops is dropped at its last beat once the other holds 10 words
     running = frame_words(LinkFrame(35, [0] * 400, header_word(0, 0), None))

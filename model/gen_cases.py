@@ -31,12 +31,13 @@ FIRST_OFFSET  = 300          # SYM_OFFSET written before the first core reset re
 FIRST_MARGIN  = 5            # header lead guessed for slot 0, before any HEADER_TIME
 MARGIN        = 6            # header lead once HEADER_TIME is known
 EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
+RESTART_LEAD  = 15           # least lead of a header sent twice, whose second copy then meets the early level
 AXI_DELAY     = 4            # bench issue to register write, roughly
 QUIET_CYCLES  = 3000         # cycles after a run in which the bench clears the counters
 LOOPBACK      = 40
 
 ACTIONS = {"none": 0, "on": 1, "late": 2, "early": 3, "badsync": 4, "badlink": 5, "crcbad": 6,
-           "premature": 7, "stop": 8, "skew": 9, "continue": 10}
+           "premature": 7, "stop": 8, "skew": 9, "continue": 10, "restart": 11, "holdcrc": 12}
 RESETS = {None: 0, "core": 1, "link": 2, "axi": 3}
 
 FLAG_LOOPBACK   = 1
@@ -145,15 +146,23 @@ def runs():
                                    Slot(on_all())],
                      data_base=8, ppm=-20, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400, phase=4400))
 
-    # links 0, 1 and 3 run the tolerated 8 words ahead of link 2, which stops after tile 23
+    # Slot 1: links 0, 1 and 3 run the tolerated 8 words ahead of link 2, which stops after tile 23.
+    # Slot 2 (stall_high_water): the same skew at the full rate, and link 2 stops after its header.
+    # Slot 3 (early_restart): links 0, 1 and 3 each send their header twice, so the second reaches
+    # the head at the early level, one, two and a few cycles before the strobe.
     ahead = model.SKEW_WORDS
     skew = [Action("skew", ahead), Action("skew", ahead), Action("stop", 24 * model.TILE_WORDS), Action("skew", ahead)]
-    plans.append(Run("skew", [Slot(on_all(), margin=FIRST_MARGIN, gap=20), Slot(skew, gap=20, margin=2)],
-                     data_base=10, end=23200, phase=300))
+    header_only = [Action("skew", ahead), Action("skew", ahead), Action("stop", 0), Action("skew", ahead)]
+    restart = [Action("restart", 0), Action("restart", 1), Action("on"), Action("restart", 2)]
+    plans.append(Run("skew", [Slot(on_all(), margin=FIRST_MARGIN, gap=20), Slot(skew, gap=20, margin=2),
+                              Slot(header_only, margin=2), Slot(restart)],
+                     data_base=10, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=300))
 
-    # link 3, the only one released in slot 1, stops, so the next strobe finds the symbol unfinished
+    # Link 3, the only one released in slot 1, stops, so the next strobe finds the symbol unfinished.
+    # Link 2 is enabled again 5000 cycles into slot 1, and its slot 2 header is early; the enable
+    # sampled at the slot 1 strobe still holds then, so that early discard counts nothing.
     events = [Action("late"), Action("early"), Action("on"), Action("stop", 10000)]
-    stalled = [Action("on"), Action("stop", 1025), Action("on"), Action("on")]
+    stalled = [Action("on"), Action("stop", 1025), Action("early"), Action("on")]
     plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=15000, reset_length=30),
                                      Slot(events, enables=0b1011, enable_write=5000),
                                      Slot(stalled, enables=0xF, enable_write=5000)],
@@ -179,8 +188,12 @@ def runs():
     crc_errors = [Action("on"), Action("crcbad"), Action("on"), Action("crcbad")]
     plans.append(Run("loopback_fast", [Slot(crc_errors, margin=FIRST_MARGIN), Slot(on_all())],
                      data_base=1, ppm=100, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=13100))
-    stalled = [Action("on"), Action("on"), Action("stop", 12002), Action("on")]
-    plans.append(Run("loopback_slow", [Slot(stalled, margin=FIRST_MARGIN), Slot(on_all())],
+    # disable_before_crc: link 1 holds its CRC word back until 40 cycles after the next strobe,
+    # and its enable is cleared after its last sample, so that strobe finds it released and disabled
+    stalled = [Action("on"), Action("holdcrc", 40), Action("stop", 12002), Action("on")]
+    disabled = [Action("on"), Action("none"), Action("on"), Action("on")]
+    plans.append(Run("loopback_slow", [Slot(stalled, margin=FIRST_MARGIN),
+                                       Slot(disabled, enables=0b1101, enable_write=21000)],
                      data_base=4, ppm=-500, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=7360))
 
     stalled = [Action("stop", 7003), Action("on"), Action("on"), Action("on")]
@@ -208,6 +221,8 @@ def slot_frames(run, grid):
             lead = slot.margin
             extra = None
             send_header = True
+            repeat = False
+            crc_cycle = None
             if action.kind == "none":
                 continue
             if action.kind == "late":
@@ -231,8 +246,14 @@ def slot_frames(run, grid):
                 lead = slot.margin + round(action.param * model.LINK_CORE_RATIO)
             elif action.kind == "continue":
                 send_header = False
+            elif action.kind == "restart":
+                lead = RESTART_LEAD + action.param
+                repeat = True
+            elif action.kind == "holdcrc":
+                crc_cycle = grid[number + 1] + action.param
             skip = 0 if action.full_rate else run.skip
-            frame = model.LinkFrame(strobe - lead, samples, header, crc, send_header, slot.gap, skip, extra, run.ppm)
+            frame = model.LinkFrame(strobe - lead, samples, header, crc, send_header, slot.gap, skip, extra, run.ppm,
+                                    repeat, crc_cycle)
             frames[link] += model.frame_words(frame)
             sent[link][number] = data_id
     for link in range(model.LINKS):
@@ -406,7 +427,7 @@ def plan_words(run):
 VEC_TAG = 0xC7A50002
 VEC_RUN_WORDS = 8
 NO_CRC = 0xFFFFFFFF
-OUTCOMES = {model.ACCEPTED: 1, model.ZERO: 2, model.NOT_SENT: 3, model.IGNORED: 4}
+OUTCOMES = {model.ACCEPTED: 1, model.ZERO: 2, model.NOT_SENT: 3, model.IGNORED: 4, model.QUEUE_FULL: 5}
 
 
 def vec_in_schedule():
@@ -460,14 +481,30 @@ def vec_in_schedule():
     # symbol D: tile 1 comes 240 cycles late and every later tile 316 cycles
     # after the one before. The slot follows the late tile, so tile 2 is four
     # cycles ahead of its slot and accepted, and from tile 3 on every tile is
-    # more than four cycles ahead and sent as zeros.
+    # more than four cycles ahead and sent as zeros. They fall behind the
+    # links, so tile 60 drains and tile 61 waits when tiles 62 and 63 arrive
+    # as one word each, and the four fill the zero-tile queue.
     time += 660
     add(time, 256, 1, 11, 0)
     time += 560
+    base = time
     add(time, 256, 0, 11, 1)
-    for tile in range(2, 64):
+    for tile in range(2, 62):
         time += 316
         add(time, 256, 0, 11, tile)
+    time += 316
+    add(time, 1, 0, 11, 62)
+    add(time + 2, 1, 0, 11, 63)
+
+    # symbol D2: its tile 0 is one word with vec_in_start and finds the queue
+    # full, so it sends nothing and no word of D2 carries the start of a
+    # frame. Its next tiles come at their slots and are accepted, and every
+    # framer, idle after D's CRC word, discards them.
+    add(time + 4, 1, 1, 15, 0)
+    time = base + 62 * model.TILE_SLOT + model.FIRST_SLOT
+    for tile in range(1, 3):
+        time += model.TILE_SLOT
+        add(time, 256, 0, 15, tile)
 
     # symbol E: its tile 0 is cut after 100 words by the vec_in_start of symbol
     # F, so it counts as gapped. F's tile 0 is early and sent as zeros, and its
@@ -491,7 +528,8 @@ def vec_in_words():
         entry = schedule[runs.index(tile.run)]
         return [vec_word(entry[3], entry[4], word) for word in range(model.TILE_WORDS)]
 
-    assert model.zero_queue_depth(tiles) <= 2
+    model.zero_queue(tiles)
+    assert sum(tile.outcome == model.QUEUE_FULL for tile in tiles) == 1
     frames = model.transmit_frames(tiles, tile_words)
     words = [VEC_TAG, len(schedule), errors, len(frames)]
     words += [0] * 4

@@ -90,6 +90,7 @@ module ctx_aligner #(
     logic [LINKS-1:0]       pop;
     logic [LINKS-1:0]       late_event;
     logic [LINKS-1:0]       early_event;
+    logic [LINKS-1:0]       enable_sampled;
     logic [LINKS-1:0]       stall_event;
     logic [LINKS-1:0]       header_error_event;
     logic [LINKS-1:0]       crc_error_event;
@@ -254,7 +255,7 @@ module ctx_aligner #(
                         // let the FIFO fill before a strobe could release it.
                         if (head_valid[link] && fifo_start[link] && header_good[link] && early_level[link]) begin
                             pop[link] = 1'b1;
-                            early_event[link] = link_enable[link];
+                            early_event[link] = enable_sampled[link];
                         end else if (head_valid[link] && fifo_start[link] && header_good[link]) begin
                             state_next[link] = LINK_WAITING;
                             seen_event[link] = 1'b1;
@@ -268,7 +269,7 @@ module ctx_aligner #(
                         if (early_level[link]) begin
                             state_next[link] = LINK_SEARCHING;
                             pop[link] = 1'b1;
-                            early_event[link] = link_enable[link];
+                            early_event[link] = enable_sampled[link];
                         end
                     end
 
@@ -310,6 +311,16 @@ module ctx_aligner #(
     end
 
     assign fifo_pop = pop;
+
+    // Enables take effect at the strobe, so early events between strobes
+    // follow the enables sampled there.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_sampled <= '0;
+        end else if (strobe) begin
+            enable_sampled <= link_enable;
+        end
+    end
 
     always_comb begin
         for (int link = 0; link < LINKS; link++) begin

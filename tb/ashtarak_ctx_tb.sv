@@ -26,7 +26,7 @@ module ashtarak_ctx_tb;
   localparam int VEC_PLAN_WORDS = 2048;
   localparam int MAX_FRAMES     = 16;
   localparam int MAX_SYMBOLS    = 16;
-  localparam int STORE_TILES    = 192;
+  localparam int STORE_TILES    = 280;
   localparam int MAX_DELAY      = 64;
   localparam int SCRIPT_ROW     = 7;
 
@@ -52,6 +52,8 @@ module ashtarak_ctx_tb;
   localparam int ACT_STOP      = 8;
   localparam int ACT_SKEW      = 9;
   localparam int ACT_CONTINUE  = 10;
+  localparam int ACT_RESTART   = 11;
+  localparam int ACT_HOLDCRC   = 12;
 
   // register script rows
   localparam int SCRIPT_READ      = 0;
@@ -68,6 +70,7 @@ module ashtarak_ctx_tb;
   localparam int TILE_ZERO     = 2;
   localparam int TILE_NOT_SENT = 3;
   localparam int TILE_IGNORED  = 4;
+  localparam int TILE_QUEUE    = 5;
 
   // registers
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -402,6 +405,8 @@ module ashtarak_ctx_tb;
     int          gap;
     int          skip;
     int          burst;
+    bit          repeat_header;
+    longint      crc_edge;
   } frame_t;
 
   frame_t frame_list [LINKS][MAX_FRAMES];
@@ -430,6 +435,19 @@ module ashtarak_ctx_tb;
   localparam int SEND_EXTRA   = 2;
   localparam int SEND_CRC     = 3;
   localparam int SEND_BURST   = 4;
+  localparam int SEND_REPEAT  = 5;
+  localparam int SEND_HOLD    = 6;
+
+  bit source_busy [LINKS];
+
+  // A CRC word with a link edge set is held back until that edge.
+  function automatic int after_samples(frame_t frame);
+    if (frame.send_extra)
+      return SEND_EXTRA;
+    if (!frame.send_crc)
+      return SEND_IDLE;
+    return frame.crc_edge > 0 ? SEND_HOLD : SEND_CRC;
+  endfunction
 
   for (genvar n = 0; n < LINKS; n++) begin : g_link_source
     int     current = 0;
@@ -456,14 +474,12 @@ module ashtarak_ctx_tb;
           if (frame.burst > 0) begin
             phase = SEND_BURST;
           end else begin
-            phase = SEND_SAMPLES;
+            phase = frame.repeat_header ? SEND_REPEAT : frame.samples == 0 ? after_samples(frame) : SEND_SAMPLES;
             if (frame.send_header) begin
               data = frame.header;
               start = 1;
               valid = 1;
             end
-            if (frame.samples == 0)
-              phase = frame.send_extra ? SEND_EXTRA : frame.send_crc ? SEND_CRC : SEND_IDLE;
             if (phase == SEND_IDLE)
               current++;
           end
@@ -481,6 +497,22 @@ module ashtarak_ctx_tb;
           phase = SEND_IDLE;
           current++;
         end
+      end else if (phase == SEND_REPEAT) begin
+        data = frame.header;
+        start = 1;
+        valid = 1;
+        phase = frame.samples == 0 ? after_samples(frame) : SEND_SAMPLES;
+        if (phase == SEND_IDLE)
+          current++;
+      end else if (phase == SEND_HOLD) begin
+        if (frame.crc_edge <= link_edge + 1) begin
+          if (frame.crc_edge < link_edge + 1)
+            error($sformatf("link %0d CRC word was held for link edge %0d, after it had passed", n, frame.crc_edge));
+          data = frame.crc;
+          valid = 1;
+          phase = SEND_IDLE;
+          current++;
+        end
       end else if (phase != SEND_IDLE) begin
         if (gap_left > 0) begin
           gap_left--;
@@ -494,7 +526,7 @@ module ashtarak_ctx_tb;
               if (frame.gap > 0 && word % TILE_WORDS == 0 && word < SAMPLES)
                 gap_left = frame.gap;
               if (word == frame.samples)
-                phase = frame.send_extra ? SEND_EXTRA : frame.send_crc ? SEND_CRC : SEND_IDLE;
+                phase = after_samples(frame);
             end else if (phase == SEND_EXTRA) begin
               data = frame.extra;
               start = 1;
@@ -512,6 +544,7 @@ module ashtarak_ctx_tb;
       rx_data[n] <= data;
       rx_start[n] <= start;
       rx_valid[n] <= valid;
+      source_busy[n] = phase != SEND_IDLE;
     end
   end
 
@@ -570,6 +603,34 @@ module ashtarak_ctx_tb;
     if (chosen < 0)
       error($sformatf("no link edge found for a header at timer %0d", target));
     return chosen;
+  endfunction
+
+  // A header sent twice: the twelfth word (edge e+11) brings the FIFO to the early level,
+  // so the first header is discarded and the second reaches the head. The next word must
+  // be due a cycle later, so that the second header meets the early level when it arrives,
+  // and the twelfth word must be due at least a cycle before the strobe, so that the
+  // first header is gone by then. Of the edges that qualify, stagger picks the one that
+  // many places from the strobe, so that the second headers of a few such links reach
+  // the head one, two and more cycles before the strobe.
+  function automatic longint restart_edge(longint strobe, int offset, int stagger);
+    longint center;
+    int     found;
+    center = link_edge_before(strobe) - 11;
+    found = 0;
+    for (longint edge_number = center + 4; edge_number >= center - 16; edge_number--) begin
+      int due;
+      int step;
+      due = signed_cycles(longint'(offset) - longint'(predicted_header_time(edge_number + 11)));
+      step = signed_cycles(longint'(predicted_header_time(edge_number + 12))
+                           - longint'(predicted_header_time(edge_number + 11)));
+      if (step == 1 && due >= 1) begin
+        if (found == stagger)
+          return edge_number;
+        found++;
+      end
+    end
+    error($sformatf("no link edge found for restarted header %0d before timer %0d", stagger, offset));
+    return center;
   endfunction
 
   function automatic void calibrate(int link, longint edge_number, int header_time);
@@ -674,6 +735,13 @@ module ashtarak_ctx_tb;
     end
   endfunction
 
+  function automatic bit stalled_at_start(int index);
+    for (int n = 0; n < LINKS; n++)
+      if (expect_source[index][n] >= 0 && expect_drop_high[index][n] == 0)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void open_symbol();
     int index;
     if (out_symbol >= 0)
@@ -695,9 +763,16 @@ module ashtarak_ctx_tb;
         error($sformatf("vec_out_start of slot %0d came %0d cycles after the last one, the strobes are %0d apart",
                         expect_slot[index], spacing, planned));
     end
-    if (index > 0 && out_symbol == index - 1 && cycle - out_start[index - 1] < SYMBOL_CYCLES)
+    // A stall before the first beat delays that symbol's start, so the next one may follow it sooner.
+    if (index > 0 && out_symbol == index - 1 && cycle - out_start[index - 1] < SYMBOL_CYCLES
+        && !stalled_at_start(index - 1))
       error($sformatf("vec_out_start of slot %0d only %0d cycles after the last one", expect_slot[index],
                       cycle - out_start[index - 1]));
+
+    // 256 beats from the cycle after the strobe at four in five cycles, then the six-cycle latency
+    if (cycle < expect_strobe[index] + 320)
+      error($sformatf("vec_out_start of slot %0d only %0d cycles after its strobe", expect_slot[index],
+                      cycle - expect_strobe[index]));
     out_symbol = index;
     out_tiles[index] = 0;
     out_start[index] = cycle;
@@ -860,10 +935,6 @@ module ashtarak_ctx_tb;
   // vec_in schedule
   // ===========================================================================
 
-  function automatic int vec_field(int run, int index);
-    return int'(vec_plan[8 + run * 8 + index]);
-  endfunction
-
   always @(negedge core_clk) begin
     if (schedule_mode) begin
       logic [127:0] data;
@@ -899,20 +970,27 @@ module ashtarak_ctx_tb;
   // ===========================================================================
   // vec_in scoreboard and transmit expectations
   // ===========================================================================
+  // Every tile that reaches the transmit FIFOs is stored in order, with a flag on
+  // tile 0 of a symbol, whose first sample carries the start of a frame.
   logic [127:0] tile_store [STORE_TILES * TILE_WORDS];
+  bit           tile_flag [STORE_TILES];
+  int           tile_symbol [STORE_TILES];
   int           store_tiles = 0;
 
-  int     tx_first_tile [MAX_SYMBOLS];
   int     tx_tiles [MAX_SYMBOLS];
-  bit     tx_ended [MAX_SYMBOLS];
   bit     tx_cut [MAX_SYMBOLS];
   int     tx_out_symbol [MAX_SYMBOLS];
   longint tx_vec_start [MAX_SYMBOLS];
   longint tx_done_ps [MAX_SYMBOLS];
-  int     tx_samples_seen [MAX_SYMBOLS][LINKS];
   bit     tx_crc_seen [MAX_SYMBOLS][LINKS];
-  logic [31:0] tx_crc_word [MAX_SYMBOLS][LINKS];
   int     tx_symbols = 0;
+
+  // per link, per frame since the link reset
+  int          frame_samples [LINKS][MAX_FRAMES];
+  bit          frame_crc_seen [LINKS][MAX_FRAMES];
+  logic [31:0] frame_crc_word [LINKS][MAX_FRAMES];
+  int          frames_begun [LINKS];
+  int          idle_discards [LINKS];
 
   bit           run_active = 0;
   int           run_length = 0;
@@ -934,8 +1012,14 @@ module ashtarak_ctx_tb;
     end
     for (int word = 0; word < TILE_WORDS; word++)
       tile_store[store_tiles * TILE_WORDS + word] = zero ? '0 : run_words[word];
+    tile_flag[store_tiles] = symbol_tile == 0;
+    tile_symbol[store_tiles] = tx_symbols - 1;
     store_tiles++;
     tx_tiles[tx_symbols - 1]++;
+  endfunction
+
+  function automatic int vec_field(int run, int index);
+    return int'(vec_plan[8 + run * 8 + index]);
   endfunction
 
   function automatic void end_run();
@@ -953,30 +1037,29 @@ module ashtarak_ctx_tb;
       discarding = 0;
       slot_base = slot > run_start_cycle ? slot : run_start_cycle;
       if (run_first) begin
-        if (tx_symbols > 0)
-          tx_ended[tx_symbols - 1] = 1;
         if (tx_symbols >= MAX_SYMBOLS) begin
           error("too many transmit symbols");
           return;
         end
-        tx_first_tile[tx_symbols] = store_tiles;
         tx_tiles[tx_symbols] = 0;
-        tx_ended[tx_symbols] = 0;
         tx_cut[tx_symbols] = 0;
         tx_out_symbol[tx_symbols] = run_symbol;
         tx_vec_start[tx_symbols] = run_start_cycle;
         tx_done_ps[tx_symbols] = 0;
-        for (int n = 0; n < LINKS; n++) begin
-          tx_samples_seen[tx_symbols][n] = 0;
+        for (int n = 0; n < LINKS; n++)
           tx_crc_seen[tx_symbols][n] = 0;
-        end
         tx_symbols++;
         symbol_tile = 0;
       end else begin
         symbol_tile++;
       end
+      // The schedule's model marks the discarded tiles that find the zero-tile queue full.
       if (symbol_tile >= TILES) begin
         outcome = TILE_NOT_SENT;
+        vec_errors++;
+      end else if ((early || gapped) && schedule_mode && outcome_count < schedule_runs
+                   && vec_field(outcome_count, 6) == TILE_QUEUE) begin
+        outcome = TILE_QUEUE;
         vec_errors++;
       end else if (early || gapped) begin
         outcome = TILE_ZERO;
@@ -1022,19 +1105,17 @@ module ashtarak_ctx_tb;
   // they send then must still be the right sample.
   localparam int CLEAR_CYCLES = 4;
 
-  int     tx_next [LINKS];
+  int     clear_position [LINKS];
   int     tx_clearing [LINKS];
   longint tx_sample_edge = -1000;
 
   function automatic void transmit_cleared(bit link_side);
     run_active = 0;
     discarding = 1;
-    if (tx_symbols > 0) begin
-      tx_ended[tx_symbols - 1] = 1;
+    if (tx_symbols > 0)
       tx_cut[tx_symbols - 1] = 1;
-    end
     for (int n = 0; n < LINKS; n++) begin
-      tx_next[n] = tx_symbols;
+      clear_position[n] = store_tiles;
       tx_clearing[n] = link_side ? -1 : CLEAR_CYCLES;
     end
   endfunction
@@ -1057,19 +1138,26 @@ module ashtarak_ctx_tb;
   // ===========================================================================
   // link_tx checkers
   // ===========================================================================
+  // Each checker follows the framer table. An idle framer discards unflagged
+  // tiles and begins a frame at the next flagged one. A frame takes the tiles
+  // that follow in order, ends with its CRC word after 16,384 samples, and ends
+  // without it only where the next tile is flagged.
   bit table_crc = 0;
 
   for (genvar n = 0; n < LINKS; n++) begin : g_link_sink
     bit          active = 0;
+    int          frame_tile = 0;
+    int          position = 0;
     int          symbol = 0;
     int          words = 0;
-    bit          crc_done = 0;
     logic [31:0] crc = '1;
     int          frame_index = 0;
 
     initial begin
-      tx_next[n] = 0;
+      clear_position[n] = 0;
       tx_clearing[n] = -1;
+      frames_begun[n] = 0;
+      idle_discards[n] = 0;
     end
 
     always @(negedge link_clk) begin
@@ -1077,6 +1165,7 @@ module ashtarak_ctx_tb;
         tx_clearing[n]--;
       end else if (tx_clearing[n] == 0) begin
         active = 0;
+        position = clear_position[n];
         tx_clearing[n] = -1;
       end
 
@@ -1085,44 +1174,64 @@ module ashtarak_ctx_tb;
         if (link_reset_held && (tx_valid[n] || tx_start[n] || tx_data[n] != '0))
           error($sformatf("link_tx%0d is not zero during the link reset", n));
         active = 0;
+        position = clear_position[n];
         frame_index = 0;
       end else if (!tx_valid[n]) begin
         if (tx_start[n] || tx_data[n] != '0)
           error($sformatf("link_tx%0d data or start is not zero while valid is low", n));
       end else if (tx_start[n]) begin
-        if (active && !crc_done && !(tx_ended[symbol] && tx_tiles[symbol] < TILES))
-          error($sformatf("link_tx%0d frame %0d ended after %0d samples without its CRC word", n, frame_index - 1, words));
+        int next;
+        next = active ? frame_tile + words / TILE_WORDS : position;
+        if (active && (words % TILE_WORDS != 0 || words == SAMPLES || next >= store_tiles || !tile_flag[next]))
+          error($sformatf("link_tx%0d frame %0d ended after %0d samples, without its CRC word and not at a symbol start",
+                          n, frame_index - 1, words));
         if (tx_data[n] != {8'hA5, 8'(n), 16'(frame_index)})
           error($sformatf("link_tx%0d header 0x%08h, expected 0x%08h", n, tx_data[n], {8'hA5, 8'(n), 16'(frame_index)}));
-        frame_index++;
-        if (tx_next[n] >= tx_symbols) begin
-          error($sformatf("link_tx%0d begins a frame for which no vec_in symbol was accepted", n));
+        while (next < store_tiles && !tile_flag[next]) begin
+          next++;
+          idle_discards[n]++;
+        end
+        if (next >= store_tiles) begin
+          error($sformatf("link_tx%0d begins a frame for which no vec_in symbol start was accepted", n));
           active = 0;
         end else begin
-          symbol = tx_next[n];
-          tx_next[n]++;
+          frame_tile = next;
+          symbol = tile_symbol[next];
           active = 1;
           words = 0;
-          crc_done = 0;
           crc = '1;
+          if (frame_index < MAX_FRAMES) begin
+            frame_samples[n][frame_index] = 0;
+            frame_crc_seen[n][frame_index] = 0;
+          end
+          frames_begun[n] = frame_index + 1;
         end
+        frame_index++;
       end else if (!active) begin
         error($sformatf("link_tx%0d sends 0x%08h outside a frame", n, tx_data[n]));
-      end else if (words < TILE_WORDS * tx_tiles[symbol]) begin
+      end else if (words < SAMPLES) begin
         logic [31:0] expected;
         int tile;
         int rest;
-        tile = words / TILE_WORDS;
+        tile = frame_tile + words / TILE_WORDS;
         rest = words % TILE_WORDS;
-        expected = tile_store[(tx_first_tile[symbol] + tile) * TILE_WORDS + 4 * (rest % 64) + n][32 * (rest / 64) +: 32];
-        if (tx_data[n] != expected)
-          error($sformatf("link_tx%0d transmit symbol %0d sample %0d: got 0x%08h, expected 0x%08h", n, symbol, words,
-                          tx_data[n], expected));
+        if (tile >= store_tiles) begin
+          error($sformatf("link_tx%0d transmit symbol %0d sample %0d comes from no tile taken at vec_in", n, symbol, words));
+        end else begin
+          if (rest == 0 && words > 0 && tile_flag[tile])
+            error($sformatf("link_tx%0d frame %0d carries sample %0d from a tile that begins a symbol", n, frame_index - 1,
+                            words));
+          expected = tile_store[tile * TILE_WORDS + 4 * (rest % 64) + n][32 * (rest / 64) +: 32];
+          if (tx_data[n] != expected)
+            error($sformatf("link_tx%0d transmit symbol %0d sample %0d: got 0x%08h, expected 0x%08h", n, symbol, words,
+                            tx_data[n], expected));
+        end
         crc = crc_step(crc, tx_data[n]);
         words++;
-        tx_samples_seen[symbol][n] = words;
+        if (frame_index - 1 < MAX_FRAMES)
+          frame_samples[n][frame_index - 1] = words;
         tx_sample_edge = link_edge;
-      end else if (words == SAMPLES && !crc_done) begin
+      end else begin
         int out_index;
         if (tx_data[n] != ~crc)
           error($sformatf("link_tx%0d transmit symbol %0d CRC word 0x%08h, expected 0x%08h", n, symbol, tx_data[n], ~crc));
@@ -1131,13 +1240,15 @@ module ashtarak_ctx_tb;
             && out_zero[out_index][n] > SAMPLES && tx_data[n] != data_crc(expect_source[out_index][n], n))
           error($sformatf("link_tx%0d transmit symbol %0d CRC word 0x%08h differs from the model's 0x%08h", n, symbol,
                           tx_data[n], data_crc(expect_source[out_index][n], n)));
-        crc_done = 1;
+        if (frame_index - 1 < MAX_FRAMES) begin
+          frame_crc_seen[n][frame_index - 1] = 1;
+          frame_crc_word[n][frame_index - 1] = tx_data[n];
+        end
         tx_crc_seen[symbol][n] = 1;
-        tx_crc_word[symbol][n] = tx_data[n];
         if (longint'($realtime * 1000.0) > tx_done_ps[symbol])
           tx_done_ps[symbol] = longint'($realtime * 1000.0);
-      end else begin
-        error($sformatf("link_tx%0d transmit symbol %0d has a word beyond its %0d tiles", n, symbol, tx_tiles[symbol]));
+        active = 0;
+        position = frame_tile + TILES;
       end
     end
   end
@@ -1444,6 +1555,10 @@ module ashtarak_ctx_tb;
       frame.gap = slot_word(slot, 5);
       frame.skip = link_word(slot, n, 7) != 0 ? 0 : int'(plan[6]);
       frame.burst = 0;
+      frame.repeat_header = action == ACT_RESTART;
+      frame.crc_edge = 0;
+      if (action == ACT_HOLDCRC)
+        frame.crc_edge = link_edge_before(slot_strobe(slot + 1) + longint'(parameter_value)) + 1;
       target = timer_mod(longint'(offset_at[slot]) - margin);
       case (action)
         ACT_LATE:      target = timer_mod(longint'(offset_at[slot]) + 1);
@@ -1467,6 +1582,11 @@ module ashtarak_ctx_tb;
       // Before any HEADER_TIME the four headers are spread over four link edges, one per phase.
       if (slot == 0)
         edge_number = header_edge(target, slot_strobe(slot), offset_at[slot], 0) - n;
+      else if (action == ACT_RESTART) begin
+        edge_number = restart_edge(slot_strobe(slot), offset_at[slot], parameter_value);
+        $display("NOTE link %0d restarts its frame, the twelfth word due %0d cycles before the strobe", n,
+                 signed_cycles(longint'(offset_at[slot]) - longint'(predicted_header_time(edge_number + 11))));
+      end
       else
         edge_number = header_edge(target, slot_strobe(slot), offset_at[slot], action == ACT_LATE);
       if (action == ACT_SKEW)
@@ -1486,7 +1606,7 @@ module ashtarak_ctx_tb;
       if (action == ACT_LATE && value[31])
         $display("NOTE link %0d late header reached the FIFO head %0d cycles after the strobe", n,
                  signed_cycles(longint'(value[14:0]) - longint'(offset_at[slot])));
-      if (!(action inside {ACT_ON, ACT_CRCBAD, ACT_PREMATURE, ACT_STOP, ACT_SKEW}))
+      if (!(action inside {ACT_ON, ACT_CRCBAD, ACT_PREMATURE, ACT_STOP, ACT_SKEW, ACT_HOLDCRC}))
         continue;
       if (!value[31]) begin
         error($sformatf("HEADER_TIME of link %0d shows no header after slot %0d", n, slot));
@@ -1563,6 +1683,15 @@ module ashtarak_ctx_tb;
         $display("NOTE link_rst_n low at core cycle %0d for %0d link cycles", cycle, length * 4 / 5);
         repeat (length * 4 / 5) @(negedge link_clk);
         link_rst_n = 1;
+
+        // Every running link offers a word in each of the first link cycles after the release, so the
+        // first word that the design accepts comes straight after its synchronized reset ends.
+        for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+          @(posedge link_clk);
+          for (int n = 0; n < LINKS; n++)
+            if (source_busy[n] && !rx_valid[n])
+              error($sformatf("link %0d offered no word in link cycle %0d after the link reset", n, edge_index));
+        end
         fork
           axi_read(REG_SYM_OFFSET, 0, value, response, taken);
         join
@@ -1840,36 +1969,45 @@ module ashtarak_ctx_tb;
     if (outcome_count != runs)
       error($sformatf("%0d vec_in runs seen, %0d planned", outcome_count, runs));
     begin
-      int tally [5];
-      for (int outcome = 0; outcome < 5; outcome++)
+      int tally [6];
+      for (int outcome = 0; outcome < 6; outcome++)
         tally[outcome] = 0;
       for (int run = 0; run < outcome_count && run < 256; run++)
         tally[outcomes[run]]++;
-      $display("NOTE vec_in: %0d runs, %0d accepted, %0d sent as zeros, %0d not sent, %0d ignored", outcome_count,
-               tally[TILE_ACCEPTED], tally[TILE_ZERO], tally[TILE_NOT_SENT], tally[TILE_IGNORED]);
+      $display("NOTE vec_in: %0d runs, %0d accepted, %0d as zeros, %0d beyond the zero queue, %0d not sent, %0d ignored",
+               outcome_count, tally[TILE_ACCEPTED], tally[TILE_ZERO], tally[TILE_QUEUE], tally[TILE_NOT_SENT],
+               tally[TILE_IGNORED]);
     end
+
+    // the schedule leaves every framer idle with unflagged tiles at its FIFO head
+    for (int n = 0; n < LINKS; n++)
+      if (idle_discards[n] == 0)
+        error($sformatf("link_tx%0d framer never met an unflagged tile while idle", n));
     if (vec_errors != int'(vec_plan[2]))
       error($sformatf("the bench counts %0d vec_in errors, the model %0d", vec_errors, vec_plan[2]));
     expect_register(REG_VEC_ERRORS, vec_plan[2], "VEC_IN_ERRORS");
 
     word = 8 + runs * 8;
-    if (tx_symbols != frames)
-      error($sformatf("%0d transmit symbols accepted, the model gives %0d", tx_symbols, frames));
-    for (int symbol = 0; symbol < frames && symbol < tx_symbols; symbol++)
+    for (int n = 0; n < LINKS; n++)
+      if (frames_begun[n] != frames)
+        error($sformatf("link_tx%0d began %0d frames, the model gives %0d", n, frames_begun[n], frames));
+    for (int frame = 0; frame < frames && frame < MAX_FRAMES; frame++)
       for (int n = 0; n < LINKS; n++) begin
         int samples;
         logic [31:0] crc;
         samples = int'(vec_plan[word]);
         crc = vec_plan[word + 1];
         word += 2;
-        if (tx_samples_seen[symbol][n] != samples)
-          error($sformatf("link_tx%0d frame %0d carried %0d samples, the model gives %0d", n, symbol,
-                          tx_samples_seen[symbol][n], samples));
-        if (crc == NO_CRC && tx_crc_seen[symbol][n])
-          error($sformatf("link_tx%0d frame %0d ended with a CRC word, the model gives none", n, symbol));
-        if (crc != NO_CRC && (!tx_crc_seen[symbol][n] || tx_crc_word[symbol][n] != crc))
-          error($sformatf("link_tx%0d frame %0d CRC 0x%08h (seen %0d), the model gives 0x%08h", n, symbol,
-                          tx_crc_word[symbol][n], tx_crc_seen[symbol][n], crc));
+        if (frame >= frames_begun[n])
+          continue;
+        if (frame_samples[n][frame] != samples)
+          error($sformatf("link_tx%0d frame %0d carried %0d samples, the model gives %0d", n, frame,
+                          frame_samples[n][frame], samples));
+        if (crc == NO_CRC && frame_crc_seen[n][frame])
+          error($sformatf("link_tx%0d frame %0d ended with a CRC word, the model gives none", n, frame));
+        if (crc != NO_CRC && (!frame_crc_seen[n][frame] || frame_crc_word[n][frame] != crc))
+          error($sformatf("link_tx%0d frame %0d CRC 0x%08h (seen %0d), the model gives 0x%08h", n, frame,
+                          frame_crc_word[n][frame], frame_crc_seen[n][frame], crc));
       end
     collect_latency();
 
@@ -1994,6 +2132,8 @@ module ashtarak_ctx_tb;
       frame.gap = 0;
       frame.skip = 0;
       frame.burst = 0;
+      frame.repeat_header = 0;
+      frame.crc_edge = 0;
       frame.start_edge = header_edge(timer_mod(4000 - MARGIN), strobe, 4000, 0);
       add_frame(n, frame);
     end
