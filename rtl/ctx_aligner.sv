@@ -274,18 +274,20 @@ module ctx_aligner #(
                     end
 
                     default: begin
+                        // A stalled link is empty, so no beat is issued
+                        // then, and the pop needs no stall term. Keeping the
+                        // other links' levels out of the pop shortens the
+                        // path into the FIFO read pointers.
                         if (symbol_active) begin
+                            pop[link] = beat & ~fifo_start[link];
                             if (stall_now[link]) begin
                                 state_next[link] = LINK_DROPPED;
                                 stall_event[link] = 1'b1;
                             end else if (beat && fifo_start[link]) begin
                                 state_next[link] = LINK_DROPPED;
                                 crc_error_event[link] = 1'b1;
-                            end else if (beat) begin
-                                pop[link] = 1'b1;
-                                if (fifo_lost[link]) begin
-                                    state_next[link] = LINK_DROPPED;
-                                end
+                            end else if (beat && fifo_lost[link]) begin
+                                state_next[link] = LINK_DROPPED;
                             end
                         end else if (head_valid[link]) begin
                             state_next[link] = LINK_SEARCHING;
