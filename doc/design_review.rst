@@ -93,3 +93,43 @@ measured by the project's own count against 39,000.
 Clock insertion and skew are measured per mode by the project's own script,
 because the sign-off figures count only the registers of one level and not
 the path from the pin through the OCC.
+
+3. Open weaknesses
+==================
+
+The weaknesses below were found by tests, models or reasoning after the
+review and are not yet removed. Each is listed with what was seen.
+
++-----+---------------------------------------------+-------------------------------------------------+
+| ID  | Weakness                                    | What was seen or reasoned                       |
++=====+=============================================+=================================================+
+| W1  | The pace equals the nominal link rate, so a | With link_clk 500 ppm fast, a link overflowed   |
+|     | link clock faster than nominal gains words  | within one symbol at depth 16. The              |
+|     | in its receive FIFO over a symbol.          | specification requires frequency-locked clocks, |
+|     |                                             | and the bench runs at 100 ppm.                  |
++-----+---------------------------------------------+-------------------------------------------------+
+| W2  | A link clock slower than nominal eats the   | With link_clk 500 ppm slow, the scatter's       |
+|     | scatter drain margin over a symbol.         | latency assertion fired at depth 32.            |
++-----+---------------------------------------------+-------------------------------------------------+
+| W3  | Discarded vec_in tiles beyond the four-tile | Only a precoder sending about ten early tiles   |
+|     | queue send nothing, so a frame can then     | back to back causes it. The bench checks the    |
+|     | carry too few tiles.                        | framers' behaviour in that case.                |
++-----+---------------------------------------------+-------------------------------------------------+
+| W4  | Synthesis merges the read and write address | The plan's register beside each macro's         |
+|     | bits that the four banks share.             | addr1[8:2] pins is one register for four        |
+|     |                                             | macros. Placed timing still met.                |
++-----+---------------------------------------------+-------------------------------------------------+
+| W5  | The loss cases M6 and M7 of the models are  | Which word is lost depends on the pointer       |
+|     | not in the bench.                           | synchronizer's phase, so no port stimulus gives |
+|     |                                             | a fixed result.                                 |
++-----+---------------------------------------------+-------------------------------------------------+
+| W6  | Metastability could let the write pointer's | One cycle of wrong FIFO levels could count a    |
+|     | synchronizer see a link reset one cycle     | false stall or early event. Not simulated.      |
+|     | before the clear does.                      |                                                 |
++-----+---------------------------------------------+-------------------------------------------------+
+| W7  | Three mutants survive (21, 31 and 111).     | The reasons are in the run record M1.           |
++-----+---------------------------------------------+-------------------------------------------------+
+| W8  | The first clock tree misses insertion and   | core_clk 5.0 ns and 1.39 ns, link_clk 4.66 ns   |
+|     | skew in every mode.                         | and 0.62 ns (run C1).                           |
++-----+---------------------------------------------+-------------------------------------------------+
+

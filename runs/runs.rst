@@ -1,0 +1,39 @@
+.. ============================================================================
+.. runs.rst : table of runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1. Table
+========
+
+Every run that decided something is listed below, failed ones too. Slack
+is in ns at the slow corner (setup) and the fast corner (hold), with ideal
+clocks before the clock tree. A dash marks a figure that the stage does not
+give.
+
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Run | Commit | Stage reached        | Mode          | WNS    | TNS     | Hold   | Overflow | DRC  | Cell area   | Record                        |
++=====+========+======================+===============+========+=========+========+==========+======+=============+===============================+
+| B1  | 3f4e8e5| bench                | RTL           | \-     | \-      | \-     | \-       | \-   | \-          | ``b1_first_bench.rst``        |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| P1  | 8171f7d| detailed placement   | func, core    | 0.111  | 0.000   | 0.100  | \-       | \-   | 512,354 um2 | ``p1_first_placement.rst``    |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| P2  | 2221d6e| detailed placement   | func, core    | 0.504  | 0.000   | 0.102  | \-       | \-   | 429,917 um2 | ``p2_depth_16.rst``           |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| C1  | 2221d6e| clock tree trial     | func, core    | \-     | \-      | \-     | \-       | \-   | \-          | ``c1_clock_trial.rst``        |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| M1  | 8e8ca75| mutants              | RTL           | \-     | \-      | \-     | \-       | \-   | \-          | ``m1_mutants.rst``            |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| B2  | 8e8ca75| bench, goals,        | RTL           | \-     | \-      | \-     | \-       | \-   | \-          | ``b1_first_bench.rst``        |
+|     |        | coverage             |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| F1  | 260cca0| floorplan and place  | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``f1_flow_checks.rst``        |
+|     |        | checks, bad inputs   |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| P3  | 8e8ca75| detailed placement   | func, core    | -0.694 | -17.509 | 0.100  | \-       | \-   | 427,945 um2 | ``p3_pop_path.rst``           |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| P4  | 5894775| detailed placement   | func, core    | 0.341  | 0.000   | 0.103  | \-       | \-   | 428,715 um2 | ``p3_pop_path.rst``           |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -1,0 +1,93 @@
+# Ashtarak-CTX
+
+Ashtarak-CTX is the corner-turn exchange of a 16-line VDSL2 vectoring
+engine, implemented as one flat block, `ashtarak_ctx`, in sky130hd. Four
+line-card links deliver samples in line-major order on the west edge, and
+the block turns them into tone-major 128-bit vectors for the precoder on its
+east edge. The scatter direction turns the precoder's vectors back into four
+framed link streams. Each direction holds two tiles of 16 lines by 64 tones
+in four `sky130_sram_2kbyte_1rw1r_32x512_8` macros, so the block carries
+eight macros. The core clock is 88.32 MHz, the link clock 70.656 MHz and
+the AXI4-Lite clock 44.16 MHz, and the block has functional, scan shift and
+at-speed capture modes.
+
+![Placed layout](doc/images/place.png)
+
+The picture shows the placed design of run P4 (gather macros in the north
+row, scatter macros in the south row, link logic in the west column). It is
+written by `flow/scripts/layout_image.tcl` in `make place` and reduced to
+half size with ImageMagick's `convert`.
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the reference model,
+the Murphi models and the flow through placement are complete, and CI runs
+`signoff run --only lock,design,bench,mutants`, the flow through placement,
+`signoff run --early` on the placed database and the floorplan check. The
+first clock tree misses the insertion and skew limits, and routing, GDS and
+the full sign-off run are the next work. The design is a single flat level,
+so flat timing across a hierarchy does not apply.
+
+The RTL is not yet frozen. The project's own scripts are
+`checks/reset_x.py` (four-state reset simulation in Icarus, shown failing on
+`tests/cases/reset_x_bad.v`), `flow/scripts/check_floorplan.py` (floorplan
+and scan rules) and `flow/scripts/clock_trial.tcl` (insertion and skew per
+mode). The scan shift simulation and the OCC pulse simulation are not
+written yet.
+
+## Targets and results
+
+Each figure names the run in `runs/runs.rst` that produced it, and the
+table there gives its commit. Figures that depend
+on the SRAM's typical-only timing view are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | B2 |
+| Symbol cycles under sustained load | at most 22,080 | 20,750 | B2 |
+| Cycles of one tile at vec_out | at most 256 | 256 | B2 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | M1 |
+| Placed instances | about 39,000 (planned) | 42,637 cells, 45,454 taps, 8 macros | P4 |
+| Starting utilization | 46 % | 46.9 % | P4 |
+| Core outline | 2:1 | 3,429.76 x 1,716.32 um | P4 |
+| core_clk setup, placed, ss, ideal clocks | no worse than -0.57 ns | +0.341 ns | P4 |
+| link_clk / axi_clk setup, placed, ss | | +4.867 / +4.523 ns | P4 |
+| Hold, placed, ff | 0 ns | +0.103 ns | P4 |
+| core_clk insertion / skew, func | 3.5 / 0.6 ns | 5.005 / 1.394 ns, not met | C1 |
+| link_clk insertion / skew, func | 3.5 / 0.6 ns | 4.657 / 0.622 ns, not met | C1 |
+| Routed timing, IR drop, DRC, LVS | as locked | not yet run | |
+
+Placed and clock figures rest on the SRAM's typical-only timing view
+derated by 10 % and are estimates.
+
+## Use
+
+The tools below must be installed: `signoff` (the project's sign-off
+command, version 1.6d or later), OpenROAD-flow-scripts in `$FLOW_HOME`,
+OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and
+the sky130A PDK with `sky130_sram_macros` in `$PDK_ROOT`. `make model` also
+needs Debian's `rumur`.
+
+| Command | Does |
+|---|---|
+| `make test` | the test command that CI runs: bench and mutants, the flow through placement, `signoff run --early` and the floorplan check |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan and scan rules on the placed design |
+| `make model` | the Murphi models of the aligner and the tile handoff |
+| `make signoff` | the whole flow to GDS and every sign-off check |
+
+`build/` is a scratch folder; every result is rebuilt from the committed
+files. Each flow stage is redone when the content of its inputs changes.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | specification of the structure, sizes, floorplan and clocking |
+| `doc/interface.rst` | ports, framing, aligner and scatter rules, resets and registers |
+| `doc/design_review.rst` | review findings and the run that covers each |
+| `doc/models.rst` | the Murphi models and what they found |
+| `doc/integration.rst` | notes for the chip integrator |
+| `runs/runs.rst` | table of runs and a record of each run that decided something |
