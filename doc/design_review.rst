@@ -129,7 +129,7 @@ review and are not yet removed. Each is listed with what was seen.
 +-----+---------------------------------------------+-------------------------------------------------+
 | W7  | Three mutants survive (21, 31 and 111).     | The reasons are in the run record M1.           |
 +-----+---------------------------------------------+-------------------------------------------------+
-| W8  | The first clock tree misses insertion and   | core_clk 5.0 ns and 1.39 ns, link_clk 4.66 ns   |
-|     | skew in every mode.                         | and 0.62 ns (run C1).                           |
+| W8  | The clock tree meets insertion and skew     | core_clk 3.23 ns and 0.32 ns on the placed      |
+|     | only under the placement estimate.          | design (run C2), 3.68 ns with met3 wires.       |
 +-----+---------------------------------------------+-------------------------------------------------+
 

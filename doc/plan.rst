@@ -289,6 +289,33 @@ cells on met3 and met4 with a non-default rule. The axi_clk tree is
 balanced to the core_clk insertion, because axi and core paths are timed
 together.
 
+The first tree from the stock builder had eight buffer stages below the
+centre and reached 5.0 ns. The tree is therefore built as follows. Each
+OCC's mux is a mux2_8 with a clkbuf_16 beside it. At the die centre, one
+tap buffer serves each group of at most 160 sinks within about 400 um, and
+the taps stand fixed in the centre row, so the tree builder only builds a
+two-level tree inside each group. Each FIFO word gate drives one clkbuf_16
+beside it. The SRAM clock pins are taken off before the tree and hung on
+the nearest register leaf after it, and delay cells ahead of the early taps
+balance the groups. The parts of the core_clk insertion measured on the
+placed design are shown below, against the budget above.
+
++--------------------------------------------------+-----------+
+| Part                                             | Measured  |
++==================================================+===========+
+| OCC, clock gate and mux                          | 0.85 ns   |
++--------------------------------------------------+-----------+
+| trunk to the centre                              | 0.49 ns   |
++--------------------------------------------------+-----------+
+| balancing delay cell                             | 0.31 ns   |
++--------------------------------------------------+-----------+
+| tap and its wire, up to about 1.7 mm             | 0.55 ns   |
++--------------------------------------------------+-----------+
+| tree inside the group                            | 1.03 ns   |
++--------------------------------------------------+-----------+
+| total                                            | 3.23 ns   |
++--------------------------------------------------+-----------+
+
 6. Timing budgets
 =================
 

@@ -7,6 +7,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(CTX_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# SRAM clock pins on the register leaves, then delay ahead of early taps
+hang_macro_clocks
+balance_taps clock_core_tap_*
+balance_taps clock_link_tap_*
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -36,7 +36,7 @@ proc tree_sinks {root} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {[regexp {__(clk)?(buf|inv|dlygate)} $master] || ([string match *dlclkp* $master] && $pin eq "CLK")} {
+      if {[regexp {__(clk)?(buf|inv|dlygate|dlybuf)} $master] || ([string match *dlclkp* $master] && $pin eq "CLK")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

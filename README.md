@@ -24,7 +24,8 @@ The design is not signed off. The RTL, the testbench, the reference model,
 the Murphi models and the flow through placement are complete, and CI runs
 `signoff run --only lock,design,bench,mutants`, the flow through placement,
 `signoff run --early` on the placed database and the floorplan check. The
-first clock tree misses the insertion and skew limits, and routing, GDS and
+clock tree meets the insertion and skew limits on the placed design with
+clock wires priced as met4, but not yet after routing, and routing, GDS and
 the full sign-off run are the next work. The design is a single flat level,
 so flat timing across a hierarchy does not apply.
 
@@ -53,8 +54,8 @@ on the SRAM's typical-only timing view are estimates.
 | core_clk setup, placed, ss, ideal clocks | no worse than -0.57 ns | +0.341 ns | P4 |
 | link_clk / axi_clk setup, placed, ss | | +4.867 / +4.523 ns | P4 |
 | Hold, placed, ff | 0 ns | +0.103 ns | P4 |
-| core_clk insertion / skew, func | 3.5 / 0.6 ns | 5.005 / 1.394 ns, not met | C1 |
-| link_clk insertion / skew, func | 3.5 / 0.6 ns | 4.657 / 0.622 ns, not met | C1 |
+| core_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 3.233 / 0.322, 3.013 / 0.322 ns, placed estimate | C2 |
+| link_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 2.683 / 0.218, 3.166 / 0.218 ns, placed estimate | C2 |
 | Routed timing, IR drop, DRC, LVS | as locked | not yet run | |
 
 Placed and clock figures rest on the SRAM's typical-only timing view
