@@ -37,6 +37,6 @@ give.
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | P4  | 5894775| detailed placement   | func, core    | 0.341  | 0.000   | 0.103  | \-       | \-   | 428,715 um2 | ``p3_pop_path.rst``           |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
-| C2  | this   | clock tree, placed   | func, core    | \-     | \-      | \-     | \-       | \-   | \-          | ``c2_clock_tree.rst``         |
-|     | commit | copy of P2           |               |        |         |        |          |      |             |                               |
+| C2  | 4c8183b| clock tree, placed   | func, core    | \-     | \-      | \-     | \-       | \-   | \-          | ``c2_clock_tree.rst``         |
+|     |        | copy of P2           |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
