@@ -9,8 +9,9 @@ Ashtarak-CTX integration
 1. Hand-off views
 =================
 
-``make views`` writes the views below into ``build/views/``. They are built
-from the final routed database and are not kept in the repository.
+The views below are delivered to the chip integrator. They are built from
+the final routed database and are not kept in the repository. The flow
+does not yet reach a routed database, so no hand-off view has been built.
 
 +------------------------------+-----------------------------------------------+
 | View                         | Contents                                      |
