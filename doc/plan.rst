@@ -191,6 +191,11 @@ and an east column of about 100 um. The rows are 833 um tall together,
 which leaves a central channel of about 590 um and a strip of about 150 um
 along the north and south edges.
 
+The flow sets the outline again from the synthesized netlist. At a receive
+FIFO depth of 16 it gives a core of 3,429.76 by 1,716.32 um (5.887 mm2),
+with a west column of 417 um, an east column of 100 um and a central
+channel of 577 um (run P4).
+
 4.2 Regions
 -----------
 
