@@ -50,3 +50,9 @@ Run B2, on commit 8e8ca75 with the models' cases in the bench, passed lock,
 design, bench (18 of 18 items) and goals (4 of 4) in build/signoff_goals,
 with latency 6 to 6, symbol_cycles 20,750, tile_cycles 256 and a latency
 spread of 0.
+
+Coverage over the twelve runs on commit cf4da0f (build/signoff_coverage_b)
+was 99.8 percent of lines (839 of 841) and 99.0 percent of branches (294 of
+297). The gather's branch for a tile_zero mark in a cycle without a beat is
+among the few not reached, since the aligner marks the tile in the first
+cycle of the clear, when a zero beat usually leaves too.

@@ -48,6 +48,7 @@ on the SRAM's typical-only timing view are estimates.
 | Symbol cycles under sustained load | at most 22,080 | 20,750 | B2 |
 | Cycles of one tile at vec_out | at most 256 | 256 | B2 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | M1 |
+| Coverage, lines / branches | 90 % / 90 % | 99.8 % / 99.0 % | B2 |
 | Placed instances | about 39,000 (planned) | 42,637 cells, 45,454 taps, 8 macros | P4 |
 | Starting utilization | 46 % | 46.9 % | P4 |
 | Core outline | 2:1 | 3,429.76 x 1,716.32 um | P4 |
