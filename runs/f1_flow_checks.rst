@@ -38,3 +38,9 @@ Each bad run ended with a non-zero exit, so the make target that runs the
 check fails. The four-state reset check ``checks/reset_x.py`` was likewise
 seen failing on ``tests/cases/reset_x_bad.v``, whose vec_out_valid has no
 reset (241 of 241 cycles with an unknown control output).
+
+The planted fault of review finding R10 (``tests/faults/latency_alternate.patch``,
+which drains every other gather tile one cycle late) was caught by the
+workload run through the gather's latency assertion when ``signoff run
+--only lock,design,bench,faults`` planted it in a copy of the project
+(build/signoff_faults).

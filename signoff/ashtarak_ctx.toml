@@ -79,3 +79,12 @@ from   = ["u_regs.*"]
 to     = ["u_aligner.*", "u_status.*"]
 modes  = ["capture"]
 reason = "in capture the axi registers run on scan_clk, which the tester holds while the OCCs pulse"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# Review finding R10: a latency that alternates between tiles must fail the
+# bench, not only widen the spread over runs.
+[[fault]]
+patch = "tests/faults/latency_alternate.patch"
+fails = "bench"
