@@ -64,12 +64,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 11322
 # The outline is derived from the synthesized netlist before this stage.
 export CTX_UTILIZATION = 46
 export CTX_ASPECT      = 0.5
-export CTX_OUTLINE = $(CTX_BUILD)/outline_$(or $(FLOW_VARIANT),base).mk
+export CTX_OUTLINE     = $(CTX_BUILD)/outline_$(or $(FLOW_VARIANT),base).mk
 -include $(CTX_OUTLINE)
 
 # Timing repair at the floorplan sees no buffering yet, and it ran for
 # many minutes without gain, so synthesis buffers are removed instead.
-export REMOVE_ABC_BUFFERS = 1
+export REMOVE_ABC_BUFFERS  = 1
 
 export POST_FLOORPLAN_TCL  = $(CTX_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(CTX_SCRIPTS)/pins.tcl

@@ -74,6 +74,7 @@ floorplan: synth
 	  --input $(CTX_FLOW_TCL)/pins.tcl \
 	  --input $(CTX_FLOW_TCL)/fastroute.tcl \
 	  --input $(CTX_FLOW_TCL)/macro_place.tcl \
+	  --input $(CTX_FLOW_TCL)/place_regions.tcl \
 	  --input $(CTX_FLOW_TCL)/tapcell.tcl \
 	  --input $(CTX_FLOW_TCL)/pdn.tcl \
 	  --output $(CTX_RESULTS)/2_floorplan.odb \

@@ -96,3 +96,8 @@ foreach unit {gather scatter} {
   }
   puts "macro_place: [$inst getName] [$inst getOrient] [join $faces {, }]"
 }
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+source $::env(CTX_ROOT)/flow/scripts/place_regions.tcl

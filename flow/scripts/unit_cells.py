@@ -27,10 +27,10 @@ def main():
     if not cells:
         sys.exit(f"unit_cells: no module statistics in {sys.argv[1]}")
 
-    print(f"{'unit':<18} {'cells':>8} {'area_um2':>12}")
+    print(f"{'unit':<24} {'cells':>8} {'area_um2':>12}")
     for unit in sorted(cells, key=lambda name: -cells[name]):
-        print(f"{unit:<18} {cells[unit]:>8} {area[unit]:>12.0f}")
-    print(f"{'total':<18} {sum(cells.values()):>8} {sum(area.values()):>12.0f}")
+        print(f"{unit:<24} {cells[unit]:>8} {area[unit]:>12.0f}")
+    print(f"{'total':<24} {sum(cells.values()):>8} {sum(area.values()):>12.0f}")
 
 
 if __name__ == "__main__":
