@@ -40,3 +40,7 @@ give.
 | C2  | 4c8183b| clock tree, placed   | func, core    | \-     | \-      | \-     | \-       | \-   | \-          | ``c2_clock_tree.rst``         |
 |     |        | copy of P2           |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| G1  | 260cca0| global route, failed | func, core    | \-     | \-      | \-     | 5,027    | \-   | 429,762 um2 | ``g1_global_route.rst``       |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| G2  | 8963af9| global route         | func, core    | -0.382 | -8.024  | 0.115  | 0        | \-   | 434,050 um2 | ``g1_global_route.rst``       |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
