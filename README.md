@@ -13,10 +13,11 @@ at-speed capture modes.
 
 ![Placed layout](doc/images/place.png)
 
-The picture shows the placed design of run P4 (gather macros in the north
-row, scatter macros in the south row, link logic in the west column). It is
-written by `flow/scripts/layout_image.tcl` in `make place` and reduced to
-half size with ImageMagick's `convert`.
+The picture shows the placed design of run G2 (gather macros in the north
+row, scatter macros in the south row, link logic in the west column, the
+status counters in the channel beside the aligner). It is written by
+`flow/scripts/layout_image.tcl` in `make place` and reduced to half size
+with ImageMagick's `convert`.
 
 ## Status
 
@@ -25,9 +26,10 @@ the Murphi models and the flow through placement are complete, and CI runs
 `signoff run --only lock,design,bench,mutants`, the flow through placement,
 `signoff run --early` on the placed database and the floorplan check. The
 clock tree meets the insertion and skew limits on the placed design with
-clock wires priced as met4, but not yet after routing, and routing, GDS and
-the full sign-off run are the next work. The design is a single flat level,
-so flat timing across a hierarchy does not apply.
+clock wires priced as met4, and global routing ends with no overflow.
+Detailed routing, GDS and the full sign-off run are the next work. The
+design is a single flat level, so flat timing across a hierarchy does not
+apply.
 
 The RTL is not yet frozen. The project's own scripts are
 `checks/reset_x.py` (four-state reset simulation in Icarus, shown failing on
@@ -39,8 +41,8 @@ written yet.
 ## Targets and results
 
 Each figure names the run in `runs/runs.rst` that produced it, and the
-table there gives its commit. Figures that depend
-on the SRAM's typical-only timing view are estimates.
+table there gives its commit. Figures that depend on the SRAM's
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,14 +51,15 @@ on the SRAM's typical-only timing view are estimates.
 | Cycles of one tile at vec_out | at most 256 | 256 | B2 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | M1 |
 | Coverage, lines / branches | 90 % / 90 % | 99.8 % / 99.0 % | B2 |
-| Placed instances | about 39,000 (planned) | 42,637 cells, 45,454 taps, 8 macros | P4 |
-| Starting utilization | 46 % | 46.9 % | P4 |
-| Core outline | 2:1 | 3,429.76 x 1,716.32 um | P4 |
-| core_clk setup, placed, ss, ideal clocks | no worse than -0.57 ns | +0.341 ns | P4 |
-| link_clk / axi_clk setup, placed, ss | | +4.867 / +4.523 ns | P4 |
-| Hold, placed, ff | 0 ns | +0.103 ns | P4 |
-| core_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 3.233 / 0.322, 3.013 / 0.322 ns, placed estimate | C2 |
-| link_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 2.683 / 0.218, 3.166 / 0.218 ns, placed estimate | C2 |
+| Placed instances | about 39,000 (planned) | 42,696 cells, 45,454 taps, 8 macros | G2 |
+| Starting utilization | 46 % | 47.0 % | G2 |
+| Core outline | 2:1 | 3,429.76 x 1,716.32 um | G2 |
+| core_clk setup, placed, ss, ideal clocks | no worse than -0.57 ns | -0.382 ns | G2 |
+| link_clk / axi_clk setup, placed, ss | | +3.816 / +3.441 ns | G2 |
+| Hold, placed, ff | 0 ns | +0.115 ns | G2 |
+| Global route overflow | 0 | 0 | G2 |
+| core_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 3.194 / 0.339, 3.054 / 0.339 ns, placed estimate | G2 |
+| link_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 2.937 / 0.275, 3.477 / 0.275 ns, placed estimate | G2 |
 | Routed timing, IR drop, DRC, LVS | as locked | not yet run | |
 
 Placed and clock figures rest on the SRAM's typical-only timing view
