@@ -44,3 +44,5 @@ give.
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | G2  | 8963af9| global route         | func, core    | -0.382 | -8.024  | 0.115  | 0        | \-   | 434,050 um2 | ``g1_global_route.rst``       |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| R1  | 063cc56| detailed route, GDS  | func, core    | 0.225  | 0.000   | 0.105  | 0        | 0    | \-          | ``r1_first_route.rst``        |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

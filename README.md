@@ -26,8 +26,9 @@ the Murphi models and the flow through placement are complete, and CI runs
 `signoff run --only lock,design,bench,mutants`, the flow through placement,
 `signoff run --early` on the placed database and the floorplan check. The
 clock tree meets the insertion and skew limits on the placed design with
-clock wires priced as met4, and global routing ends with no overflow.
-Detailed routing, GDS and the full sign-off run are the next work. The
+clock wires priced as met4, global routing ends with no overflow, and the
+flow reaches a routed database and GDS (run R1). The full sign-off run on it
+is the next work. The
 design is a single flat level, so flat timing across a hierarchy does not
 apply.
 
@@ -60,7 +61,8 @@ typical-only timing view are estimates.
 | Global route overflow | 0 | 0 | G2 |
 | core_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 3.194 / 0.339, 3.054 / 0.339 ns, placed estimate | G2 |
 | link_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 2.937 / 0.275, 3.477 / 0.275 ns, placed estimate | G2 |
-| Routed timing, IR drop, DRC, LVS | as locked | not yet run | |
+| Routed setup, core_clk, flow estimate | 0 ns | +0.225 ns, detailed route with no DRC or antenna fault | R1 |
+| Sign-off on the routed database (IR drop, DRC, LVS, timing) | as locked | not yet run | |
 
 Placed and clock figures rest on the SRAM's typical-only timing view
 derated by 10 % and are estimates.
