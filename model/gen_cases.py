@@ -161,9 +161,11 @@ def runs():
     # Link 3, the only one released in slot 1, stops, so the next strobe finds the symbol unfinished.
     # Link 2 is enabled again 5000 cycles into slot 1, and its slot 2 header is early; the enable
     # sampled at the slot 1 strobe still holds then, so that early discard counts nothing.
+    # The slot 0 link reset is placed so that the core side's clear begins in a cycle without
+    # a beat, and the unfinished tile must still leave vec_out as zeros in every word.
     events = [Action("late"), Action("early"), Action("on"), Action("stop", 10000)]
     stalled = [Action("on"), Action("stop", 1025), Action("early"), Action("on")]
-    plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=15000, reset_length=30),
+    plans.append(Run("link_events", [Slot(on_all(), margin=FIRST_MARGIN, reset="link", reset_time=15002, reset_length=30),
                                      Slot(events, enables=0b1011, enable_write=5000),
                                      Slot(stalled, enables=0xF, enable_write=5000)],
                      data_base=12, ppm=30, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=9500))

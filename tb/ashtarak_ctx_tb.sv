@@ -1004,6 +1004,7 @@ module ashtarak_ctx_tb;
   int           vec_errors = 0;
   int           outcome_count = 0;
   int           outcomes [256];
+  bit           index_run = 0;
 
   function automatic void append_tile(bit zero);
     if (store_tiles >= STORE_TILES) begin
@@ -1078,7 +1079,7 @@ module ashtarak_ctx_tb;
   // The inputs change by nonblocking assignment at this falling edge, so the values
   // seen here are the ones the design took at the rising edge just passed.
   always @(negedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || index_run) begin
       run_active = 0;
     end else begin
       if (run_active && (!vec_in_valid || vec_in_start))
@@ -1249,6 +1250,32 @@ module ashtarak_ctx_tb;
           tx_done_ps[symbol] = longint'($realtime * 1000.0);
         active = 0;
         position = frame_tile + TILES;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Transmit symbol index
+  // ===========================================================================
+  // Headers are counted on every link from the link reset, whatever the other
+  // checks do, so that a run of frames cut by core resets can be followed.
+  int headers_sent [LINKS];
+  bit index_checks = 0;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_header_count
+    initial
+      headers_sent[n] = 0;
+
+    always @(negedge link_clk) begin
+      if (!link_rst_n) begin
+        headers_sent[n] = 0;
+      end else if (tx_valid[n] && tx_start[n]) begin
+        if (index_checks && tx_data[n] != {8'hA5, 8'(n), 16'(headers_sent[n])})
+          error($sformatf("link_tx%0d header 0x%08h after %0d frames, expected 0x%08h", n, tx_data[n], headers_sent[n],
+                          {8'hA5, 8'(n), 16'(headers_sent[n])}));
+        headers_sent[n]++;
+      end else if (index_checks && tx_valid[n] && tx_data[n] != '0) begin
+        error($sformatf("link_tx%0d sends 0x%08h in a frame of zero beats", n, tx_data[n]));
       end
     end
   end
@@ -1941,6 +1968,87 @@ module ashtarak_ctx_tb;
   endtask
 
   // ===========================================================================
+  // Frame index across core resets
+  // ===========================================================================
+  // A core reset ends the running frames but keeps the transmit symbol index.
+  // Each frame here is begun by a one-word tile 0, sent as zero beats, and
+  // cut by a core reset once its header has left every link, until the index
+  // has reached 16,384 and set its top bits.
+  localparam int INDEX_FRAMES = 16385;
+  localparam int INDEX_WAIT   = 64;
+
+  task automatic cut_frames();
+    core_rst_n = 0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1;
+    @(negedge core_clk);
+  endtask
+
+  function automatic int least_headers();
+    int least;
+    least = headers_sent[0];
+    for (int n = 1; n < LINKS; n++)
+      if (headers_sent[n] < least)
+        least = headers_sent[n];
+    return least;
+  endfunction
+
+  task automatic run_frame_index();
+    int     earlier [LINKS];
+    int     waited;
+    bit     all_sent;
+    longint first_cycle;
+
+    loopback = 0;
+    checks_on = 0;
+    index_run = 1;
+    @(negedge core_clk);
+    vec_in_data <= '0;
+    vec_in_start <= 0;
+    vec_in_valid <= 0;
+    cut_frames();
+    repeat (8) @(negedge core_clk);
+    index_checks = 1;
+    first_cycle = cycle;
+    $display("NOTE frame index run begins at core cycle %0d after %0d frames on link 0", cycle, headers_sent[0]);
+
+    while (least_headers() < INDEX_FRAMES) begin
+      for (int n = 0; n < LINKS; n++)
+        earlier[n] = headers_sent[n];
+
+      // one word in the first cycle after the synchronized reset ends
+      @(negedge core_clk);
+      vec_in_valid <= 1;
+      vec_in_start <= 1;
+      @(negedge core_clk);
+      vec_in_valid <= 0;
+      vec_in_start <= 0;
+
+      waited = 0;
+      do begin
+        @(negedge core_clk);
+        waited++;
+        all_sent = 1;
+        for (int n = 0; n < LINKS; n++)
+          if (headers_sent[n] == earlier[n])
+            all_sent = 0;
+      end while (!all_sent && waited < INDEX_WAIT);
+      if (!all_sent) begin
+        error($sformatf("no header on every link within %0d cycles of a vec_in_start after a core reset", INDEX_WAIT));
+        break;
+      end
+      for (int n = 0; n < LINKS; n++)
+        if (headers_sent[n] != earlier[n] + 1)
+          error($sformatf("link_tx%0d sent %0d headers for one vec_in_start", n, headers_sent[n] - earlier[n]));
+      cut_frames();
+    end
+    repeat (8) @(negedge core_clk);
+    index_checks = 0;
+    $display("NOTE %0d frames on link 0 after the link reset, %0d core cycles for the frame index run", headers_sent[0],
+             cycle - first_cycle);
+  endtask
+
+  // ===========================================================================
   // vec_in run
   // ===========================================================================
   task automatic run_vec_in();
@@ -2037,6 +2145,51 @@ module ashtarak_ctx_tb;
     join
     if (write_response != RESP_OKAY || read_response != RESP_OKAY)
       error($sformatf("read and write of 0x%03h answered %0d and %0d", address, read_response, write_response));
+  endtask
+
+  // LATENCY clears whose writes are taken at the edge where a tile's first word
+  // leaves vec_out, and at the axi edge before it. That tile's latency stands
+  // after the clear or is cleared with the rest, and nothing else may be read.
+  // Tiles 320 cycles apart keep their phase against axi_clk, which a drop can
+  // change.
+  localparam int CLEAR_TRIES = 8;
+
+  task automatic clear_latency_with_tile();
+    longint      seen;
+    longint      target;
+    longint      taken;
+    int          axi_phase;
+    int          lead;
+    logic [1:0]  response;
+    logic [31:0] value;
+
+    axi_sync();
+    axi_phase = int'(cycle % 2);
+    lead = 0;
+    for (int attempt = 0; attempt < CLEAR_TRIES && lead <= 2; attempt++) begin
+      seen = tile_first_cycle;
+      wait (tile_first_cycle != seen);
+      target = tile_first_cycle + 320;
+      if (int'(target % 2) != axi_phase)
+        continue;
+
+      // the handshake completes on the second axi edge after the call
+      wait_cycle(target - lead - 3);
+      axi_write(REG_LATENCY, 32'h0, 4'hF, 0, 0, response, taken);
+      if (response != RESP_OKAY)
+        error($sformatf("LATENCY clear answered %0d", response));
+      read_register(REG_LATENCY, value);
+      if (value != 32'h00FF_00FF && value != 32'h00FF_0606)
+        error($sformatf("LATENCY reads 0x%08h after a clear taken in cycle %0d, a tile's first word left in cycle %0d",
+                        value, taken, tile_first_cycle));
+      if (taken == target - lead && tile_first_cycle == target) begin
+        $display("NOTE a LATENCY clear was taken %0d cycles before a tile's first word left, then read 0x%08h", lead,
+                 value);
+        lead += 2;
+      end
+    end
+    if (lead <= 2)
+      error($sformatf("LATENCY clears met no tile's first word at lead %0d in %0d tiles", lead, CLEAR_TRIES));
   endtask
 
   task automatic run_registers();
@@ -2177,6 +2330,9 @@ module ashtarak_ctx_tb;
     if (events_seen != events_sent)
       error($sformatf("%0d header errors counted across the clears, %0d were sent", events_seen, events_sent));
 
+    // before the stall of link 2, while the tiles keep one phase against axi_clk
+    clear_latency_with_tile();
+
     // link states and header times
     wait_cycle(strobe + 8000);
     expect_register(REG_LINK_STATE, 32'b01_11_10_10, "LINK_STATE with links 0 and 1 released, 2 dropped, 3 waiting");
@@ -2254,6 +2410,8 @@ module ashtarak_ctx_tb;
 
     link_period_fs = (2 * core_half_ps * 1250 * 1000000) / (1000000 + longint'(link_ppm));
     watchdog_cycles = test == "axi" ? 40000 : test == "vec_in" ? 70000 : 4 * SYMBOL_CYCLES;
+    if (test == "reset_core")
+      watchdog_cycles += 32 * INDEX_FRAMES;
     for (int phase = 0; phase < 4; phase++)
       phase_known[phase] = 0;
     clocks_on = 1;
@@ -2279,6 +2437,8 @@ module ashtarak_ctx_tb;
       run_registers();
     end else begin
       run_plan(test);
+      if (test == "reset_core")
+        run_frame_index();
       if (test == "workload") begin
         int transmit_cycles;
         transmit_cycles = 0;
