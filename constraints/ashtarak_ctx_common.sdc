@@ -119,6 +119,17 @@ if {$ctx_mode in {func capture flow}} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 }
 
+# The head and tail registers of scan chains 4 to 6 are axi registers, and
+# they meet the link_clk registers only at shift inputs, which scan_en
+# selects in shift mode alone, when every register runs on scan_clk. Outside
+# shift these paths are bounded like the other crossings.
+if {$ctx_mode in {func flow}} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks link_clk]
+    set_max_delay 11.322 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks axi_clk]
+    set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks link_clk]
+    set_false_path -hold -from [get_clocks link_clk] -to [get_clocks axi_clk]
+}
+
 # Resets are asserted asynchronously and released through a reset
 # synchronizer, so only a one-period bound applies to the pins.
 set reset_ports [get_ports {core_rst_n link_rst_n axi_rst_n}]

@@ -482,3 +482,12 @@ clock controller passes exactly two pulses of its own clock after scan_en
 falls, and the register domain stays on scan_clk, which the tester holds.
 Chains 0 to 3 hold core_clk registers, 4 to 6 link_clk registers and 7 the
 register domain. The clock controllers' own registers are not scanned.
+
+Each chain begins at a head register that samples ``scan_in[n]`` and ends at
+a tail register that drives ``scan_out[n]``. Both are clocked with the
+register domain, so scan_clk in test mode, and neither is part of the
+chain's own count. A chain of N registers therefore returns its first
+shifted bit at ``scan_out[n]`` after N + 2 scan_clk edges. In capture the
+ports meet only these registers, which the tester's held clock keeps
+still. Outside test mode ``scan_out[n]`` repeats ``scan_in[n]`` two axi_clk
+edges later.

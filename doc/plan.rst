@@ -271,6 +271,13 @@ is held low and the gate is closed, so no runt pulse can occur. The OCCs'
 own registers run on the raw pin clock and are not scanned, so core_clk and
 link_clk are defined in every mode.
 
+Every chain starts and ends on a register of the axi domain (the head and
+tail registers). In capture the scan ports are timed against scan_clk with
+16 ns each way, while chains 0 to 6 are clocked by the OCC pulses. A port
+wired straight to a core_clk register would make a crossing whose bound
+of one core period is smaller than the port's own 16 ns budget, so the
+ports meet only registers of the held scan_clk domain.
+
 5.2 Insertion budget
 --------------------
 

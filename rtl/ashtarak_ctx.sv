@@ -498,7 +498,22 @@ module ashtarak_ctx #(
         .clear_address      (clear_address)
     );
 
-    // Scan chains are stitched in the layout
-    assign scan_out = 8'h00;
+    // ------------------------------------------------------------------------
+    // Scan chain ends
+    // ------------------------------------------------------------------------
+    // Every chain starts and ends on a register of the axi clock, which is
+    // scan_clk in test mode. The chains of the core and link domains then
+    // meet the scan ports through a register that the tester's clock holds
+    // during capture. The chains are stitched in the layout between
+    // scan_head and scan_tail, so here each port only passes two registers.
+    logic [7:0] scan_head;
+    logic [7:0] scan_tail;
+
+    always_ff @(posedge axi_clock) begin
+        scan_head <= scan_in;
+        scan_tail <= scan_head;
+    end
+
+    assign scan_out = scan_tail;
 
 endmodule

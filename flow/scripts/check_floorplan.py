@@ -195,6 +195,7 @@ check("met5_power_only", not above, f"{len(set(above))} signal nets with met5 sh
 # Scan
 # ------------------------------------------------------------------------------
 occ = re.compile(r"^u_(core|link)_occ/")
+head = re.compile(r"^scan_head\\?\[")
 plain, scanned_occ, scan = [], [], []
 for inst in placed.getInsts():
     master = inst.getMaster().getName()
@@ -205,9 +206,9 @@ for inst in placed.getInsts():
         scanned_occ += [inst.getName()] if is_scan else []
     elif is_scan:
         scan.append(inst)
-    else:
+    elif not head.match(inst.getName()):
         plain.append(inst.getName())
-check("scan_flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops outside the OCCs" +
+check("scan_flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops outside the OCCs and chain heads" +
       (f", first {plain[0]}" if plain else ""))
 check("occ_not_scanned", not scanned_occ, f"{len(scanned_occ)} OCC flops are scan flops")
 
@@ -277,7 +278,7 @@ def shift_loads(net):
             if not term.isInputSignal():
                 continue
             inst = term.getInst()
-            if term.getMTerm().getName() == "SCD":
+            if term.getMTerm().getName() == "SCD" or (term.getMTerm().getName() == "D" and head.match(inst.getName())):
                 found.append(("flop", inst))
             elif BUFFER.match(inst.getMaster().getName()):
                 nets += [inst.findITerm("X").getNet()] if inst.findITerm("X").getNet() else []
@@ -296,12 +297,23 @@ for index in range(8):
     if not (len(loads) == 1 and loads[0] == ("port", f"scan_out[{index}]")):
         faults.append(f"chain {index} breaks after {len(order)} flops")
         continue
+
+    # Head and tail registers of the axi domain, and the chain between them.
+    # The tail drives scan_out, and synthesis names it after the port.
+    head_name = order[0].getName().replace("\\", "") if len(order) > 2 else ""
+    if not head_name.startswith(f"scan_head[{index}]"):
+        faults.append(f"chain {index} starts at {head_name or 'nothing'}, not its head register")
+        continue
+    if {clock_domain(inst.findITerm("CLK").getNet()) for inst in (order[0], order[-1])} != {"axi"}:
+        faults.append(f"chain {index} has head or tail registers outside the axi domain")
+    tail = order[-1]
+    order = order[1:-1]
     domains = {clock_domain(inst.findITerm("CLK").getNet() or inst.findITerm("CLK_N").getNet()) for inst in order}
     if domains != {CHAIN_DOMAINS[index]}:
         faults.append(f"chain {index} is clocked by {sorted(str(domain) for domain in domains)}, {CHAIN_DOMAINS[index]} wanted")
     if order and "sync_stage1" in order[-1].getName():
         faults.append(f"chain {index} ends on the synchronizer stage {order[-1].getName()}")
-    seen.update(inst.getName() for inst in order)
+    seen.update(inst.getName() for inst in order + [tail])
     chains.append(len(order))
 missing = len(scan) - len(seen)
 check("scan_chains", not faults and missing == 0,

@@ -16,8 +16,11 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # OCC flops run on the raw pin clock and stay out of the chains
-  if {[string match u_core_occ/* [$inst getName]] || [string match u_link_occ/* [$inst getName]]} {
+  # OCC flops run on the raw pin clock and stay out of the chains. The
+  # head register of each chain takes scan_in on its data pin and needs no
+  # scan mux.
+  if {[string match u_core_occ/* [$inst getName]] || [string match u_link_occ/* [$inst getName]]
+      || [string match scan_head* [$inst getName]]} {
     incr kept
     continue
   }
@@ -55,7 +58,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_replace: $swapped flops swapped for scan flops, $kept OCC flops kept"
+puts "scan_replace: $swapped flops swapped for scan flops, $kept OCC and chain head flops kept"
 if {$swapped == 0} {
   error "scan_replace: no flop swapped"
 }
@@ -72,7 +75,7 @@ if {$swapped == 0} {
 # then moves them to their loads and repair sizes them.
 proc enable_stage {block master name input} {
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$stage findITerm A] connect $input
   [$stage findITerm Y] connect $net
   return $net

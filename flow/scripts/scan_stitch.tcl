@@ -54,9 +54,45 @@ proc clock_domain {net} {
   return $domain
 }
 
+# ------------------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------------------
+# Each chain runs from the output of its head register, which samples
+# scan_in, to the shift input of its tail register, which drives scan_out.
+# Both are axi domain registers of the RTL. Synthesis names the tail after
+# the port, so it is found as the register that the head feeds.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set head ""
+  foreach inst [$block getInsts] {
+    if {[string first "scan_head\[$chain\]" [string map {\\ {}} [$inst getName]]] == 0} {
+      set head $inst
+    }
+  }
+  if {$head eq ""} {
+    error "scan_stitch: no head register for chain $chain"
+  }
+  set fed {}
+  foreach term [[[$head findITerm Q] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "D" && [regexp {^sky130_fd_sc_hd__s?df} [[[$term getInst] getMaster] getName]]} {
+      lappend fed [$term getInst]
+    }
+  }
+  if {[llength $fed] != 1} {
+    error "scan_stitch: head register of chain $chain feeds [llength $fed] registers, one expected"
+  }
+  lappend heads $head
+  lappend tails [lindex $fed 0]
+}
+set tail_names [lmap inst $tails {$inst getName}]
+
 set flops [dict create core {} link {} axi {}]
 foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$inst getName] in $tail_names} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -135,73 +171,6 @@ proc chain_order {items} {
   return [lmap item $order {lindex $item 0}]
 }
 
-# ------------------------------------------------------------------------------
-# Ports
-# ------------------------------------------------------------------------------
-# Port buffering may already stand between a scan port and the chain, and the
-# RTL ties scan_out low until the chains exist.
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set term [$block findBTerm $name]
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $term connect $net
-  }
-  return $net
-}
-
-proc buffer_on {net direction} {
-  set found ""
-  foreach term [$net getITerms] {
-    set master [[[$term getInst] getMaster] getName]
-    if {[string match sky130_fd_sc_hd__*buf* $master] || [string match sky130_fd_sc_hd__clkdlybuf* $master]} {
-      if {($direction eq "load" && [$term isInputSignal]) || ($direction eq "driver" && [$term isOutputSignal])} {
-        set found [$term getInst]
-      }
-    }
-  }
-  return $found
-}
-
-proc scan_input_net {index} {
-  set net [port_net "scan_in\[$index\]"]
-  set buffer [buffer_on $net load]
-  if {$buffer ne ""} {
-    set net [[$buffer findITerm X] getNet]
-  }
-  return $net
-}
-
-proc connect_scan_output {index net} {
-  set block [ord::get_db_block]
-  set port_side [port_net "scan_out\[$index\]"]
-  set buffer [buffer_on $port_side driver]
-  if {$buffer ne ""} {
-    set load [$buffer findITerm A]
-    set old [$load getNet]
-  } else {
-    set load [$block findBTerm "scan_out\[$index\]"]
-    set old $port_side
-  }
-  $load disconnect
-  $load connect $net
-
-  # The tie cell that held the port low goes once it drives nothing
-  set loads [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-  if {![llength $loads] && ![llength [$old getBTerms]]} {
-    foreach term [$old getITerms] {
-      set tie [$term getInst]
-      $term disconnect
-      if {[string match sky130_fd_sc_hd__conb_* [[$tie getMaster] getName]] \
-          && [[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL"} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    odb::dbNet_destroy $old
-  }
-}
-
 proc output_net {inst} {
   set term [$inst findITerm Q]
   if {[$term getNet] eq "NULL"} {
@@ -221,14 +190,13 @@ dict for {domain items} $flops {
   set groups [split_even $items [llength $chains] [long_axis $items]]
   foreach chain $chains group $groups {
     set order [chain_order $group]
-    set net [scan_input_net $chain]
-    foreach inst $order {
+    set net [output_net [lindex $heads $chain]]
+    foreach inst [concat $order [list [lindex $tails $chain]]] {
       set shift_in [$inst findITerm SCD]
       $shift_in disconnect
       $shift_in connect $net
       set net [output_net $inst]
     }
-    connect_scan_output $chain $net
     puts $report [format "%-6d %-6s %7d  %-50s %s" $chain $domain [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
