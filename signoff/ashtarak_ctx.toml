@@ -76,9 +76,45 @@ reason = "scan_en is held low in functional operation, and its OCC synchronizers
 [[crossing]]
 scheme = "static"
 from   = ["u_regs.*"]
-to     = ["u_aligner.*", "u_status.*"]
 modes  = ["capture"]
 reason = "in capture the axi registers run on scan_clk, which the tester holds while the OCCs pulse"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_aligner.*", "u_status.*"]
+to     = ["u_regs.*"]
+modes  = ["capture"]
+reason = "in capture the axi registers run on scan_clk, which the tester holds while the OCCs pulse, so they take nothing from the core domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["s_axi_*"]
+modes  = ["capture"]
+reason = "the AXI ports belong to the held axi domain in capture, and the tester keeps them still"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx*.u_fifo.read_gray", "u_link_rx*.u_fifo.write_gray", "u_link_tx*.u_fifo.read_gray", "u_link_tx*.u_fifo.write_gray"]
+reason = "Gray pointers of the link FIFOs, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_rx*.u_fifo.g_word[*].word_data", "u_link_tx*.u_fifo.g_word[*].word_data"]
+to     = ["u_link_rx*.u_fifo.rd_data", "u_link_tx*.u_fifo.rd_data"]
+reason = "FIFO words, read only once the synchronized write pointer covers them"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32 bits wide at word addresses, so the byte offset is not decoded"
 
 # ------------------------------------------------------------------------------
 # Planted faults
