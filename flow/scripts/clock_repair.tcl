@@ -8,10 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CTX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins on the register leaves, then delay ahead of early taps
+# SRAM clock pins on the register leaves, long leaves cut, delay ahead of
+# early taps, and the axi tree brought to the core_clk arrival
 hang_macro_clocks
+split_leaves 110
 balance_taps clock_core_tap_*
 balance_taps clock_link_tap_*
+balance_axi
 estimate_parasitics -placement
 
 repair_timing_helper

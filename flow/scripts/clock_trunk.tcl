@@ -162,8 +162,10 @@ proc place_taps {block master prefix net at groups} {
 
 # Group taps for the registers and gate taps for the word gates of one
 # net. Gate taps drive their four gates directly, which makes up for the
-# gate and the word buffer below it. Returns the group tap nets, for the
-# tree builder, and the gate tap nets.
+# gate and the word buffer below it. They stand beside their gates, since
+# from the centre their wire gave the gates' clock pins 0.4 ns of slew at
+# the typical corner, and the trunk takes the long wire instead. Returns
+# the group tap nets, for the tree builder, and the gate tap nets.
 proc domain_taps {block master prefix net at} {
   set gates {}
   set others {}
@@ -177,15 +179,10 @@ proc domain_taps {block master prefix net at} {
       lappend others $term
     }
   }
-  set groups [dict merge [split_groups $others 160 400000] [gate_groups $gates 4]]
-  set group_nets {}
-  set gate_nets  {}
-  foreach name [dict keys $groups] tap_net [place_taps $block $master ${prefix}_tap $net $at $groups] {
-    if {[string match gates_* $name]} {
-      lappend gate_nets $tap_net
-    } else {
-      lappend group_nets $tap_net
-    }
+  set group_nets [place_taps $block $master ${prefix}_tap $net $at [split_groups $others 160 400000]]
+  set gate_nets {}
+  dict for {name members} [gate_groups $gates 4] {
+    lappend gate_nets {*}[place_taps $block $master ${prefix}_tap $net [centre_of $members] [dict create $name $members]]
   }
   return [list $group_nets $gate_nets]
 }
