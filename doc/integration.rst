@@ -9,31 +9,45 @@ Ashtarak-CTX integration
 1. Hand-off views
 =================
 
-The views below are delivered to the chip integrator. They are built from
-the final routed database and are not kept in the repository. The flow
-does not yet reach a routed database, so no hand-off view has been built.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+final routed database. They are not kept in the repository. Each timing
+view is written in a session that loads only its own corner, so that the
+fast view does not carry slow delays.
 
-+------------------------------+-----------------------------------------------+
-| View                         | Contents                                      |
-+==============================+===============================================+
-| ``ashtarak_ctx.gds``         | layout with the SRAM macros merged            |
-+------------------------------+-----------------------------------------------+
-| ``ashtarak_ctx.lef``         | abstract, signal pins on met2 to met4, power  |
-|                              | pins on met5                                  |
-+------------------------------+-----------------------------------------------+
-| ``ashtarak_ctx_ss.lib``,     | timing views, one corner written in each      |
-| ``ashtarak_ctx_ff.lib``      | session                                       |
-+------------------------------+-----------------------------------------------+
-| ``ashtarak_ctx.v``           | final netlist with scan                       |
-+------------------------------+-----------------------------------------------+
-| ``ashtarak_ctx_*.spef``      | parasitics at maximum and minimum RC          |
-+------------------------------+-----------------------------------------------+
-| ``ashtarak_ctx_*.sdc``       | constraints for func, shift and capture       |
-+------------------------------+-----------------------------------------------+
-| ``pin_order.csv``            | pin, edge and position                        |
-+------------------------------+-----------------------------------------------+
-| ``occ_simulation.txt``       | pulse simulation of both OCCs at ss and ff    |
-+------------------------------+-----------------------------------------------+
++-----------------------------------+--------------------------------------------+
+| View                              | Contents                                   |
++===================================+============================================+
+| ``ashtarak_ctx.gds``              | layout with the SRAM macros merged         |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx.lef``              | abstract, signal pins on met2 and met3,    |
+|                                   | VDD and VSS pins on the met5 straps,       |
+|                                   | obstructions on li1 to met5                |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx.<corner>.lib``     | timing views for ss_100C_1v60,             |
+|                                   | tt_025C_1v80 and ff_n40C_1v95, func mode,  |
+|                                   | propagated clocks                          |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx.v``,               | final netlist with scan, without and with  |
+| ``ashtarak_ctx.pg.v``             | supply pins, antenna diodes kept           |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx.<corner>.spef``    | parasitics at maximum, nominal and minimum |
+|                                   | RC                                         |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx_<mode>.sdc``       | constraints for func, shift and capture,   |
+|                                   | each standalone                            |
++-----------------------------------+--------------------------------------------+
+| ``ashtarak_ctx.pins.txt``         | pin, direction, edge, layer and position   |
++-----------------------------------+--------------------------------------------+
+| ``occ_sim.txt``                   | pulse simulation of both OCCs at ss and ff |
++-----------------------------------+--------------------------------------------+
+
+The parasitics come from OpenRCX with the kit's maximum, nominal and
+minimum rules. The via resistances are the kit's nominal values at every
+corner, as in the sign-off timing. The timing views should be read with
+propagated clocks, because with ideal clocks the model's clock insertion is
+taken off the output arcs. The hand-off constraint files name the register
+whose clock arrival the port budgets count from, in place of the helper
+that the block's own constraint files source.
 
 2. Clocks and modes
 ===================
@@ -43,7 +57,10 @@ from a divide-by-two of core_clk with its rising edges aligned to core_clk
 at the block pins, and scan_clk from the tester. The OCCs are inside the
 block, so the chip's own test controller drives only test_mode and scan_en.
 test_mode is static in every mode. scan_en falls while scan_clk is low, and
-each OCC then gives two pulses of its own clock.
+each OCC then gives two pulses of its own clock. Each scan chain begins at
+a head register and ends at a tail register of the axi domain, so a chain
+of N registers needs N + 2 shift clocks, and the scan ports meet only
+registers that scan_clk clocks in test mode.
 
 3. Constraints
 ==============
@@ -57,7 +74,11 @@ Gray pointers and the reset synchronizer inputs, with no hold check.
 4. Power
 ========
 
-The block's supplies are ``vccd1`` and ``vssd1``. The met5 straps are the
-block's power pins and are fed by the chip grid from above. The static IR
-drop limit of 3 percent per rail is the block's share, and the chip's own
-drop adds to it.
+The block's supply nets are VDD and VSS, which the SRAMs know as
+``vccd1`` and ``vssd1``. The met5 straps run east to west across the block
+at 27.2 um pitch and are its power pins. The chip is expected to feed them
+from a ring around the block at both ends of every strap, and the static
+drop check assumes exactly those feed points
+(``signoff/ashtarak_ctx.power.toml``, written by
+``flow/scripts/power_sources.tcl``). The limit of 3 percent per rail is
+the block's share, and the chip's own drop adds to it.

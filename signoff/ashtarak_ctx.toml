@@ -2,7 +2,7 @@
 # ashtarak_ctx.toml : sign-off configuration of the block
 # ==============================================================================
 
-include = "signoff/ashtarak_ctx.limits.toml"
+include = ["signoff/ashtarak_ctx.limits.toml", "signoff/ashtarak_ctx.power.toml"]
 design  = "design.json"
 
 related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by two, in phase at the pins
