@@ -5,8 +5,11 @@
 SHELL      := /bin/bash
 CONFIG     := signoff/ashtarak_ctx.toml
 THREADS    ?= 8
+SIGNOFF_OUT = build/signoff/ashtarak_ctx
+CHECK_OUT   = build/checks
 
-.PHONY: all test ci bench mutants early signoff model clean
+.PHONY: all test ci bench mutants coverage early signoff checks check-faults model clean
+.PHONY: scan-shift reset-x reset-x-netlist clock-report utilization occ-sim ir-points power-sources
 
 all: place
 
@@ -19,6 +22,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_mutants
 
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff_coverage
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -30,13 +36,98 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff_early
 
 # ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+include flow/flow.mk
+include flow/eco.mk
+
+# Sign-off and the hand-off views read the flow's final database. The ECO
+# round (make eco) is not yet in this chain, because its detailed route
+# moved clock nets that it did not change (run E1).
+CTX_SIGNED         = $(CTX_RESULTS)
+CTX_HANDOFF_SOURCE = $(CTX_SIGNED)
+CTX_HANDOFF_STAGE  = final
+include flow/handoff.mk
+
+# ------------------------------------------------------------------------------
+# Power sources
+# ------------------------------------------------------------------------------
+# The static drop check's feed points, written from the floorplan's grid into
+# a committed configuration file
+power-sources: floorplan
+	CTX_POWER_DB=$(CTX_RESULTS)/2_floorplan.odb CTX_POWER_TOML=signoff/ashtarak_ctx.power.toml \
+	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/power_sources.tcl
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+CTX_SPEF_SS = $(call ctx_spef,ss_100C_1v60)
+CTX_SPEF_FF = $(call ctx_spef,ff_n40C_1v95)
+
+scan-shift: final
+	python3 checks/scan_shift.py $(CTX_SIGNED)/6_final.v --chains $(CTX_REPORTS)/scan_chains.txt \
+	  --out $(CHECK_OUT)/scan_shift
+
+reset-x:
+	python3 checks/reset_x.py --out $(CHECK_OUT)/reset_x
+
+reset-x-netlist: final
+	python3 checks/reset_x.py --netlist $(CTX_SIGNED)/6_final.v --out $(CHECK_OUT)/reset_x_netlist
+
+clock-report: extract-ss_100C_1v60 extract-ff_n40C_1v95
+	CLOCK_ODB=$(CTX_SIGNED)/6_final.odb CLOCK_SPEF_SS=$(CTX_SPEF_SS) CLOCK_SPEF_FF=$(CTX_SPEF_FF) \
+	  CLOCK_OUT=$(CHECK_OUT)/clock_report CLOCK_JOBS=3 \
+	  openroad -exit -no_init -no_splash -threads 1 checks/clock_report.tcl
+
+utilization: final
+	openroad -python -no_splash -exit checks/utilization.py --odb $(CTX_SIGNED)/6_final.odb
+
+occ-sim: extract-ss_100C_1v60 extract-ff_n40C_1v95
+	python3 checks/occ_sim.py --netlist $(CTX_SIGNED)/6_final.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
+	  --out $(CHECK_OUT)/occ_sim --table $(CTX_HANDOFF)/occ_sim.txt
+
+# Static drop comes from sign-off, which leaves each rail's voltages behind
+ir-points:
+	openroad -python -no_splash -exit checks/ir_points.py --ir $(SIGNOFF_OUT)/ir --odb $(CTX_SIGNED)/6_final.odb
+
+CTX_CHECKS = scan-shift reset-x reset-x-netlist clock-report utilization occ-sim
+
+checks:
+	@failed=""; \
+	for check in $(CTX_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+# Each own check once on its bad input, which it must reject
+check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95
+	! python3 checks/scan_shift.py $(CTX_SIGNED)/6_final.v --damage tests/cases/scan_break.sed \
+	  --out $(CHECK_OUT)/scan_shift_bad
+	! python3 checks/reset_x.py --netlist tests/cases/reset_x_bad.v --out $(CHECK_OUT)/reset_x_bad
+	! env CLOCK_ODB=$(CTX_SIGNED)/6_final.odb CLOCK_SPEF_SS=$(CTX_SPEF_SS) CLOCK_SPEF_FF=$(CTX_SPEF_FF) \
+	  CLOCK_SOURCE=tests/cases/clock_delay_chain.tcl CLOCK_OUT=$(CHECK_OUT)/clock_report_bad CLOCK_JOBS=3 \
+	  openroad -exit -no_init -no_splash -threads 1 checks/clock_report.tcl
+	! openroad -python -no_splash -exit checks/utilization.py --odb $(CTX_SIGNED)/6_final.odb --target 50
+	! python3 checks/occ_sim.py --netlist $(CTX_SIGNED)/6_final.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
+	  --sequence tests/cases/occ_sim_scan_en_high.txt --out $(CHECK_OUT)/occ_sim_bad --table $(CHECK_OUT)/occ_sim_bad.txt
+	! openroad -python -no_splash -exit checks/ir_points.py --ir $(CHECK_OUT)/no_such_folder --odb $(CTX_SIGNED)/6_final.odb
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+# Every check of the command on the final layout, then the own checks and
+# the static drop's worst points. Every step runs, and the target fails at
+# the end if any of them failed.
+signoff: handoff
+	@failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory ir-points || failed="$$failed ir-points"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 clean:
 	rm -rf build/*
 
-include flow/flow.mk
 include model/model.mk

@@ -39,15 +39,17 @@ changed unless a reason is given. The last column names the testbench run
 | R6  | Raising SYM_OFFSET fires a second strobe    | medium   | A new offset lengthens the interval to   | ``offset``                     |
 |     | too soon and cuts the running symbol.       |          | the next strobe.                         |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R7  | Shift mode had no clock limits for the OCC  | medium   | core_clk and link_clk are limited in     | ``signoff run --early`` in all |
-|     | flops and scan ports had no budget.         |          | every mode; scan ports budgeted at 16 ns.| three modes                    |
+| R7  | Shift mode had no clock limits for the OCC  | medium   | core_clk and link_clk are limited in     | ``signoff run --early`` in CI  |
+|     | flops and scan ports had no budget.         |          | every mode; scan ports budgeted at 16 ns.| (sdc, constrained in all three |
+|     |                                             |          |                                          | modes), slack per mode in S1   |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R8  | The outline was too small for 46 percent    | high     | Core about 3,450 by 1,725 um, west       | first synthesis and global     |
-|     | utilization and the west column could not   |          | column 440 um, set from the first        | placement records in runs/     |
-|     | hold the receive FIFOs.                     |          | synthesis.                               |                                |
+| R8  | The outline was too small for 46 percent    | high     | Core about 3,450 by 1,725 um, west       | runs P1 and P2 (outline from   |
+|     | utilization and the west column could not   |          | column 440 um, set from the first        | synthesis), G2, utilization    |
+|     | hold the receive FIFOs.                     |          | synthesis.                               | check                          |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R9  | A corner transmit FIFO flop gave 3.1 to 3.6 | medium   | No core_clk register in the corners,     | clock tree trial, insertion    |
-|     | ns of insertion with the OCC.               |          | OCCs at their pins, scripted trunk.      | and skew per mode              |
+| R9  | A corner transmit FIFO flop gave 3.1 to 3.6 | medium   | No core_clk register in the corners,     | clock tree trial (C1, C2),     |
+|     | ns of insertion with the OCC.               |          | OCCs at their pins, scripted trunk.      | clock report per mode and      |
+|     |                                             |          |                                          | corner on the routed layout    |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R10 | A latency that alternates within a run      | medium   | Every run prints least and most latency; | planted fault                  |
 |     | would pass the latency goal.                |          | their spread over all runs must be 0.    | ``latency_alternate``          |
@@ -58,9 +60,9 @@ changed unless a reason is given. The last column names the testbench run
 | R12 | The latency was counted as six stages but   | low      | Every stage is a register; latency is    | ``workload`` latency figures   |
 |     | budgeted as five registers.                 |          | exactly 6.                               |                                |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R13 | Most read address pins face away from the   | low      | addr1[8:2] registered in the gap; SRAM   | placement slew report, global  |
-|     | channel, and the SRAM pin slew limit is met |          | pin slew set in the constraints.         | route overflow in the gaps     |
-|     | by no cell.                                 |          |                                          |                                |
+| R13 | Most read address pins face away from the   | low      | addr1[8:2] registered in the gap; SRAM   | sign-off electrical check on   |
+|     | channel, and the SRAM pin slew limit is met |          | pin slew set in the constraints.         | the listed SRAM pins (S1),     |
+|     | by no cell.                                 |          |                                          | global route overflow (G2)     |
 +-----+---------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R14 | A 60 um channel between the rows would      | medium   | 60 um between neighbours in a row; the   | floorplan check, global route  |
 |     | carry both read paths at 98 percent.        |          | central channel is about 590 um.         |                                |
@@ -127,7 +129,9 @@ review and are not yet removed. Each is listed with what was seen.
 |     | synchronizer see a link reset one cycle     | false stall or early event. Not simulated.      |
 |     | before the clear does.                      |                                                 |
 +-----+---------------------------------------------+-------------------------------------------------+
-| W7  | Three mutants survive (21, 31 and 111).     | The reasons are in the run record M1.           |
+| W7  | Two mutants survive (31 and 111).           | Mutant 21 is caught since the reset_core run    |
+|     |                                             | sends 16,383 frames. The reasons for the other  |
+|     |                                             | two are in the run record M1.                   |
 +-----+---------------------------------------------+-------------------------------------------------+
 | W8  | The clock tree meets insertion and skew     | core_clk 3.23 ns and 0.32 ns on the placed      |
 |     | only under the placement estimate.          | design (run C2), 3.68 ns with met3 wires.       |

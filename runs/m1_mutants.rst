@@ -57,3 +57,30 @@ threads. Three mutants survive, each for the reason below.
 These stay listed as weaknesses of the bench. Mutant 31 could only be
 reached by a transmit FIFO left empty at another pointer, which no sequence
 of whole tiles gives, since a FIFO clear also returns the pointers to 0.
+
+Later the reset_core run was given a frame index test: 16,383 frames, each
+begun by a one-word tile and cut by a four-cycle core reset, which keeps
+the transmit symbol index, with every header's index checked. It takes
+337,604 core cycles, and a copy of the design with mutant 21 failed it
+("link_tx3 header 0xa5030000 after 16384 frames, expected 0xa5034000").
+The mutant run on commit 9ecbd80 (build/h_verif/final_1) caught 29 of 30
+over all modules and 19 of 20 in control logic, and coverage reached 100 %
+of lines (844) and branches (297).
+
+Mutants 31 and 111 still survive. Their reasons were worked through again:
+
+- Mutant 31 reads the synchronized write pointer one low when it is 1
+  modulo 4 and one high when it is 2 modulo 4. A wrong word leaves only if
+  the write side stops at a pointer of 2 modulo 4 while the read side keeps
+  running. The write side stops only at a tile's end (256 words), when the
+  FIFO is full, or at a clear, which zeroes both pointers, and the reader
+  (0.8 words a cycle) cannot catch the writer (1 word a cycle). The case
+  occurred in none of the 12 runs. At 1 modulo 4 the first fetch of a tile
+  waits one link cycle, which the specification does not time.
+- Mutant 111 shows only if a discarded tile lands in a buffer that still
+  has reads pending. Under the slot rule a worst-case schedule (a tile on
+  time, the next 4 cycles early, a 2-word gapped tile straight after, and
+  the same across a symbol start) left at least 4 cycles to spare at every
+  link phase at 4:5, and 3 cycles at 100 ppm slow. Only a link clock
+  slower than the frequency lock allows reaches it, where the scatter's
+  latency assertion fires first (W2).

@@ -1,0 +1,49 @@
+# ==============================================================================
+# eco.mk : repair round on the routed block, as its own variant
+# ==============================================================================
+
+CTX_ECO_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
+CTX_ECO_VARIANT ?= eco
+CTX_ECO_RESULTS  = $(CTX_FLOW_BUILD)/results/sky130hd/ashtarak_ctx/$(CTX_ECO_VARIANT)
+CTX_ECO_STAMPS   = $(CTX_FLOW_BUILD)/stamps/$(CTX_ECO_VARIANT)
+
+# The variant keeps the source variant's outline
+CTX_ECO_ORFS = $(MAKE) --no-print-directory -C $(CTX_FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CTX_FLOW_ROOT)/flow/config.mk WORK_HOME=$(CTX_FLOW_BUILD) \
+  FLOW_VARIANT=$(CTX_ECO_VARIANT) CTX_OUTLINE=$(CTX_FLOW_BUILD)/outline_$(CTX_VARIANT).mk
+
+.PHONY: eco
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# One repair round on the routed database, written as 6_1_fill of the ECO
+# variant, then the flow's final report and GDS for that variant. The flow's
+# do-finish is not used, because its first step fills the variant's own
+# 5_route.odb again. The synthesized netlist is copied for sign-off.
+eco: route
+	@$(CTX_STAMP) --stamp $(CTX_ECO_STAMPS)/eco \
+	  --part $(CTX_CONFIG):Design \
+	  --part $(CTX_CONFIG):Corners \
+	  --part $(CTX_CONFIG):Layers \
+	  --part $(CTX_CONFIG):Repair \
+	  --part $(CTX_CONFIG):Routing \
+	  --part '$(CTX_ECO_MK):ECO' \
+	  --input $(CTX_RESULTS)/5_route.odb \
+	  --input $(CTX_RESULTS)/1_2_yosys.v \
+	  --input $(CTX_FLOW_BUILD)/outline_$(CTX_VARIANT).mk \
+	  --input '$(CTX_VIEW_DIR)/*' \
+	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_flow.sdc \
+	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_common.sdc \
+	  --input $(CTX_FLOW_TCL)/eco.tcl \
+	  --input $(CTX_FLOW_TCL)/cell_padding.tcl \
+	  --input $(CTX_FLOW_TCL)/supply_connect.tcl \
+	  --output $(CTX_ECO_RESULTS)/6_final.odb \
+	  --output $(CTX_ECO_RESULTS)/6_final.gds \
+	  --output $(CTX_ECO_RESULTS)/6_final.v \
+	  -- sh -c 'mkdir -p $(CTX_ECO_RESULTS) && \
+	    cp $(CTX_RESULTS)/1_2_yosys.v $(CTX_ECO_RESULTS)/1_2_yosys.v && \
+	    CTX_ECO_SOURCE=$(CTX_RESULTS)/5_route.odb $(CTX_ECO_ORFS) run \
+	      RUN_SCRIPT=$(CTX_FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	    cp $(CTX_ECO_RESULTS)/6_1_fill.sdc $(CTX_ECO_RESULTS)/6_final.sdc && \
+	    $(CTX_ECO_ORFS) do-6_report do-gds'
