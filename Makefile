@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF_OUT = build/signoff/ashtarak_ctx
 CHECK_OUT   = build/checks
 
-.PHONY: all test ci bench mutants coverage early signoff checks check-faults model clean
+.PHONY: all test ci verify bench mutants coverage early signoff checks check-faults model clean
 .PHONY: scan-shift reset-x reset-x-netlist clock-report utilization occ-sim ir-points power-sources
 
 all: place
@@ -28,9 +28,13 @@ coverage:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+# Bench, coverage and mutants, then the flow through placement
 test: ci
 
-ci: mutants place early check-floorplan
+ci: verify place early check-floorplan
+
+verify:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_verify
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff_early
@@ -82,8 +86,9 @@ clock-report: extract-ss_100C_1v60 extract-ff_n40C_1v95
 utilization: final
 	openroad -python -no_splash -exit checks/utilization.py --odb $(CTX_SIGNED)/6_final.odb
 
-occ-sim: extract-ss_100C_1v60 extract-ff_n40C_1v95
-	python3 checks/occ_sim.py --netlist $(CTX_SIGNED)/6_final.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
+# The hand-off netlist keeps the antenna diodes, which the parasitics name
+occ-sim: extract-ss_100C_1v60 extract-ff_n40C_1v95 handoff-views
+	python3 checks/occ_sim.py --netlist $(CTX_HANDOFF)/ashtarak_ctx.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
 	  --out $(CHECK_OUT)/occ_sim --table $(CTX_HANDOFF)/occ_sim.txt
 
 # Static drop comes from sign-off, which leaves each rail's voltages behind
@@ -101,7 +106,7 @@ checks:
 	echo "checks: PASS"
 
 # Each own check once on its bad input, which it must reject
-check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95
+check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95 handoff-views
 	! python3 checks/scan_shift.py $(CTX_SIGNED)/6_final.v --damage tests/cases/scan_break.sed \
 	  --out $(CHECK_OUT)/scan_shift_bad
 	! python3 checks/reset_x.py --netlist tests/cases/reset_x_bad.v --out $(CHECK_OUT)/reset_x_bad
@@ -109,7 +114,7 @@ check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95
 	  CLOCK_SOURCE=tests/cases/clock_delay_chain.tcl CLOCK_OUT=$(CHECK_OUT)/clock_report_bad CLOCK_JOBS=3 \
 	  openroad -exit -no_init -no_splash -threads 1 checks/clock_report.tcl
 	! openroad -python -no_splash -exit checks/utilization.py --odb $(CTX_SIGNED)/6_final.odb --target 50
-	! python3 checks/occ_sim.py --netlist $(CTX_SIGNED)/6_final.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
+	! python3 checks/occ_sim.py --netlist $(CTX_HANDOFF)/ashtarak_ctx.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
 	  --sequence tests/cases/occ_sim_scan_en_high.txt --out $(CHECK_OUT)/occ_sim_bad --table $(CHECK_OUT)/occ_sim_bad.txt
 	! openroad -python -no_splash -exit checks/ir_points.py --ir $(CHECK_OUT)/no_such_folder --odb $(CTX_SIGNED)/6_final.odb
 

@@ -33,7 +33,7 @@ PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__df\w*")
 BUFFER     = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)\w*")
 INVERTER   = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\w*")
 OUTPUTS    = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
-END        = re.compile(r"scan_(head|tail)\[\d+\]")
+END        = re.compile(r"scan_(head|tail|out)\[\d+\]")
 
 STATEMENT  = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 PIN        = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s(){},]*)\s*\)")
@@ -226,7 +226,8 @@ def main():
     if scan_flops - set(stitched):
         faults.append(f"{len(scan_flops - set(stitched))} of {len(scan_flops)} scan flops on no chain")
 
-    # The report lists the stitched flops, without head and tail registers
+    # The report lists the stitched flops, without head and tail registers.
+    # Synthesis names each tail register after the scan_out bit it drives.
     report = read_report(Path(args.chains)) if args.chains else {}
     for index, chain in enumerate(chains):
         chain["length"] = len(chain["flops"])

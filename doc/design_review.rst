@@ -134,6 +134,12 @@ review and are not yet removed. Each is listed with what was seen.
 |     |                                             | two are in the run record M1.                   |
 +-----+---------------------------------------------+-------------------------------------------------+
 | W8  | The clock tree meets insertion and skew     | core_clk 3.23 ns and 0.32 ns on the placed      |
-|     | only under the placement estimate.          | design (run C2), 3.68 ns with met3 wires.       |
+|     | only under the placement estimate.          | design (run C2), but 3.702 ns and 1.197 ns at   |
+|     |                                             | ss with extracted parasitics (run S2). The tap  |
+|     |                                             | delays balance only each tap's latest sink.     |
++-----+---------------------------------------------+-------------------------------------------------+
+| W9  | Slew misses on nets with antenna diodes and | 366 pins over 0.75 ns and 8 SRAM read data pins |
+|     | SRAM read data loads stand after routing.   | over 27.56 fF (run S2). The repair round fixed  |
+|     |                                             | most but moved clock nets (run E1).             |
 +-----+---------------------------------------------+-------------------------------------------------+
 

@@ -46,3 +46,12 @@ give.
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | R1  | 063cc56| detailed route, GDS  | func, core    | 0.225  | 0.000   | 0.105  | 0        | 0    | \-          | ``r1_first_route.rst``        |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S1  | 0974d85| sign-off on R1       | capture, ss   | -9.748 | -58.510 | 0.100  | 0        | 0    | 477,269 um2 | ``s1_first_signoff.rst``      |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| F2  | d265321| own checks, bad      | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``f2_own_checks.rst``         |
+|     |        | inputs               |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E1  | 6fc3987| repair round on R1   | func, ss      | -0.280 | \-      | -0.491 | \-       | 0    | \-          | ``e1_eco_trial.rst``          |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S2  | 6fc3987| make signoff, GDS    | all modes     | 0.181  | 0.000   | 0.107  | 0        | 0    | 485,643 um2 | ``s2_full_run.rst``           |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -11,61 +11,74 @@ eight macros. The core clock is 88.32 MHz, the link clock 70.656 MHz and
 the AXI4-Lite clock 44.16 MHz, and the block has functional, scan shift and
 at-speed capture modes.
 
-![Placed layout](doc/images/place.png)
+![Routed layout](doc/images/final.png)
 
-The picture shows the placed design of run G2 (gather macros in the north
+The picture shows the routed design of run S2 (gather macros in the north
 row, scatter macros in the south row, link logic in the west column, the
 status counters in the channel beside the aligner). It is written by
-`flow/scripts/layout_image.tcl` in `make place` and reduced to half size
+`flow/scripts/layout_image.tcl` in `make final` and reduced to half size
 with ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model,
-the Murphi models and the flow through placement are complete, and CI runs
-`signoff run --only lock,design,bench,mutants`, the flow through placement,
-`signoff run --early` on the placed database and the floorplan check. The
-clock tree meets the insertion and skew limits on the placed design with
-clock wires priced as met4, global routing ends with no overflow, and the
-flow reaches a routed database and GDS (run R1). The full sign-off run on it
-is the next work. The
-design is a single flat level, so flat timing across a hierarchy does not
-apply.
+The design is not signed off. `make signoff` has run once from the flow to
+GDS on commit 6fc3987 (run S2, `runs/s2_full_run.rst`): SIGNOFF FAIL, with
+every check passing but `electrical` (slew at ss on nets with antenna
+diodes, and SRAM read data pins over their load limit) and `clocks` (54
+clock pins over 150 ps at tt, and core port registers 0.556 ns from their
+clock's mean arrival at ss). Setup and hold are met in func, shift and
+capture at ss, tt and ff. Of the project's own checks, the clock report
+(insertion and skew at ss) and the placed cell count against the plan
+fail. Each miss stands in `signoff/pending` with its figure. The repair
+round on the routed database (`make eco`) is written but not yet used,
+because its detailed route moved clock nets (run E1). The design is a
+single flat level, so flat timing across a hierarchy does not apply.
 
-The RTL is not yet frozen. The project's own scripts are
-`checks/reset_x.py` (four-state reset simulation in Icarus, shown failing on
-`tests/cases/reset_x_bad.v`), `flow/scripts/check_floorplan.py` (floorplan
-and scan rules) and `flow/scripts/clock_trial.tcl` (insertion and skew per
-mode). The scan shift simulation and the OCC pulse simulation are not
-written yet.
+The RTL is frozen as of this commit. Later RTL changes need a reason from
+a report, a review or a failing test, given in the commit message and in
+`runs/`. CI runs `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through placement, `signoff run --early` on the placed database
+and the floorplan check.
+
+The project's own checks are listed below. Each was seen failing on a bad
+input (run F2, `make check-faults`).
+
+| Check | Script | Result in S2 |
+|---|---|---|
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, no mismatch |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss (pending) |
+| Utilization and placed cell count | `checks/utilization.py` | cell count fails (pending) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger, least phase 48 % |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.53 % worst |
+| Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass |
 
 ## Targets and results
 
 Each figure names the run in `runs/runs.rst` that produced it, and the
-table there gives its commit. Figures that depend on the SRAM's
-typical-only timing view are estimates.
+table there gives its commit. Figures that rest on the SRAM's typical-only
+timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | B2 |
-| Symbol cycles under sustained load | at most 22,080 | 20,750 | B2 |
-| Cycles of one tile at vec_out | at most 256 | 256 | B2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | M1 |
-| Coverage, lines / branches | 90 % / 90 % | 99.8 % / 99.0 % | B2 |
-| Placed instances | about 39,000 (planned) | 42,696 cells, 45,454 taps, 8 macros | G2 |
-| Starting utilization | 46 % | 47.0 % | G2 |
-| Core outline | 2:1 | 3,429.76 x 1,716.32 um | G2 |
-| core_clk setup, placed, ss, ideal clocks | no worse than -0.57 ns | -0.382 ns | G2 |
-| link_clk / axi_clk setup, placed, ss | | +3.816 / +3.441 ns | G2 |
-| Hold, placed, ff | 0 ns | +0.115 ns | G2 |
-| Global route overflow | 0 | 0 | G2 |
-| core_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 3.194 / 0.339, 3.054 / 0.339 ns, placed estimate | G2 |
-| link_clk insertion / skew, func and capture / shift | 3.5 / 0.6 ns | 2.937 / 0.275, 3.477 / 0.275 ns, placed estimate | G2 |
-| Routed setup, core_clk, flow estimate | 0 ns | +0.225 ns, detailed route with no DRC or antenna fault | R1 |
-| Sign-off on the routed database (IR drop, DRC, LVS, timing) | as locked | not yet run | |
-
-Placed and clock figures rest on the SRAM's typical-only timing view
-derated by 10 % and are estimates.
+| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | S2 |
+| Symbol cycles under sustained load | at most 22,080 | 20,750 | S2 |
+| Cycles of one tile at vec_out | at most 256 | 256 | S2 |
+| Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S2 |
+| Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S2 |
+| Placed cells | about 39,000 (planned) | 48,854 cells (3,062 antenna diodes), 45,454 taps, 8 macros | S2 |
+| Starting utilization | 46 % | 45.92 % (47.88 % routed) | S2 |
+| Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S2 |
+| Setup, ss / tt / ff, func and capture / shift | 0 ns | +0.181 / +2.642 / +3.429 ns, +2.444 / +6.508 / +8.260 ns | S2 |
+| Hold, every mode, ss / tt / ff | 0 ns | +0.316 / +0.153 / +0.107 ns | S2 |
+| core_clk insertion / skew at ss, func | 3.5 / 0.6 ns | 3.702 / 1.197 ns (ff 1.348 / 0.419 ns) | S2 |
+| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.461 / 0.826 ns, 4.133 ns in shift | S2 |
+| Clock pin slew at tt | 150 ps | 54 of 7,887 pins over, worst 459 ps | S2 |
+| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 366 pins over, worst 1.096 ns / 8 pins over, worst 36.71 fF | S2 |
+| Static IR drop per rail | 3 % | 0.53 % (VDD), 0.53 % (VSS) | S2 |
+| Global route overflow | 0 | 0 | S2 |
+| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S2 |
+| Power on the workload | | 167.7 mW, of which 87.5 mW in the SRAMs with 6 mW added for each | S2 |
 
 ## Use
 
@@ -77,13 +90,17 @@ needs Debian's `rumur`.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command that CI runs: bench and mutants, the flow through placement, `signoff run --early` and the floorplan check |
+| `make test` | the test command that CI runs: bench, coverage and mutants, the flow through placement, `signoff run --early` and the floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan rules on the placed design |
 | `make model` | the Murphi models of the aligner and the tile handoff |
-| `make signoff` | the whole flow to GDS and every sign-off check |
+| `make final` | the whole flow to the routed database and GDS |
+| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin order) |
+| `make signoff` | the flow to GDS, the hand-off views, every sign-off check, the own checks and the static drop's worst points |
+| `make check-faults` | each own check on its bad input |
+| `make eco` | a repair round on the routed database, as the `eco` variant |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. Each flow stage is redone when the content of its inputs changes.
