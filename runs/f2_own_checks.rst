@@ -61,3 +61,13 @@ Results on R1 (renamed copy) with the good inputs:
   than 10 % over; the ceiling of 78,000 holds).
 - IR points: not run on R1, whose sign-off run stopped before the drop
   analysis.
+
+``make check-faults`` was run again on the layout of run S2, where every
+bad input was rejected as expected (exit 0 of the target). The broken
+chain gave 496 of 7,869 scan flops on no chain and 887 mismatches on chain
+5. The delay chain raised core_clk at ff from 1.348 ns and 0.419 ns to
+3.572 ns and 2.643 ns, which fails, while the good run passes there. The
+early scan_en fall gave runts at every corner, and the missing folder
+stopped the IR report. On that layout the good runs of the clock report
+and the utilization check fail as well (run S2), so for those two the bad
+input is shown by the figures that it moves.
