@@ -34,7 +34,7 @@ round on the routed database (`make eco`) is written but not yet used,
 because its detailed route moved clock nets (run E1). The design is a
 single flat level, so flat timing across a hierarchy does not apply.
 
-The RTL is frozen as of this commit. Later RTL changes need a reason from
+The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
 a report, a review or a failing test, given in the commit message and in
 `runs/`. CI runs `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database
