@@ -71,12 +71,13 @@ early: place
 include flow/flow.mk
 include flow/eco.mk
 
-# Sign-off and the hand-off views read the flow's final database. The ECO
-# round (make eco) is not yet in this chain, because its detailed route
-# moved clock nets that it did not change (run E1).
-CTX_SIGNED         = $(CTX_RESULTS)
+# Sign-off and the hand-off views read the database of the repair round on
+# the routed block (make eco), which holds every clock wire and clock cell
+# of the flow's final database and checks that it did.
+CTX_SIGNED_STAGE   = eco
+CTX_SIGNED         = $(CTX_ECO_RESULTS)
 CTX_HANDOFF_SOURCE = $(CTX_SIGNED)
-CTX_HANDOFF_STAGE  = final
+CTX_HANDOFF_STAGE  = $(CTX_SIGNED_STAGE)
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
@@ -94,14 +95,14 @@ power-sources: floorplan
 CTX_SPEF_SS = $(call ctx_spef,ss_100C_1v60)
 CTX_SPEF_FF = $(call ctx_spef,ff_n40C_1v95)
 
-scan-shift: final
+scan-shift: $(CTX_SIGNED_STAGE)
 	python3 checks/scan_shift.py $(CTX_SIGNED)/6_final.v --chains $(CTX_REPORTS)/scan_chains.txt \
 	  --out $(CHECK_OUT)/scan_shift
 
 reset-x:
 	python3 checks/reset_x.py --out $(CHECK_OUT)/reset_x
 
-reset-x-netlist: final
+reset-x-netlist: $(CTX_SIGNED_STAGE)
 	python3 checks/reset_x.py --netlist $(CTX_SIGNED)/6_final.v --out $(CHECK_OUT)/reset_x_netlist
 
 clock-report: extract-ss_100C_1v60 extract-ff_n40C_1v95
@@ -109,7 +110,7 @@ clock-report: extract-ss_100C_1v60 extract-ff_n40C_1v95
 	  CLOCK_OUT=$(CHECK_OUT)/clock_report CLOCK_JOBS=3 \
 	  openroad -exit -no_init -no_splash -threads 1 checks/clock_report.tcl
 
-utilization: final
+utilization: $(CTX_SIGNED_STAGE)
 	openroad -python -no_splash -exit checks/utilization.py --odb $(CTX_SIGNED)/6_final.odb \
 	  --out $(CHECK_OUT)/utilization.txt
 
@@ -133,7 +134,7 @@ checks:
 	echo "checks: PASS"
 
 # Each own check once on its bad input, which it must reject
-check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95 handoff-views
+check-faults: $(CTX_SIGNED_STAGE) extract-ss_100C_1v60 extract-ff_n40C_1v95 handoff-views
 	! python3 checks/scan_shift.py $(CTX_SIGNED)/6_final.v --damage tests/cases/scan_break.sed \
 	  --out $(CHECK_OUT)/scan_shift_bad
 	! python3 checks/reset_x.py --netlist tests/cases/reset_x_bad.v --out $(CHECK_OUT)/reset_x_bad
@@ -145,6 +146,9 @@ check-faults: final extract-ss_100C_1v60 extract-ff_n40C_1v95 handoff-views
 	! python3 checks/occ_sim.py --netlist $(CTX_HANDOFF)/ashtarak_ctx.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
 	  --sequence tests/cases/occ_sim_scan_en_high.txt --out $(CHECK_OUT)/occ_sim_bad --table $(CHECK_OUT)/occ_sim_bad.txt
 	! openroad -python -no_splash -exit checks/ir_points.py --ir $(CHECK_OUT)/no_such_folder --odb $(CTX_SIGNED)/6_final.odb
+	mkdir -p $(CHECK_OUT) && sed -f tests/cases/eco_clock_moved.sed $(CTX_ECO_RESULTS)/eco_before.txt > $(CHECK_OUT)/eco_before_bad.txt
+	! env CTX_ROOT=$(CURDIR) CTX_ECO_CHECK_DB=$(CTX_ECO_RESULTS)/6_1_fill.odb CTX_ECO_CHECK_BEFORE=$(CHECK_OUT)/eco_before_bad.txt \
+	  CTX_ECO_REROUTED=$(CTX_ECO_RESULTS)/eco_rerouted.txt openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_check.tcl
 
 # ------------------------------------------------------------------------------
 # Sign-off

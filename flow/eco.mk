@@ -18,9 +18,11 @@ CTX_ECO_ORFS = $(MAKE) --no-print-directory -C $(CTX_FLOW_ROOT) -f $(FLOW_HOME)/
 # ECO
 # ------------------------------------------------------------------------------
 # One repair round on the routed database, written as 6_1_fill of the ECO
-# variant, then the flow's final report and GDS for that variant. The flow's
-# do-finish is not used, because its first step fills the variant's own
-# 5_route.odb again. The synthesized netlist is copied for sign-off.
+# variant, then the flow's final report and GDS for that variant. The changed
+# nets are routed in a scratch session with every other net held, and the
+# round fails if a clock wire or clock cell differs from the source. The
+# flow's do-finish is not used, because its first step fills the variant's
+# own 5_route.odb again. The synthesized netlist is copied for sign-off.
 eco: route
 	@$(CTX_STAMP) --stamp $(CTX_ECO_STAMPS)/eco \
 	  --part $(CTX_CONFIG):Design \
@@ -35,7 +37,17 @@ eco: route
 	  --input '$(CTX_VIEW_DIR)/*' \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_flow.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_common.sdc \
+	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_shift.sdc \
+	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_capture.sdc \
 	  --input $(CTX_FLOW_TCL)/eco.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_source.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_mode.tcl \
+	  --input $(CTX_FLOW_TCL)/spef_drop.py \
+	  --input $(CTX_FLOW_TCL)/eco_wires.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_route.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_check.tcl \
+	  --input $(CTX_FLOW_TCL)/fastroute.tcl \
+	  --input $(CTX_FLOW_TCL)/route_setup.tcl \
 	  --input $(CTX_FLOW_TCL)/cell_padding.tcl \
 	  --input $(CTX_FLOW_TCL)/supply_connect.tcl \
 	  --output $(CTX_ECO_RESULTS)/6_final.odb \
@@ -47,3 +59,20 @@ eco: route
 	      RUN_SCRIPT=$(CTX_FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=eco && \
 	    cp $(CTX_ECO_RESULTS)/6_1_fill.sdc $(CTX_ECO_RESULTS)/6_final.sdc && \
 	    $(CTX_ECO_ORFS) do-6_report do-gds'
+
+# ------------------------------------------------------------------------------
+# Clock trees before and after the ECO
+# ------------------------------------------------------------------------------
+# The own clock report on the source and on the repaired database, each with
+# the extraction that the round made of it. The target fails when either
+# report fails.
+.PHONY: eco-clock-report
+eco-clock-report: eco
+	@failed=""; \
+	for stage in before after; do \
+	  if [ $$stage = before ]; then odb=$(CTX_RESULTS)/5_route.odb; else odb=$(CTX_ECO_RESULTS)/6_1_fill.odb; fi; \
+	  env CLOCK_ODB=$$odb CLOCK_SPEF_SS=$(CTX_ECO_RESULTS)/eco_$${stage}_slow.spef \
+	    CLOCK_SPEF_FF=$(CTX_ECO_RESULTS)/eco_$${stage}_fast.spef CLOCK_OUT=$(CTX_FLOW_BUILD)/eco_clock_$$stage CLOCK_JOBS=3 \
+	    openroad -exit -no_init -no_splash -threads 1 $(CTX_FLOW_ROOT)/checks/clock_report.tcl || failed="$$failed $$stage"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-clock-report: FAIL:$$failed"; exit 1; fi

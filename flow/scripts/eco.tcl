@@ -2,13 +2,20 @@
 # eco.tcl : slew, load and timing repair on the routed block
 # ==============================================================================
 
+# The round runs in sessions: extraction of the source per corner, the
+# source's state (eco_source.tcl), design repair on the flow's SDC and
+# timing repair on each sign-off mode's SDC (eco_mode.tcl), then in this
+# session legalization of the new and resized cells, routing of the changed
+# nets with every other wire held (eco_route.tcl), and the comparison of
+# the clock wires and cells with the source (eco_check.tcl).
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(CTX_ECO_SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CTX_ROOT)/flow/scripts/eco_wires.tcl
 
-set block   [ord::get_db_block]
 set summary [open $::env(REPORTS_DIR)/eco.txt w]
+set source  $::env(CTX_ECO_SOURCE)
+set work    $::env(RESULTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Extraction and reports
@@ -17,7 +24,8 @@ set summary [open $::env(REPORTS_DIR)/eco.txt w]
 # rewrites the wires in the database and detailed_route then stops on them
 # (DRT-1010, non-orthogonal wires). The platform's via resistances are a
 # layer off from the kit's (via3 0.38 and via4 0.0058 ohm), so the cut
-# layers take sign-off's values per cut first.
+# layers take sign-off's values per cut first. Both corners run side by
+# side.
 set via_ohms {
   mcon  9.3
   via   4.5
@@ -27,6 +35,7 @@ set via_ohms {
 }
 
 proc extract_corners {stage database} {
+  set commands {}
   foreach {corner rules} {slow max fast min} {
     set spef   $::env(RESULTS_DIR)/eco_${stage}_$corner.spef
     set script $::env(RESULTS_DIR)/eco_${stage}_$corner.tcl
@@ -39,8 +48,14 @@ proc extract_corners {stage database} {
     puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre"
     puts $handle "write_spef $spef"
     close $handle
-    log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
-    log_cmd read_spef -corner $corner $spef
+    file delete $spef
+    lappend commands "$::env(OPENROAD_EXE) -no_init -no_splash -threads 2 -exit $script > $::env(RESULTS_DIR)/eco_${stage}_$corner.log 2>&1 & pids=\"\$pids \$!\""
+  }
+  log_cmd exec sh -c "pids=''; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
+  foreach corner {slow fast} {
+    if {![file exists $::env(RESULTS_DIR)/eco_${stage}_$corner.spef]} {
+      error "eco: extraction of $stage at the $corner corner wrote no SPEF"
+    }
   }
 }
 
@@ -78,12 +93,41 @@ proc report_corners {stage} {
   }
 }
 
-# The resizer estimates only the nets that it changes, from Steiner trees,
-# and the rest keep their extracted parasitics. Trees built from the
-# database's global routes stop repair_design on this block (RSZ-0074, a
-# route found to one of two pins).
-log_cmd extract_corners before $::env(CTX_ECO_SOURCE)
-est::set_parasitics_src placement
+# ------------------------------------------------------------------------------
+# Repair per mode
+# ------------------------------------------------------------------------------
+# The source is extracted, its state is written with the flow's SDC, and
+# each repair runs in a session of its own: design repair on the flow's
+# SDC, then setup and hold in func and capture, and hold in shift.
+set ::env(CTX_ECO_STATE)    $work/eco_source_state.txt
+set ::env(CTX_ECO_SNAPSHOT) $work/eco_before.txt
+set ::env(CTX_ECO_CLOCKS)   $work/eco_clock_nets.txt
+log_cmd extract_corners before $source
+log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+  $::env(CTX_ROOT)/flow/scripts/eco_source.tcl >@ stdout 2>@ stderr
+
+set input $source
+foreach {mode steps} {flow design func {setup hold} capture {setup hold} shift hold} {
+  set output $work/eco_$mode.odb
+  log_cmd exec env CTX_ECO_MODE=$mode CTX_ECO_STEPS=$steps CTX_ECO_IN=$input CTX_ECO_OUT=$output \
+    CTX_ECO_SPEF=$work/eco_before \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(CTX_ROOT)/flow/scripts/eco_mode.tcl >@ stdout 2>@ stderr
+  set handle [open $::env(REPORTS_DIR)/eco_$mode.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    puts $summary "eco $line"
+  }
+  close $handle
+  set input $output
+}
+
+# ------------------------------------------------------------------------------
+# Flow constraints
+# ------------------------------------------------------------------------------
+log_cmd read_db $input
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
 
 # The port budgets count from the mean clock arrival, which the SDC finds
 # once the tree is built.
@@ -91,73 +135,19 @@ set ::clock_tree_built 1
 read_sdc $::env(CTX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-report_corners before
+# The resizer estimates only the nets that it changes, from Steiner trees,
+# and the rest keep their extracted parasitics. Trees built from the
+# database's global routes stop repair_design on this block (RSZ-0074, a
+# route found to one of two pins).
+eco_read_state $::env(CTX_ECO_STATE)
+eco_parasitics $work/eco_before [eco_changed_nets pins_before]
+report_corners repaired
 
 # ------------------------------------------------------------------------------
-# Clock tree held
+# Repaired cells
 # ------------------------------------------------------------------------------
-# Every clock net and the cell that drives it is marked dont_touch for the
-# repair, and released after it.
-set held {}
-foreach net [sta::find_all_clk_nets] {
-  lappend held $net
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      lappend held [$term getInst]
-    }
-  }
-}
-set held [lmap object [lsort -unique $held] {
-  if {[$object isDoNotTouch]} {
-    continue
-  }
-  $object setDoNotTouch 1
-  set object
-}]
-puts "eco: [llength $held] clock nets and cells held"
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# Each net's pins with their cells' positions, to find the wires that the
-# repair and the legalization make stale
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-
+set clock_nets [eco_clock_nets]
 log_cmd remove_fillers
-
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set pins_before([$net getName]) [net_pins $net]
-  }
-}
-
-# Routing layers and global-route capacity as in the flow
-source $::env(FASTROUTE_TCL)
-source $::env(CTX_ROOT)/flow/scripts/route_setup.tcl
-
-log_cmd global_route -start_incremental
-repair_design_helper
-
-# repair_timing switches a routed design to global-route parasitics, so its
-# rebuffering would build the same trees. Setup is repaired by sizing,
-# swaps and cloning only.
-repair_timing_helper -setup -skip_buffering
-repair_timing_helper -hold
-
-# Antenna repair may put diodes on clock nets, as the flow's own does
-foreach object $held {
-  $object setDoNotTouch 0
-}
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -167,7 +157,7 @@ foreach object $held {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -186,40 +176,89 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------------------
 # A net whose pins changed or moved loses its wire and is routed again
-set rerouted 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+  if {[info exists pins_before($name)] && $pins_before($name) eq [eco_net_pins $net]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
+  }
+  lappend changed $name
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)] || $cell_before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $name
   }
 }
-puts "eco: $rerouted routed nets changed"
+puts "eco: [llength $changed] nets and [llength $changed_cells] cells changed"
 
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_args [list \
-  -or_seed              $::env(OR_SEED) \
-  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc           $::env(REPORTS_DIR)/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1]
-log_cmd detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  log_cmd detailed_route {*}$route_args
-  incr antenna_rounds
+# The detailed router moves every wire that it finds in its way, clock
+# trunks and FIXED wires too. The changed nets are therefore routed in a
+# session of their own on a DEF copy, where the nets that stay are special
+# nets, and only the new wires and any antenna diodes come back.
+proc write_names {file names} {
+  set handle [open $file w]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
 }
+
+set ::env(CTX_ECO_DEF)     $::env(RESULTS_DIR)/eco_repaired.def
+set ::env(CTX_ECO_CHANGED) $::env(RESULTS_DIR)/eco_changed.txt
+set ::env(CTX_ECO_CELLS)   $::env(RESULTS_DIR)/eco_changed_cells.txt
+set ::env(CTX_ECO_ROUTED)  $::env(RESULTS_DIR)/eco_routed.txt
+log_cmd write_def $::env(CTX_ECO_DEF)
+write_names $::env(CTX_ECO_CHANGED) $changed
+write_names $::env(CTX_ECO_CELLS) $changed_cells
+log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(CTX_ROOT)/flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+
+# Diodes first, then the wires, which may name their pins
+set handle [open $::env(CTX_ECO_ROUTED)]
+set lines  [split [string trim [read $handle]] "\n"]
+close $handle
+
+foreach line $lines {
+  if {[lindex $line 0] eq "inst"} {
+    lassign $line - name master x y orient status pins
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect [$block findNet $net]
+    }
+  }
+}
+set rerouted {}
+foreach line $lines {
+  if {[lindex $line 0] eq "net"} {
+    lassign $line - name records
+    set net  [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    eco_wire_build $net $records
+    if {[eco_wire_records [$net getWire]] ne $records} {
+      error "eco: wire of $name differs from the routed one once copied"
+    }
+    lappend rerouted $name
+  }
+}
+set ::env(CTX_ECO_REROUTED) $::env(RESULTS_DIR)/eco_rerouted.txt
+write_names $::env(CTX_ECO_REROUTED) $rerouted
+puts "eco: [llength $rerouted] nets rerouted"
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -232,12 +271,26 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(CTX_ROOT)/flow/scripts/supply_connect.tcl
 
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# ------------------------------------------------------------------------------
+# Held wires and cells checked
+# ------------------------------------------------------------------------------
+# The written database is compared with the source in a session of its own,
+# and becomes 6_1_fill only if it passes.
+set candidate $::env(RESULTS_DIR)/eco_unchecked.odb
+log_cmd write_db $candidate
+set ::env(CTX_ECO_CHECK_DB)     $candidate
+set ::env(CTX_ECO_CHECK_BEFORE) $::env(RESULTS_DIR)/eco_before.txt
+log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+  $::env(CTX_ROOT)/flow/scripts/eco_check.tcl >@ stdout 2>@ stderr
+file rename -force $candidate $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 log_cmd extract_corners after $::env(RESULTS_DIR)/6_1_fill.odb
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_after_$corner.spef
+}
 report_corners after
 close $summary

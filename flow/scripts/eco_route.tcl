@@ -1,0 +1,294 @@
+# ==============================================================================
+# eco_route.tcl : routing of the changed nets around held wires
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(CTX_ROOT)/flow/scripts/eco_wires.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+log_cmd read_def $::env(CTX_ECO_DEF)
+
+set block [ord::get_db_block]
+
+proc read_names {file} {
+  set names [dict create]
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name ne "" && [[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "eco_route: net $name of $file is not in the DEF"
+    }
+    dict set names $name 1
+  }
+  close $handle
+  return $names
+}
+
+set routed [read_names $::env(CTX_ECO_CHANGED)]
+set clocks [read_names $::env(CTX_ECO_CLOCKS)]
+set changed [dict size $routed]
+
+# ------------------------------------------------------------------------------
+# Released nets
+# ------------------------------------------------------------------------------
+# A held wire on a pin beside a changed one, or over a cell that was added,
+# moved or resized, leaves markers that the router cannot clear, because
+# it neither moves a held wire nor sees the held pins when it picks a pin
+# access. The nets on the changed nets' cells and those with met1 over a
+# changed cell are therefore released: they lose their wires and are
+# routed with the changed nets. Clock nets are never released.
+set release {}
+foreach name [dict keys $routed] {
+  foreach term [[$block findNet $name] getITerms] {
+    foreach other [[$term getInst] getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend release [$net getName]
+      }
+    }
+  }
+}
+
+# Changed cells in bins of 10 um
+set bin 10000
+set cells [dict create]
+set handle [open $::env(CTX_ECO_CELLS)]
+foreach name [split [string trim [read $handle]] "\n"] {
+  set box [[$block findInst $name] getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend cells $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+close $handle
+
+proc over_changed_cell {box} {
+  global bin cells
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      if {![dict exists $cells $x,$y]} {
+        continue
+      }
+      foreach cell [dict get $cells $x,$y] {
+        lassign $cell x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc wire_boxes {wire} {
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set boxes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      lappend boxes [$shape cget -shape]
+    }
+  }
+  return $boxes
+}
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+# Every other net becomes a special net, with each shape of its wire as a
+# special box, so that both routers take it as an obstacle and leave it as
+# it is. This is done on a database read from DEF, because detailed_route
+# on the flow's database stops (DRT-0053) at the global-route guides that
+# held nets keep there.
+foreach name $release {
+  if {![dict exists $clocks $name]} {
+    dict set routed $name 1
+  }
+}
+set held [dict create]
+set boxes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $routed $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  set shapes [expr {$wire eq "NULL" ? {} : [wire_boxes $wire]}]
+  if {![dict exists $clocks $name]} {
+    set crossing 0
+    foreach box $shapes {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met1" && [over_changed_cell $box]} {
+        set crossing 1
+        break
+      }
+    }
+    if {$crossing} {
+      dict set routed $name 1
+      continue
+    }
+  }
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net FIXED]
+    foreach box $shapes {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $special $via {*}[$box getViaXY] NONE
+      } else {
+        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr boxes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  dict set held $name 1
+}
+puts "eco_route: [dict size $held] nets held with $boxes special boxes, $changed changed and [expr {[dict size $routed] - $changed}] released nets to route"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+source $::env(FASTROUTE_TCL)
+source $::env(CTX_ROOT)/flow/scripts/route_setup.tcl
+
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list \
+  -or_seed              $::env(OR_SEED) \
+  -output_drc           $drc_report \
+  -drc_report_iter_step 5 \
+  -verbose              1]
+
+proc markers {file} {
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Nets named by the markers of the last detailed route
+proc marker_nets {file} {
+  set nets {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}
+
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# A held net that is still named by a marker is released and every routed
+# net is routed again from the start. A net that enters the router with a
+# wire and is ripped up can stop it (DRT-1231, a pin without access point).
+# A marker against a held wire cannot be cleared by the router, so the
+# rounds before the last stop after 20 iterations and release the nets that
+# the markers name.
+set rounds 3
+for {set round 1} {1} {incr round} {
+  set iterations [expr {$round < $rounds ? 20 : $::env(DETAILED_ROUTE_END_ITERATION)}]
+  log_cmd global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
+  log_cmd detailed_route {*}$route_args -droute_end_iter $iterations
+  set count [markers $drc_report]
+  puts "eco_route: round $round left $count violations"
+  if {!$count || $round == $rounds} {
+    break
+  }
+
+  set more {}
+  foreach name [marker_nets $drc_report] {
+    if {[dict exists $held $name] && ![dict exists $clocks $name]} {
+      lappend more $name
+    }
+  }
+  if {![llength $more]} {
+    break
+  }
+  foreach name $more {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    dict unset held $name
+    dict set routed $name 1
+  }
+  foreach name [dict keys $routed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_route: [llength $more] more held nets released"
+}
+
+# Rerouted long nets can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  puts "eco_route: detailed route after antenna repair left [markers $drc_report] violations"
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+
+log_cmd write_def $::env(RESULTS_DIR)/eco_routed.def
+
+set fixed [lmap name [marker_nets $drc_report] {
+  if {![dict exists $held $name]} {
+    continue
+  }
+  set name
+}]
+set count [markers $drc_report]
+puts "eco_route: $changed changed and [expr {[dict size $routed] - $changed}] released nets routed, $count violations, $antenna_rounds antenna rounds"
+if {$count} {
+  error "eco_route: detailed route left $count violations ([llength $fixed] held nets named), see $drc_report"
+}
+if {![design_is_routed]} {
+  error "eco_route: the routed nets are not all connected"
+}
+
+# ------------------------------------------------------------------------------
+# Wires and cells for the flow's database
+# ------------------------------------------------------------------------------
+# Antenna repair may only add cells, and must leave every other cell in place
+set handle [open $::env(CTX_ECO_ROUTED) w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)]} {
+    if {$placed($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      error "eco_route: $name moved during antenna repair"
+    }
+    continue
+  }
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      lappend pins [[$term getMTerm] getName] [[$term getNet] getName]
+    }
+  }
+  puts $handle [list inst $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $pins]
+}
+foreach name [dict keys $routed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    puts $handle [list net $name [eco_wire_records $wire]]
+  }
+}
+close $handle

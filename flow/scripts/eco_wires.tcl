@@ -1,0 +1,323 @@
+# ==============================================================================
+# eco_wires.tcl : wire records shared by the ECO sessions
+# ==============================================================================
+
+# Decoded wire of a net as one record per step, with layers, vias and
+# terminals by name, so that a wire routed in another session can be
+# written back exactly
+proc eco_wire_records {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set records {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 {
+        set record [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      1 {
+        set record [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      4 {
+        set record [list point {*}[$decoder getPoint]]
+      }
+      5 {
+        set record [list point {*}[$decoder getPoint_ext]]
+      }
+      6 {
+        set record [list via [[$decoder getVia] getName]]
+      }
+      7 {
+        set record [list tech_via [[$decoder getTechVia] getName]]
+      }
+      8 {
+        set record [list rect {*}[$decoder getRect]]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        set record [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      10 {
+        set record [list bterm [[$decoder getBTerm] getName]]
+      }
+      12 {
+        break
+      }
+      default {
+        error "eco: wire of [[$wire getNet] getName] has step $opcode (short, virtual wire or rule), which is not copied"
+      }
+    }
+    lappend records $record
+  }
+  return $records
+}
+
+proc eco_wire_build {net records} {
+  set block   [ord::get_db_block]
+  set tech    [ord::get_db_tech]
+  set wire    [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach record $records {
+    set values [lrange $record 1 end]
+    switch -- [lindex $record 0] {
+      path {
+        lassign $values layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      junction {
+        lassign $values junction layer type
+        $encoder newPath $junction $type
+      }
+      point {
+        $encoder addPoint {*}$values
+      }
+      via {
+        $encoder addVia [$block findVia [lindex $values 0]]
+      }
+      tech_via {
+        $encoder addTechVia [$tech findVia [lindex $values 0]]
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        lassign $values inst pin
+        $encoder addITerm [[$block findInst $inst] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
+      }
+    }
+  }
+  $encoder end
+}
+
+# Encoded wire data as the database holds it, for an exact comparison
+proc eco_wire_data {wire} {
+  set data {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+# One line per signal net (a checksum of its wire data) and per clock net
+# (the wire data in full), and one per cell with a pin on a clock net
+proc eco_snapshot {file clock_nets} {
+  set block [ord::get_db_block]
+  set clock [dict create]
+  set cells [dict create]
+  foreach net $clock_nets {
+    dict set clock [$net getName] 1
+  }
+
+  set handle [open $file w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set wire [$net getWire]
+    set data [expr {$wire eq "NULL" ? {} : [eco_wire_data $wire]}]
+    if {[dict exists $clock $name]} {
+      puts $handle [list clock_net $name $data]
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      }
+    } else {
+      puts $handle [list net $name [zlib crc32 $data] [llength $data]]
+    }
+  }
+  dict for {name cell} $cells {
+    puts $handle [list clock_cell $name {*}$cell]
+  }
+  close $handle
+}
+
+# ------------------------------------------------------------------------------
+# Source state
+# ------------------------------------------------------------------------------
+# Each signal net's pins with their cells' masters and positions, and each
+# cell's master, position and status, so that a later session finds the
+# nets and cells that the round changed
+proc eco_net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_write_state {file} {
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      puts $handle [list net [$net getName] [eco_net_pins $net]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    puts $handle [list cell [$inst getName] [eco_cell_state $inst]]
+  }
+  close $handle
+}
+
+# Reads the state into the arrays pins_before and cell_before of the caller
+proc eco_read_state {file} {
+  upvar pins_before pins_before cell_before cell_before
+  set handle [open $file]
+  set lines 0
+  foreach line [split [string trim [read $handle]] "\n"] {
+    switch -- [lindex $line 0] {
+      net  { set pins_before([lindex $line 1]) [lindex $line 2] }
+      cell { set cell_before([lindex $line 1]) [lindex $line 2] }
+      default { error "eco: line not understood in $file: [string range $line 0 80]" }
+    }
+    incr lines
+  }
+  close $handle
+  if {![array size pins_before] || ![array size cell_before]} {
+    error "eco: no net or no cell in $file"
+  }
+}
+
+# Signal nets whose pins differ from the source state
+proc eco_changed_nets {pins_name} {
+  upvar $pins_name pins_before
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Every net gets the extracted parasitics of the source, except the nets
+# that an earlier session of the round changed, whose extraction no longer
+# fits their pins: those keep the estimate from placement that every net
+# gets first. The resizer then estimates each net that it changes. (A net
+# estimated alone after the SPEF was read gave NaN delays, STA-1350.)
+proc eco_parasitics {spef_prefix changed_nets} {
+  set names $::env(RESULTS_DIR)/eco_estimated_nets.txt
+  set handle [open $names w]
+  foreach net $changed_nets {
+    puts $handle [$net getName]
+  }
+  close $handle
+  log_cmd estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/eco_read_$corner.spef
+    log_cmd exec python3 $::env(CTX_ROOT)/flow/scripts/spef_drop.py ${spef_prefix}_$corner.spef $names $spef >@ stdout 2>@ stderr
+    log_cmd read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+  puts "eco: [llength $changed_nets] changed nets estimated from placement, the rest extracted"
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets and cells held
+# ------------------------------------------------------------------------------
+# The clock nets are those of sigType CLOCK and those that the timer finds
+# on a clock path. Their wires and every cell with a pin on them must come
+# out of the round exactly as they went in. The nets are marked dont_touch
+# for the repair. The cells cannot be, because repair_design and hold
+# repair stop (RSZ-3006) when they cannot buffer a data pin of such a cell
+# (a clock gate's SCE, a flop's D), so any of them that the repair resizes
+# gets its master back.
+proc eco_find_clock_nets {} {
+  set clock_nets [sta::find_all_clk_nets]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+      lappend clock_nets $net
+    }
+  }
+  return [lsort -unique $clock_nets]
+}
+
+proc eco_hold_clocks {clock_nets} {
+  array unset ::eco_clock_master
+  foreach net $clock_nets {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set ::eco_clock_master($inst) [$inst getMaster]
+    }
+  }
+  set ::eco_held [lmap net $clock_nets {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    set net
+  }]
+  set ::eco_clock_cells_restored 0
+  puts "eco: [llength $clock_nets] clock nets ([llength $::eco_held] marked dont_touch) with [array size ::eco_clock_master] cells"
+}
+
+proc eco_restore_clock_cells {} {
+  foreach {inst master} [array get ::eco_clock_master] {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr ::eco_clock_cells_restored
+    }
+  }
+}
+
+proc eco_release_clocks {} {
+  foreach net $::eco_held {
+    $net setDoNotTouch 0
+  }
+  puts "eco: $::eco_clock_cells_restored clock cells resized by the repair and restored"
+}
+
+# The clock nets that the source session found with the flow's SDC
+proc eco_clock_nets {} {
+  set block [ord::get_db_block]
+  set handle [open $::env(CTX_ECO_CLOCKS)]
+  set nets {}
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: clock net $name of $::env(CTX_ECO_CLOCKS) is missing"
+    }
+    lappend nets $net
+  }
+  close $handle
+  if {![llength $nets]} {
+    error "eco: no clock net in $::env(CTX_ECO_CLOCKS)"
+  }
+  return $nets
+}
+
+# Worst setup and hold slack per corner as one line
+proc eco_slack_line {label} {
+  set row [list $label]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {get_property $path slack}]
+      if {![llength $slacks]} {
+        error "eco: no $delay path at the $corner corner"
+      }
+      lappend row [tcl::mathfunc::min {*}$slacks]
+    }
+  }
+  return [format "%-24s slow setup %8.3f hold %8.3f   fast setup %8.3f hold %8.3f" {*}$row]
+}
