@@ -37,6 +37,7 @@ eco: route
 	  --input '$(CTX_VIEW_DIR)/*' \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_flow.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_common.sdc \
+	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_func.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_shift.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_capture.sdc \
 	  --input $(CTX_FLOW_TCL)/eco.tcl \
@@ -50,15 +51,19 @@ eco: route
 	  --input $(CTX_FLOW_TCL)/route_setup.tcl \
 	  --input $(CTX_FLOW_TCL)/cell_padding.tcl \
 	  --input $(CTX_FLOW_TCL)/supply_connect.tcl \
+	  --input $(CTX_FLOW_TCL)/layout_image.tcl \
 	  --output $(CTX_ECO_RESULTS)/6_final.odb \
 	  --output $(CTX_ECO_RESULTS)/6_final.gds \
 	  --output $(CTX_ECO_RESULTS)/6_final.v \
+	  --output $(CTX_FLOW_BUILD)/eco.png \
 	  -- sh -c 'mkdir -p $(CTX_ECO_RESULTS) && \
 	    cp $(CTX_RESULTS)/1_2_yosys.v $(CTX_ECO_RESULTS)/1_2_yosys.v && \
 	    CTX_ECO_SOURCE=$(CTX_RESULTS)/5_route.odb $(CTX_ECO_ORFS) run \
 	      RUN_SCRIPT=$(CTX_FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=eco && \
 	    cp $(CTX_ECO_RESULTS)/6_1_fill.sdc $(CTX_ECO_RESULTS)/6_final.sdc && \
-	    $(CTX_ECO_ORFS) do-6_report do-gds'
+	    $(CTX_ECO_ORFS) do-6_report do-gds && \
+	    CTX_IMAGE_DB=6_final.odb CTX_IMAGE=$(CTX_FLOW_BUILD)/eco.png $(CTX_ECO_ORFS) run \
+	      RUN_SCRIPT=$(CTX_FLOW_TCL)/layout_image.tcl RUN_LOG_NAME_STEM=layout_image_eco'
 
 # ------------------------------------------------------------------------------
 # Clock trees before and after the ECO
