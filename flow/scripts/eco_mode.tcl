@@ -41,13 +41,17 @@ set before [eco_slack_line "$mode before $::env(CTX_ECO_STEPS)"]
 puts "eco_mode: $before"
 
 # Setup is repaired by sizing, swaps and cloning only, so that the round
-# adds few nets to route.
+# adds few nets to route. The flow's hold margin of 0.15 ns covers the
+# placement and global-route estimates; on the extracted layout the round
+# aims 0.05 ns over the SDC's hold uncertainty, which is what an ECO's
+# extraction and sign-off's have differed by on this kit.
+set hold_margin 0.05
 eco_hold_clocks [eco_clock_nets]
 foreach step $::env(CTX_ECO_STEPS) {
   switch -- $step {
     design  { repair_design_helper }
     setup   { repair_timing_helper -setup -skip_buffering }
-    hold    { repair_timing_helper -hold }
+    hold    { repair_timing_helper -hold -hold_margin $hold_margin }
     default { error "eco_mode: step $step not known" }
   }
   eco_restore_clock_cells
