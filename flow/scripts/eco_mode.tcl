@@ -43,8 +43,9 @@ puts "eco_mode: $before"
 # Setup is repaired by sizing, swaps and cloning only, so that the round
 # adds few nets to route. The flow's hold margin of 0.15 ns covers the
 # placement and global-route estimates; on the extracted layout the round
-# aims 0.05 ns over the SDC's hold uncertainty, which is what an ECO's
-# extraction and sign-off's have differed by on this kit.
+# aims 0.05 ns over the SDC's hold uncertainty, the difference between an
+# ECO's slack and sign-off's that the sign-off command's notes on closing
+# (ECOs, sky130hd) give.
 set hold_margin 0.05
 eco_hold_clocks [eco_clock_nets]
 foreach step $::env(CTX_ECO_STEPS) {
