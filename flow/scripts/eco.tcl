@@ -102,17 +102,34 @@ proc report_corners {stage} {
 set ::env(CTX_ECO_STATE)    $work/eco_source_state.txt
 set ::env(CTX_ECO_SNAPSHOT) $work/eco_before.txt
 set ::env(CTX_ECO_CLOCKS)   $work/eco_clock_nets.txt
-log_cmd extract_corners before $source
-log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
-  $::env(CTX_ROOT)/flow/scripts/eco_source.tcl >@ stdout 2>@ stderr
+#
+# With CTX_ECO_RESUME set to 1, the sessions whose results are present are
+# not run again, for a round restarted after a change to the later steps.
+set resume [expr {[info exists ::env(CTX_ECO_RESUME)] && $::env(CTX_ECO_RESUME)}]
+if {$resume && [file exists $work/eco_before_slow.spef] && [file exists $work/eco_before_fast.spef]} {
+  puts "eco: extraction of the source kept"
+} else {
+  log_cmd extract_corners before $source
+}
+if {$resume && [file exists $::env(CTX_ECO_CLOCKS)]} {
+  puts "eco: state of the source kept"
+} else {
+  log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+    $::env(CTX_ROOT)/flow/scripts/eco_source.tcl >@ stdout 2>@ stderr
+}
 
 set input $source
 foreach {mode steps} {flow design func {setup hold} capture {setup hold} shift hold} {
   set output $work/eco_$mode.odb
-  log_cmd exec env CTX_ECO_MODE=$mode CTX_ECO_STEPS=$steps CTX_ECO_IN=$input CTX_ECO_OUT=$output \
-    CTX_ECO_SPEF=$work/eco_before \
-    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-    $::env(CTX_ROOT)/flow/scripts/eco_mode.tcl >@ stdout 2>@ stderr
+  if {$resume && [file exists $output]} {
+    puts "eco: $output kept"
+  } else {
+    file delete $output
+    log_cmd exec env CTX_ECO_MODE=$mode CTX_ECO_STEPS=$steps CTX_ECO_IN=$input CTX_ECO_OUT=$output \
+      CTX_ECO_SPEF=$work/eco_before \
+      $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $::env(CTX_ROOT)/flow/scripts/eco_mode.tcl >@ stdout 2>@ stderr
+  }
   set handle [open $::env(REPORTS_DIR)/eco_$mode.txt]
   foreach line [split [string trim [read $handle]] "\n"] {
     puts $summary "eco $line"

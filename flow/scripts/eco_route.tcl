@@ -37,7 +37,7 @@ set changed [dict size $routed]
 # A held wire on a pin beside a changed one, or over a cell that was added,
 # moved or resized, leaves markers that the router cannot clear, because
 # it neither moves a held wire nor sees the held pins when it picks a pin
-# access. The nets on the changed nets' cells and those with met1 over a
+# access. The nets on the changed nets' cells and those with li1 or met1 over a
 # changed cell are therefore released: they lose their wires and are
 # routed with the changed nets. Clock nets are never released.
 set release {}
@@ -84,6 +84,20 @@ proc over_changed_cell {box} {
   return 0
 }
 
+# Wires on li1 and met1, and vias from them, meet the cells' pins
+proc on_cell_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getVia]
+    }
+    set layer [$via getBottomLayer]
+  } else {
+    set layer [$box getTechLayer]
+  }
+  return [expr {[$layer getName] in {li1 met1}}]
+}
+
 proc wire_boxes {wire} {
   set path  [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
@@ -123,7 +137,7 @@ foreach net [$block getNets] {
   if {![dict exists $clocks $name]} {
     set crossing 0
     foreach box $shapes {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "met1" && [over_changed_cell $box]} {
+      if {[on_cell_layers $box] && [over_changed_cell $box]} {
         set crossing 1
         break
       }
@@ -198,12 +212,13 @@ foreach inst [$block getInsts] {
 # A held net that is still named by a marker is released and every routed
 # net is routed again from the start. A net that enters the router with a
 # wire and is ripped up can stop it (DRT-1231, a pin without access point).
-# A marker against a held wire cannot be cleared by the router, so the
-# rounds before the last stop after 20 iterations and release the nets that
-# the markers name.
-set rounds 3
+# A marker against a held wire cannot be cleared by the router, and each
+# iteration on such markers took minutes (run E2), so the rounds before the
+# last stop early and release the nets that the markers name.
+set limits [list 5 10 $::env(DETAILED_ROUTE_END_ITERATION)]
+set rounds [llength $limits]
 for {set round 1} {1} {incr round} {
-  set iterations [expr {$round < $rounds ? 20 : $::env(DETAILED_ROUTE_END_ITERATION)}]
+  set iterations [lindex $limits [expr {$round - 1}]]
   log_cmd global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
   log_cmd detailed_route {*}$route_args -droute_end_iter $iterations
   set count [markers $drc_report]
