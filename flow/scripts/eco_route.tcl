@@ -205,6 +205,65 @@ proc marker_nets {file} {
   return [lsort -unique $nets]
 }
 
+# Marker boxes of the last detailed route in DBU, 2 um larger on each side
+proc marker_boxes {file} {
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round(($x1 - 2) * $dbu)}] [expr {round(($y1 - 2) * $dbu)}] \
+                          [expr {round(($x2 + 2) * $dbu)}] [expr {round(($y2 + 2) * $dbu)}]]
+    }
+  }
+  close $handle
+  return $boxes
+}
+
+# Held nets, clocks aside, with a special box inside one of the boxes
+proc held_nets_near {boxes} {
+  global block held clocks bin
+  set bins [dict create]
+  foreach marker $boxes {
+    lassign $marker x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        dict lappend bins $x,$y $marker
+      }
+    }
+  }
+  set near {}
+  dict for {name -} $held {
+    if {[dict exists $clocks $name] || ![held_net_near [$block findNet $name] $bins]} {
+      continue
+    }
+    lappend near $name
+  }
+  return $near
+}
+
+proc held_net_near {net bins} {
+  global bin
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+          if {![dict exists $bins $x,$y]} {
+            continue
+          }
+          foreach marker [dict get $bins $x,$y] {
+            lassign $marker x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -227,12 +286,15 @@ for {set round 1} {1} {incr round} {
     break
   }
 
-  set more {}
+  # Markers between routed nets that the router could not clear sit where
+  # held wires leave no room, so the held nets around every marker go too.
+  set more [held_nets_near [marker_boxes $drc_report]]
   foreach name [marker_nets $drc_report] {
     if {[dict exists $held $name] && ![dict exists $clocks $name]} {
       lappend more $name
     }
   }
+  set more [lsort -unique $more]
   if {![llength $more]} {
     break
   }
