@@ -66,16 +66,16 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-proc over_changed_cell {box} {
+proc over_changed_cell {x1 y1 x2 y2} {
   global bin cells
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
       if {![dict exists $cells $x,$y]} {
         continue
       }
       foreach cell [dict get $cells $x,$y] {
-        lassign $cell x1 y1 x2 y2
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x2 > $cx1 && $x1 < $cx2 && $y2 > $cy1 && $y1 < $cy2} {
           return 1
         }
       }
@@ -84,20 +84,10 @@ proc over_changed_cell {box} {
   return 0
 }
 
-# Wires on li1 and met1, and vias from them, meet the cells' pins
-proc on_cell_layers {box} {
-  if {[$box isVia]} {
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-      set via [$box getVia]
-    }
-    set layer [$via getBottomLayer]
-  } else {
-    set layer [$box getTechLayer]
-  }
-  return [expr {[$layer getName] in {li1 met1}}]
-}
-
+# Each shape of a wire as a list: via or rect, the via or layer, its box,
+# the name of its (bottom) layer and the via's origin. The iterator hands
+# out one shape object that each step overwrites, so the values are taken
+# at once.
 proc wire_boxes {wire} {
   set path  [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
@@ -106,7 +96,18 @@ proc wire_boxes {wire} {
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
-      lappend boxes [$shape cget -shape]
+      set box [$shape cget -shape]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        lappend boxes [list via $via {*}$corners [[$via getBottomLayer] getName] {*}[$box getViaXY]]
+      } else {
+        set layer [$box getTechLayer]
+        lappend boxes [list rect $layer {*}$corners [$layer getName]]
+      }
     }
   }
   return $boxes
@@ -137,7 +138,8 @@ foreach net [$block getNets] {
   if {![dict exists $clocks $name]} {
     set crossing 0
     foreach box $shapes {
-      if {[on_cell_layers $box] && [over_changed_cell $box]} {
+      lassign $box kind object x1 y1 x2 y2 layer
+      if {$layer in {li1 met1} && [over_changed_cell $x1 $y1 $x2 $y2]} {
         set crossing 1
         break
       }
@@ -150,14 +152,11 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net FIXED]
     foreach box $shapes {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        odb::dbSBox_create $special $via {*}[$box getViaXY] NONE
+      lassign $box kind object x1 y1 x2 y2 layer x y
+      if {$kind eq "via"} {
+        odb::dbSBox_create $special $object $x $y NONE
       } else {
-        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 NONE
       }
       incr boxes
     }
