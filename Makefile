@@ -71,11 +71,12 @@ early: place
 include flow/flow.mk
 include flow/eco.mk
 
-# Sign-off and the hand-off views read the database of the repair round on
-# the routed block (make eco), which holds every clock wire and clock cell
-# of the flow's final database and checks that it did.
-CTX_SIGNED_STAGE   = eco
-CTX_SIGNED         = $(CTX_ECO_RESULTS)
+# Sign-off and the hand-off views read the flow's final database. The repair
+# round on the routed block (make eco) is not yet in this chain, because its
+# routing of the changed nets around the held wires has not converged (run
+# E2).
+CTX_SIGNED_STAGE   = final
+CTX_SIGNED         = $(CTX_RESULTS)
 CTX_HANDOFF_SOURCE = $(CTX_SIGNED)
 CTX_HANDOFF_STAGE  = $(CTX_SIGNED_STAGE)
 include flow/handoff.mk
@@ -146,9 +147,6 @@ check-faults: $(CTX_SIGNED_STAGE) extract-ss_100C_1v60 extract-ff_n40C_1v95 hand
 	! python3 checks/occ_sim.py --netlist $(CTX_HANDOFF)/ashtarak_ctx.v --spef-ss $(CTX_SPEF_SS) --spef-ff $(CTX_SPEF_FF) \
 	  --sequence tests/cases/occ_sim_scan_en_high.txt --out $(CHECK_OUT)/occ_sim_bad --table $(CHECK_OUT)/occ_sim_bad.txt
 	! openroad -python -no_splash -exit checks/ir_points.py --ir $(CHECK_OUT)/no_such_folder --odb $(CTX_SIGNED)/6_final.odb
-	mkdir -p $(CHECK_OUT) && sed -f tests/cases/eco_clock_moved.sed $(CTX_ECO_RESULTS)/eco_before.txt > $(CHECK_OUT)/eco_before_bad.txt
-	! env CTX_ROOT=$(CURDIR) CTX_ECO_CHECK_DB=$(CTX_ECO_RESULTS)/6_1_fill.odb CTX_ECO_CHECK_BEFORE=$(CHECK_OUT)/eco_before_bad.txt \
-	  CTX_ECO_REROUTED=$(CTX_ECO_RESULTS)/eco_rerouted.txt openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_check.tcl
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -81,3 +81,18 @@ eco-clock-report: eco
 	    openroad -exit -no_init -no_splash -threads 1 $(CTX_FLOW_ROOT)/checks/clock_report.tcl || failed="$$failed $$stage"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-clock-report: FAIL:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# ECO check on a bad input
+# ------------------------------------------------------------------------------
+# The clock snapshot of the source with one clock cell moved, which the
+# round's check must reject
+.PHONY: eco-check-fault
+eco-check-fault: eco
+	mkdir -p $(CTX_FLOW_BUILD)/eco_check_fault && \
+	  sed -f $(CTX_FLOW_ROOT)/tests/cases/eco_clock_moved.sed $(CTX_ECO_RESULTS)/eco_before.txt \
+	  > $(CTX_FLOW_BUILD)/eco_check_fault/eco_before_bad.txt
+	! env CTX_ROOT=$(CTX_FLOW_ROOT) CTX_ECO_CHECK_DB=$(CTX_ECO_RESULTS)/6_1_fill.odb \
+	  CTX_ECO_CHECK_BEFORE=$(CTX_FLOW_BUILD)/eco_check_fault/eco_before_bad.txt \
+	  CTX_ECO_REROUTED=$(CTX_ECO_RESULTS)/eco_rerouted.txt \
+	  openroad -exit -no_init -no_splash -threads 1 $(CTX_FLOW_TCL)/eco_check.tcl

@@ -8,17 +8,9 @@ design  = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by two, in phase at the pins
 
 [files]
-synth = "build/flow/results/sky130hd/ashtarak_ctx/eco/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/ashtarak_ctx/eco/6_final.odb"
-gds   = "build/flow/results/sky130hd/ashtarak_ctx/eco/6_final.gds"
-
-# The final layout is that of the repair round on the routed block (make
-# eco), which may resize cells and add buffers, and must keep the clock tree,
-# the logic, the pins and the outline of the routed block it starts from.
-[frozen]
-start  = "build/flow/results/sky130hd/ashtarak_ctx/base/5_route.odb"
-keep   = ["clock_tree", "logic", "pins", "pin_order", "outline"]
-reason = "the repair round changes only data cells and their wires; the clock tree, pins and outline stay as routed"
+synth = "build/flow/results/sky130hd/ashtarak_ctx/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/ashtarak_ctx/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/ashtarak_ctx/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
