@@ -91,3 +91,10 @@ give.
 | S4f | 82833c6| global route (trial, | func setup,   | -3.000 | \-      | -0.441 | 0        | \-   | \-          | ``s4_grt_trials.rst``         |
 |     |        | no hold repair)      | shift hold    |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S5  | fe26933| make final, sign-off | all modes     | -0.234 | \-      | -0.170 | 0        | 0    | \-          | ``s5_e2_eco.rst``             |
+|     |        | on the final database|               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E2  | c6f40dd| repair round on S5:  | func, ss      | +0.008 | \-      | +0.055 | \-       | \-   | \-          | ``s5_e2_eco.rst``             |
+|     |        | routing did not      | shift, ff     |        |         |        |          |      |             |                               |
+|     |        | converge             |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -13,7 +13,7 @@ at-speed capture modes.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed design of run S2 (gather macros in the north
+The picture shows the routed design of run S5 (gather macros in the north
 row, scatter macros in the south row, link logic in the west column, the
 status counters in the channel beside the aligner). `make final` draws it
 into `build/flow/final.png` with `flow/scripts/layout_image.tcl`, and the
@@ -21,25 +21,26 @@ copy here was reduced to half size with ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
-`make signoff` has run in full once, on commit 6fc3987 (run S2,
-`runs/s2_full_run.rst`): SIGNOFF FAIL on `electrical` and `clocks`. The
-best routed layout since is run S3 (commit 747048e,
-`runs/s3_new_trees.rst`), with clock trees balanced by structure. Its
-sign-off was cut short by a machine stop and its build folder was lost.
-Where it ended, it missed setup at ss by 0.234 ns on four gather read data
-paths, hold in shift by up to 0.234 ns and in capture by up to 0.050 ns at
-the scan chain heads, and the slew limit at ss on six pins; its clock
-insertion and skew at ss miss the specification's 3.5 ns and 0.6 ns (own
-clock report). Run S4 (`runs/s4_grt_trials.rst`) tried the fixes for
-the setup and hold misses (read data registers at the SRAM pins, a hold
-repair per test mode), and every try that carried one stopped in global
-routing on the gcells along the scatter row's north edge, so the flow is
-back at the configuration of S3. Each miss stands in `signoff/pending`
-with its figure. The repair round on the routed database (`make eco`) is
-written but not used, because its detailed route moved clock nets (run
-E1). The design is a single flat level, so flat timing across a hierarchy
-does not apply.
+The design is not signed off, and release 1.0 has not been made. The
+layout that sign-off reads is that of run S5 (commit fe26933,
+`runs/s5_e2_eco.rst`), which rebuilt the layout of run S3 exactly: the
+flow through detailed routing ends with no overflow, no routing violation
+and no antenna violation. Against sign-off it misses setup at ss by 0.234 ns
+on four gather read data paths, hold in shift by up to 0.234 ns and in
+capture by up to 0.050 ns at the scan chain heads, and the slew limit at ss
+on six pins. In the `clocks` check 34 clock pins exceed 150 ps of slew at
+tt by up to 3.2 ps, and six link receive port registers are clocked
+0.565 ns before the link mean, against 0.5 ns. The own clock report misses
+the specification's 3.5 ns insertion and 0.6 ns skew at ss. Each miss
+stands in `signoff/pending` with its figure.
+
+The repair round on the routed database (`make eco`, run E2) repairs each
+sign-off mode on its own constraints and, on the source's extraction,
+clears the setup, hold and slew misses. It holds every other wire while it
+routes the nets it changed, and fails if any clock wire or clock cell
+differs from the source. That routing did not converge in E2, so the round
+is not yet in the chain that `make signoff` runs. The design is a single
+flat level, so flat timing across a hierarchy does not apply.
 
 The views in `views/` come from run S2. They are copied from a new routed
 layout with `make handoff-copy`, after which sign-off's `rebuilt` check
@@ -120,7 +121,9 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | a repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet; `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco-clock-report` | the own clock report before and after the repair round |
+| `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. Each flow stage is redone when the content of its inputs changes.
