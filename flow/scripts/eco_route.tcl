@@ -126,6 +126,11 @@ foreach name $release {
     dict set routed $name 1
   }
 }
+# With CTX_ECO_HOLD set to clocks, only the clock nets are held, and the
+# other nets keep their wires as routed nets, which the detailed router may
+# move. Every one whose wire then differs is copied back.
+set clocks_only [expr {[info exists ::env(CTX_ECO_HOLD)] && $::env(CTX_ECO_HOLD) eq "clocks"}]
+set kept [dict create]
 set held [dict create]
 set boxes 0
 foreach net [$block getNets] {
@@ -134,6 +139,10 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  if {$clocks_only && ![dict exists $clocks $name]} {
+    dict set kept $name [expr {$wire eq "NULL" ? {} : [eco_wire_records $wire]}]
+    continue
+  }
   set shapes [expr {$wire eq "NULL" ? {} : [wire_boxes $wire]}]
   if {![dict exists $clocks $name]} {
     set crossing 0
@@ -273,7 +282,7 @@ foreach inst [$block getInsts] {
 # A marker against a held wire cannot be cleared by the router, and each
 # iteration on such markers took minutes (run E2), so the rounds before the
 # last stop early and release the nets that the markers name.
-set limits [list 5 10 $::env(DETAILED_ROUTE_END_ITERATION)]
+set limits [expr {$clocks_only ? $::env(DETAILED_ROUTE_END_ITERATION) : [list 5 10 $::env(DETAILED_ROUTE_END_ITERATION)]}]
 set rounds [llength $limits]
 for {set round 1} {1} {incr round} {
   set iterations [lindex $limits [expr {$round - 1}]]
@@ -367,4 +376,14 @@ foreach name [dict keys $routed] {
     puts $handle [list net $name [eco_wire_records $wire]]
   }
 }
+set moved 0
+dict for {name records} $kept {
+  set wire [[$block findNet $name] getWire]
+  set now [expr {$wire eq "NULL" ? {} : [eco_wire_records $wire]}]
+  if {$now ne $records} {
+    puts $handle [list net $name $now]
+    incr moved
+  }
+}
 close $handle
+puts "eco_route: $moved nets that the round did not change were moved by the detailed router"
