@@ -22,9 +22,11 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 # Mode
 # ------------------------------------------------------------------------------
 # Capture: each OCC passes two pulses of its pin clock after scan_en falls,
-# and the axi clock mux stays on scan_clk.
+# and the axi clock mux stays on scan_clk. scan_en is left free, so that
+# its fall is timed to the SE pins below. The OCC muxes are held on the
+# gated PLL clock instead, as scan_en low would hold them.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins {u_core_occ/u_clock_mux/u_cell/S u_link_occ/u_clock_mux/u_cell/S}]
 
 set ctx_mode capture
 
@@ -58,7 +60,7 @@ set_max_transition 0.75 [current_design]
 # Vector interface (core_clk)
 # ------------------------------------------------------------------------------
 if {$ctx_mode in {func capture flow}} {
-    set core_arrival [list -clock core_clk -reference_pin [get_pins {u_aligner/hold_done$_DFF_PN1_/CLK}]]
+    set core_arrival [list -clock core_clk -reference_pin [get_pins {u_gather/beat_tile_first$_DFFE_PN0P_/CLK}]]
     set_input_delay  {*}$core_arrival -max 4.0 [get_ports vec_in*]
     set_input_delay  {*}$core_arrival -min 0.0 [get_ports vec_in*]
     set_output_delay {*}$core_arrival -max 4.0 [get_ports vec_out*]
@@ -69,7 +71,7 @@ if {$ctx_mode in {func capture flow}} {
 # Link interface (link_clk)
 # ------------------------------------------------------------------------------
 if {$ctx_mode in {func capture flow}} {
-    set link_arrival [list -clock link_clk -reference_pin [get_pins {u_link_rx1/u_fifo/g_word[11].word_data[11]$_DFF_P_/CLK}]]
+    set link_arrival [list -clock link_clk -reference_pin [get_pins {u_link_rx0/u_fifo/g_word[5].word_data[5]$_DFF_P_/CLK}]]
     set_input_delay  {*}$link_arrival -max 7.1 [get_ports link_rx*]
     set_input_delay  {*}$link_arrival -min 0.6 [get_ports link_rx*]
     set_output_delay {*}$link_arrival -max 7.1 [get_ports link_tx*]
@@ -92,10 +94,13 @@ if {$ctx_mode in {func flow}} {
 # ------------------------------------------------------------------------------
 # Test ports (scan_clk)
 # ------------------------------------------------------------------------------
+# In capture scan_clk is held, so scan_en is not timed from its edges but
+# bounded from the pin, below.
 if {$ctx_mode in {shift capture flow}} {
-    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_regs/rdata[0]$_DFFE_PN0P_/CLK}]]
-    set_input_delay  {*}$scan_arrival -max 16.0 [get_ports {scan_in* scan_en}]
-    set_input_delay  {*}$scan_arrival -min 0.0  [get_ports {scan_in* scan_en}]
+    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {scan_head[7]$_DFF_P_/CLK}]]
+    set scan_inputs  [get_ports [expr {$ctx_mode eq "capture" ? "scan_in*" : "scan_in* scan_en"}]]
+    set_input_delay  {*}$scan_arrival -max 16.0 $scan_inputs
+    set_input_delay  {*}$scan_arrival -min 0.0  $scan_inputs
     set_output_delay {*}$scan_arrival -max 16.0 [get_ports scan_out*]
     set_output_delay {*}$scan_arrival -min 0.0  [get_ports scan_out*]
 }
@@ -164,6 +169,18 @@ set_false_path -hold -from $reset_ports
 # In functional mode scan_en is a static test pin. It reaches the OCC
 # synchronizers and the scan flops, and is bounded like a reset.
 if {$ctx_mode eq "func"} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# In capture scan_en falls while scan_clk is held low, and each OCC gives
+# its first pulse on the fourth PLL edge after its synchronizer sees the
+# fall. scan_en must therefore settle at every SE pin, and at the OCC
+# synchronizers, within three core periods of the pin. It is bounded to
+# one, the longest bound of the constraints, which leaves two for the
+# synchronizer and the clock insertion. Hold does not apply, since no
+# capture edge follows the fall within a period.
+if {$ctx_mode eq "capture"} {
     set_max_delay 11.322 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 }

@@ -91,10 +91,13 @@ if {$ctx_mode in {func flow}} {
 # ------------------------------------------------------------------------------
 # Test ports (scan_clk)
 # ------------------------------------------------------------------------------
+# In capture scan_clk is held, so scan_en is not timed from its edges but
+# bounded from the pin, below.
 if {$ctx_mode in {shift capture flow}} {
-    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_link_tx1/u_fifo/g_word[1].word_data[7]$_DFF_P_/CLK}]]
-    set_input_delay  {*}$scan_arrival -max 16.0 [get_ports {scan_in* scan_en}]
-    set_input_delay  {*}$scan_arrival -min 0.0  [get_ports {scan_in* scan_en}]
+    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_link_tx0/u_fifo/rd_data[24]$_DFFE_PN0P_/CLK}]]
+    set scan_inputs  [get_ports [expr {$ctx_mode eq "capture" ? "scan_in*" : "scan_in* scan_en"}]]
+    set_input_delay  {*}$scan_arrival -max 16.0 $scan_inputs
+    set_input_delay  {*}$scan_arrival -min 0.0  $scan_inputs
     set_output_delay {*}$scan_arrival -max 16.0 [get_ports scan_out*]
     set_output_delay {*}$scan_arrival -min 0.0  [get_ports scan_out*]
 }
@@ -163,6 +166,18 @@ set_false_path -hold -from $reset_ports
 # In functional mode scan_en is a static test pin. It reaches the OCC
 # synchronizers and the scan flops, and is bounded like a reset.
 if {$ctx_mode eq "func"} {
+    set_max_delay 11.322 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# In capture scan_en falls while scan_clk is held low, and each OCC gives
+# its first pulse on the fourth PLL edge after its synchronizer sees the
+# fall. scan_en must therefore settle at every SE pin, and at the OCC
+# synchronizers, within three core periods of the pin. It is bounded to
+# one, the longest bound of the constraints, which leaves two for the
+# synchronizer and the clock insertion. Hold does not apply, since no
+# capture edge follows the fall within a period.
+if {$ctx_mode eq "capture"} {
     set_max_delay 11.322 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 }
