@@ -14,11 +14,18 @@ and leave on the west edge with link_clk, the precoder's vector streams
 use the east edge, and the AXI4-Lite port, the other clocks, the resets and
 the test pins are on the north edge.
 
-The hand-off views were written from the routed database of run S2
-(commit 6fc3987), which is not signed off. A figure that will change with
-the closing run is marked S2 and kept in a table, so that it can be
-replaced. Figures marked H1 come from the read-back of the same S2 views
-(run H1, commit f57cf8f) and will change with them. The views and the way to read them are described in
+The hand-off views were written from the flow's final routed database of
+run S5 (commit fe26933), which rebuilt the layout of run S3 exactly, and
+were committed in ``views/`` with commit 9a7f0a2. The repair round E2 did
+not reach a routed result and is not part of that database. The block is
+not signed off. Setup at ss, hold in shift and capture, the slew at six
+pins at ss, the clock pin slew at tt, the link_clk port register skew and
+the insertion and skew of the core and link trees miss their limits, and
+they are listed in section 9.
+
+Figures marked S5 come from sign-off and the own checks on the S5
+database, and figures marked H2 from the read-back of its views (run H2,
+commit 9a7f0a2). The views and the way to read them are described in
 section 7, and the run records are kept in ``runs/``.
 
 1. Clocks
@@ -55,32 +62,34 @@ those paths and must be timed at the chip level with the netlist.
 -----------------------------
 
 The insertion delay from each pin through its OCC to the latest sink, and
-the skew among the sinks, are given below for each mode (S2, own
+the skew among the sinks, are given below for each mode (S5, own
 check ``checks/clock_report.tcl``, in ns). The specification's limits are
 3.5 ns of insertion and 0.6 ns of skew for the core and link domains, and
-the axi domain is given for information. The ss figures of the core and
-link domains fail and stand in ``signoff/pending``.
+the axi domain is given for information. At ss the skew of both domains
+fails in every mode, and so does the insertion of the core domain in func
+and capture and of the link domain in shift. These misses stand in
+``signoff/pending``. Every ff figure passes.
 
 +---------+----------+--------+---------------------+---------------------+
 | Mode    | Pin      | Domain | ss insertion / skew | ff insertion / skew |
 +=========+==========+========+=====================+=====================+
-| func    | core_clk | core   | 3.702 / 1.197       | 1.348 / 0.419       |
+| func    | core_clk | core   | 3.566 / 0.861       | 1.329 / 0.354       |
 +---------+----------+--------+---------------------+---------------------+
-| func    | link_clk | link   | 3.461 / 0.826       | 1.262 / 0.289       |
+| func    | link_clk | link   | 3.173 / 0.898       | 1.115 / 0.294       |
 +---------+----------+--------+---------------------+---------------------+
-| func    | axi_clk  | axi    | 3.221 / 0.404       | 1.228 / 0.181       |
+| func    | axi_clk  | axi    | 3.315 / 0.357       | 1.275 / 0.149       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | core   | 3.673 / 1.197       | 1.342 / 0.419       |
+| shift   | scan_clk | core   | 3.462 / 0.861       | 1.323 / 0.354       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | link   | 4.133 / 0.826       | 1.519 / 0.289       |
+| shift   | scan_clk | link   | 3.555 / 0.898       | 1.302 / 0.294       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | axi    | 3.313 / 0.404       | 1.261 / 0.181       |
+| shift   | scan_clk | axi    | 3.564 / 0.357       | 1.373 / 0.149       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | core_clk | core   | 3.702 / 1.197       | 1.348 / 0.419       |
+| capture | core_clk | core   | 3.566 / 0.861       | 1.329 / 0.354       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | link_clk | link   | 3.461 / 0.826       | 1.262 / 0.289       |
+| capture | link_clk | link   | 3.173 / 0.898       | 1.115 / 0.294       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | scan_clk | axi    | 3.313 / 0.404       | 1.261 / 0.181       |
+| capture | scan_clk | axi    | 3.564 / 0.357       | 1.373 / 0.149       |
 +---------+----------+--------+---------------------+---------------------+
 
 1.3 Mean arrival and the chip's tree
@@ -88,43 +97,47 @@ link domains fail and stand in ``signoff/pending``.
 
 The port budgets count from the mean clock arrival over the registers of
 each clock, measured by sign-off at every corner. The means are given
-below (S2, in ns). In shift, core_clk and link_clk reach only the OCCs' own
+below (S5, in ns). In shift, core_clk and link_clk reach only the OCCs' own
 registers beside their pins.
 
 +---------------+----------+-------+-------+-------+
 | Mode          | Clock    | ss    | tt    | ff    |
 +===============+==========+=======+=======+=======+
-| func, capture | core_clk | 3.089 | 1.705 | 1.118 |
+| func, capture | core_clk | 3.011 | 1.665 | 1.101 |
 +---------------+----------+-------+-------+-------+
-| func, capture | link_clk | 2.915 | 1.580 | 1.037 |
+| func, capture | link_clk | 2.785 | 1.502 | 0.984 |
 +---------------+----------+-------+-------+-------+
-| func          | axi_clk  | 2.714 | 1.527 | 1.013 |
+| func          | axi_clk  | 3.016 | 1.722 | 1.156 |
 +---------------+----------+-------+-------+-------+
-| shift         | scan_clk | 3.250 | 1.800 | 1.178 |
+| shift         | scan_clk | 3.012 | 1.686 | 1.124 |
 +---------------+----------+-------+-------+-------+
-| capture       | scan_clk | 2.801 | 1.578 | 1.045 |
+| capture       | scan_clk | 3.253 | 1.858 | 1.250 |
 +---------------+----------+-------+-------+-------+
 
 The chip's tree should treat each block clock pin as a sink whose
 insertion is this mean, so that the block's registers and the registers of
-the neighbour on the same clock are clocked together. The port registers
-of core_clk lie within 0.556 ns of the mean at ss (S2, against sign-off's
-0.5 ns, pending), the earliest being u_gather/vec_out_valid at 2.533 ns.
+the neighbour on the same clock are clocked together. Sign-off allows the
+port registers of core_clk and link_clk 0.5 ns from the mean of their
+clock. At ss the port registers of core_clk lie within 0.382 ns (S5), the
+earliest being u_scatter/in_start at 2.628 ns. Six of the 272 port
+registers of link_clk miss, the earliest being u_link_rx0/input_data[28]
+at 2.22 ns, 0.565 ns before the mean (S5, open). At tt and ff every port
+register passes.
 
 1.4 Clock tree path in the timing views
 ---------------------------------------
 
 Each Liberty view (section 7.3) gives a minimum and a maximum clock tree
-path for every clock pin, which are listed below (H1, rise, in ns).
+path for every clock pin, which are listed below (H2, rise, in ns).
 
 +----------+---------------+---------------+---------------+------------------------+
 | Clock    | ss min / max  | tt min / max  | ff min / max  | ss flat, as handed off |
 +==========+===============+===============+===============+========================+
-| core_clk | 0.227 / 3.437 | 0.126 / 1.937 | 0.085 / 1.254 | 0.30 / 3.70            |
+| core_clk | 0.229 / 3.303 | 0.128 / 1.840 | 0.086 / 1.235 | 0.31 / 3.57            |
 +----------+---------------+---------------+---------------+------------------------+
-| link_clk | 0.229 / 3.215 | 0.128 / 1.792 | 0.086 / 1.174 | 0.30 / 3.46            |
+| link_clk | 0.224 / 2.938 | 0.125 / 1.581 | 0.084 / 1.034 | 0.29 / 3.17            |
 +----------+---------------+---------------+---------------+------------------------+
-| axi_clk  | 2.386 / 2.773 | 1.350 / 1.602 | 0.899 / 1.072 | 2.55 / 3.22            |
+| axi_clk  | 2.752 / 3.095 | 1.568 / 1.773 | 1.051 / 1.193 | 2.67 / 3.32            |
 +----------+---------------+---------------+---------------+------------------------+
 
 The maximum is the latest register's clock arrival from the pin, and for
@@ -211,8 +224,8 @@ clock pin.
 
 The SDC files assume that a sky130_fd_sc_hd__buf_4 drives every input and
 that every output carries 10 fF, in all modes, and no net may exceed
-0.75 ns of transition. The reset ports, scan_en in func and the ports that
-a mode holds still are bounded as in section 4.
+0.75 ns of transition. The reset ports, scan_en in func and capture, and
+the ports that a mode holds still are bounded as in section 4.
 
 3.2 Reference registers
 -----------------------
@@ -220,28 +233,28 @@ a mode holds still are bounded as in section 4.
 The standalone SDC files name the register nearest the mean arrival of
 each clock at both the slow and the fast corner, and count the budgets
 from its clock pin with ``-reference_pin``. The registers are listed below
-(S2). The files hold no ``set_propagated_clock``, and the chip's STA must
+(S5). The files hold no ``set_propagated_clock``, and the chip's STA must
 propagate the clocks, or the reference pin adds no arrival.
 
 +---------------+----------+------------------------------------------------------+
 | Mode          | Clock    | Reference register                                   |
 +===============+==========+======================================================+
-| func, capture | core_clk | u_aligner/hold_done$_DFF_PN1_                        |
+| func, capture | core_clk | u_gather/beat_tile_first$_DFFE_PN0P_                 |
 +---------------+----------+------------------------------------------------------+
-| func, capture | link_clk | u_link_rx1/u_fifo/g_word[11].word_data[11]$_DFF_P_   |
+| func, capture | link_clk | u_link_rx0/u_fifo/g_word[5].word_data[5]$_DFF_P_     |
 +---------------+----------+------------------------------------------------------+
-| func          | axi_clk  | u_regs/rdata[0]$_DFFE_PN0P_                          |
+| func          | axi_clk  | scan_head[7]$_DFF_P_                                 |
 +---------------+----------+------------------------------------------------------+
-| shift         | scan_clk | u_link_tx1/u_fifo/g_word[1].word_data[7]$_DFF_P_     |
+| shift         | scan_clk | u_link_tx0/u_fifo/rd_data[24]$_DFFE_PN0P_            |
 +---------------+----------+------------------------------------------------------+
-| capture       | scan_clk | u_regs/rdata[0]$_DFFE_PN0P_                          |
+| capture       | scan_clk | scan_head[7]$_DFF_P_                                 |
 +---------------+----------+------------------------------------------------------+
 
 As an example, the vec_in data must reach the pins 4.0 ns after core_clk
-reaches u_aligner/hold_done, which at ss is 3.24 ns after the edge at the
-core_clk pin (H1), so 7.24 ns after that edge. In the S2 layout the worst
-slack of each interface in func at ss is +3.577 ns (vec_in), +4.615 ns
-(link_rx), +5.074 ns (vec_out) and +4.975 ns (link_tx) (H1).
+reaches u_gather/beat_tile_first, which at ss is 3.02 ns after the edge at
+the core_clk pin (S5), so 7.02 ns after that edge. In the S5 layout the
+worst slack of each interface in func at ss is +2.572 ns (vec_in),
++4.223 ns (link_rx), +5.113 ns (vec_out) and +5.402 ns (link_tx) (H2).
 
 4. Constraints
 ==============
@@ -265,7 +278,8 @@ read. The modes are set as shown below.
 |          |                              | scan_en 1    | registers), scan_clk         |
 +----------+------------------------------+--------------+------------------------------+
 | capture  | ``ashtarak_ctx_capture.sdc`` | test_mode 1, | core_clk, link_clk, scan_clk |
-|          |                              | scan_en 0    |                              |
+|          |                              | OCC mux      |                              |
+|          |                              | selects 0    |                              |
 +----------+------------------------------+--------------+------------------------------+
 
 Setup uncertainty is 3 % of each period (0.340, 0.425, 0.680 and 1.200 ns
@@ -279,8 +293,8 @@ which no cell meets at ss.
 --------------
 
 The exceptions and their reasons are given below. Each maximum delay is
-one core period, 11.322 ns, and ignores clock latency. In S2 sign-off
-found 25 exceptions, each with a written reason and each matching a path.
+one core period, 11.322 ns, and ignores clock latency. In S5 sign-off
+found 27 exceptions, each with a written reason and each matching a path.
 
 +--------------------------------------+----------+--------------------------------------+
 | Exception                            | Modes    | Reason                               |
@@ -311,6 +325,14 @@ found 25 exceptions, each with a written reason and each matching a path.
 | scan_en                              |          | functional operation and reaches     |
 |                                      |          | only the OCC synchronizers and the   |
 |                                      |          | scan inputs                          |
++--------------------------------------+----------+--------------------------------------+
+| maximum delay and no hold check from | capture  | scan_en falls while scan_clk is held |
+| scan_en                              |          | low, and each OCC pulses on the      |
+|                                      |          | fourth edge after its synchronizer   |
+|                                      |          | sees the fall, so scan_en must       |
+|                                      |          | settle within three core periods.    |
+|                                      |          | One is allowed, leaving two for the  |
+|                                      |          | synchronizer and the insertion.      |
 +--------------------------------------+----------+--------------------------------------+
 | maximum delay both ways between      | capture  | the tester holds scan_clk while the  |
 | scan_clk and core_clk or link_clk,   |          | OCCs pulse, so these paths are       |
@@ -343,9 +365,10 @@ strap, and the static drop check assumes exactly those points
 ---------------
 
 The limit of 3 % per rail (54 mV) is the block's share of the drop, and
-the chip's own drop up to the feed points adds to it. In S2 the worst drop
-was 9.49 mV (0.53 %) on VDD and 9.48 mV on VSS, on li1 under the macro of
-u_gather_bank1 at (1,512.45, 1,365.73) um, at the workload's power below.
+the chip's own drop up to the feed points adds to it. In S5 the worst drop
+was 9.57 mV (0.53 %) on VDD and 9.55 mV on VSS, on li1 under the macro of
+u_gather_bank1 at (1,512.45, 1,365.73) um, at the workload's power of the
+S5 netlist.
 
 5.3 Power on the workload
 -------------------------
@@ -353,23 +376,23 @@ u_gather_bank1 at (1,512.45, 1,365.73) um, at the workload's power below.
 Sign-off's power comes from the final netlist with its parasitics at tt in
 func mode, with the activity of the testbench's workload, which moves
 three symbols at full link rate through both directions (751 us). The
-result is given below (S2, in mW).
+result is given below (S5, in mW).
 
 +------------------------------------------+--------+
 | Group                                    | Power  |
 +==========================================+========+
-| SRAM macros, with 6 mW added for each    | 87.5   |
+| SRAM macros, with 6 mW added for each    | 87.4   |
 +------------------------------------------+--------+
-| combinational logic                      | 35.9   |
+| combinational logic                      | 42.4   |
 +------------------------------------------+--------+
-| clock network                            | 23.1   |
+| clock network                            | 20.7   |
 +------------------------------------------+--------+
-| registers                                | 21.2   |
+| registers                                | 20.8   |
 +------------------------------------------+--------+
-| total, of which 0.14 mW leakage          | 167.7  |
+| total, of which 0.14 mW leakage          | 171.4  |
 +------------------------------------------+--------+
 
-The total draws about 93 mA from each rail at 1.8 V. The activity comes
+The total draws about 95 mA from each rail at 1.8 V. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 6. Test
@@ -403,10 +426,10 @@ rising edges after the fall, so scan_en must stay low for at least six
 link_clk cycles (85 ns). scan_en rises again while scan_clk is low, and
 shifting resumes. The OCC's mux changes over only while both of its inputs
 are low, so no runt or extra pulse can reach the tree. The simulation of
-both OCCs with layout delays is summarized below (S2,
-``views/ashtarak_ctx.occ.txt``), with 32 capture triggers at each point and
-scan_en falls from 9 ns before to 20 ns after the start of a low tester
-cycle.
+both OCCs with layout delays is summarized below (S5,
+``views/ashtarak_ctx.occ.txt`` of commit 9a7f0a2), with 32 capture
+triggers at each point and scan_en falls from 9 ns before to 20 ns after
+the start of a low tester cycle.
 
 +--------+----------------+----------------+-------------+------------+
 | Corner | Pulses per     | Least phase,   | Runts,      | Shift      |
@@ -417,7 +440,7 @@ cycle.
 |        | functional     |                |             |            |
 |        | period         |                |             |            |
 +--------+----------------+----------------+-------------+------------+
-| ff     | 2 at the       | 50 % / 50 %    | 0 / 0       | 152 of 152 |
+| ff     | 2 at the       | 49 % / 49 %    | 0 / 0       | 152 of 152 |
 |        | functional     |                |             |            |
 |        | period         |                |             |            |
 +--------+----------------+----------------+-------------+------------+
@@ -432,7 +455,9 @@ Each chain begins at a head register that samples ``scan_in[n]`` and ends
 at a tail register that drives ``scan_out[n]``, both in the axi domain,
 which is on scan_clk in test mode. Neither is part of the chain's count, so
 a chain of N registers returns its first shifted bit at ``scan_out[n]``
-after N + 2 scan_clk edges. The chains are listed below (S2).
+after N + 2 scan_clk edges. The chains are listed below (S5), as the own
+check ``checks/scan_shift.py`` traced them in the final netlist and shifted
+a pattern through each without a mismatch.
 
 +-------+----------+-------------+--------------------+
 | Chain | Domain   | Registers N | Shift clocks N + 2 |
@@ -455,8 +480,8 @@ after N + 2 scan_clk edges. The chains are listed below (S2).
 +-------+----------+-------------+--------------------+
 
 A full load of the longest chain takes 1,180 cycles, or 47.2 us at 25 MHz.
-Of the 7,887 flip-flops of the S2 netlist (counted in H1), the 7,861 chain
-registers and the eight heads and eight tails form the scan paths. The ten
+Of the 7,887 flip-flops of the S5 netlist, the 7,861 chain registers and
+the eight heads and eight tails form the scan paths. The ten
 registers of the two OCCs (the two-stage scan_en synchronizer,
 scan_en_last, first_pulse and capture_enable of each) run on the raw pin
 clocks, have no reset and are left out, so core_clk and link_clk are
@@ -522,11 +547,13 @@ committed.
 +------------------------------------------+----------------------------------------------------+
 
 ``make handoff-readback`` reads the views in ``build/handoff/`` back with
-KLayout, OpenROAD and OpenSTA without building them again. On the S2 views
-(run H1) every SRAM cell of the kit's GDS was found in the layout with its
-eight instances, the top cell's outline equals the LEF size, the LEF, the
-pin order file and the three Liberty views agree on every signal pin, every
-SPEF name matched the netlist, and each mode's SDC read without a warning.
+KLayout, OpenROAD and OpenSTA without building them again. On the S5 views
+(run H2) all 161 cells of the kit's SRAM GDS were found unchanged in the
+layout with the eight instances, the top cell's outline equals the LEF
+size, and the LEF, the pin order file and the three Liberty views agree on
+every one of the 663 signal pins. Each SPEF read without a warning against
+the netlist (48,593 instances), and its 311 drivers without parasitics
+drive no load. Each mode's SDC read without a warning.
 A hand-off from another database is built with ``CTX_HANDOFF_SOURCE``, and
 an empty ``CTX_HANDOFF_STAGE`` builds it without remaking the flow.
 
@@ -538,14 +565,14 @@ corner a session, from the func constraints without the input driving cell
 and the output load. Each arc already contains the block's own clock tree
 from the pin, so the views must be read with propagated clocks. With ideal
 clocks the timer takes the latest clock tree path off every output arc
-(H1). VDD and VSS appear in the views as plain input pins without timing,
+(H2). VDD and VSS appear in the views as plain input pins without timing,
 while the LEF makes them supply pins, so a chip netlist must connect them
 as supplies.
 
 The views leave out the 5 % OCV derate and the transition at the block's
 inputs, including its clock pins. A chip STA that derates the block's cell
 arcs by 5 % recovers the derate on clock to output arcs, but not on setup
-and hold arcs. The comparison below was made at ss in func mode (H1). The
+and hold arcs. The comparison below was made at ss in func mode (H2). The
 flat figures come from the netlist with the ss SPEF and the func SDC, with
 propagated clocks and without clock uncertainty. A setup figure counts from
 the clock edge at the block pin. Figures are in ns.
@@ -554,16 +581,16 @@ the clock edge at the block pin. Figures are in ns.
 | Arc                     | Worst port        | View   | Flat   | Flat without      |
 |                         |                   |        |        | driver and derate |
 +=========================+===================+========+========+===================+
-| vec_in setup            | vec_in_start      | -0.193 | +0.165 | -0.192            |
+| vec_in setup            | vec_in_start      | +0.970 | +1.242 | +0.970            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_rx setup           | link_rx3_data[31] | -1.224 | -1.053 | -1.224            |
+| link_rx setup           | link_rx0_valid    | -0.634 | -0.529 | -0.634            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| vec_out clock to output | vec_out_data[98]  | 4.814  | 5.149  | 4.816             |
+| vec_out clock to output | vec_out_data[7]   | 4.703  | 5.036  | 4.703             |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_tx clock to output | link_tx0_data[8]  | 4.412  | 4.719  | 4.413             |
+| link_tx clock to output | link_tx2_valid    | 3.879  | 4.161  | 3.879             |
 +-------------------------+-------------------+--------+--------+-------------------+
 
-The views are therefore up to 0.36 ns optimistic at ss on these arcs. They
+The views are therefore up to 0.33 ns optimistic at ss on these arcs. They
 serve floorplanning and early chip timing, and the block's interfaces must
 be signed off flat with the netlist and SPEF.
 
@@ -595,15 +622,64 @@ The runs behind these notes are listed below.
 |      | on the S2      |                                          |                                      |
 |      | layout         |                                          |                                      |
 +------+----------------+------------------------------------------+--------------------------------------+
-| H1   | f57cf8f        | the views committed and compared by      | all views read, the arcs as in       |
-|      |                | sign-off, then read back, and four port  | section 7.3                          |
+| H1   | f57cf8f        | the S2 views committed and compared by   | all views read                       |
+|      |                | sign-off, then read back, and four port  |                                      |
 |      |                | arcs of the ss view compared with flat   |                                      |
 |      |                | timing                                   |                                      |
 +------+----------------+------------------------------------------+--------------------------------------+
+| S5   | fe26933        | ``make final`` with the flow of run S3,  | SIGNOFF FAIL on ``slack``,           |
+|      |                | which rebuilt the S3 layout exactly,     | ``clocks`` and ``electrical``, all   |
+|      |                | every sign-off check on the final        | pending. Setup -0.234 ns at ss, hold |
+|      |                | database at ss, tt and ff in three       | -0.234 ns in shift at ss. The other  |
+|      |                | modes, the hand-off views and the own    | checks pass, DRC and LVS clean.      |
+|      |                | checks                                   | ``rebuilt`` passed 9 of 9 in a run   |
+|      |                |                                          | of its own after the hand-off.       |
+|      |                |                                          | ``clock_report`` fails, the other    |
+|      |                |                                          | own checks pass.                     |
++------+----------------+------------------------------------------+--------------------------------------+
+| H2   | 9a7f0a2        | the S5 views committed, then read back,  | all views read, the arcs as in       |
+|      |                | and four port arcs of the ss view        | section 7.3                          |
+|      |                | compared with flat timing                |                                      |
++------+----------------+------------------------------------------+--------------------------------------+
 
-The following was not run. The views have not been built from the closing
-database, and every S2 and H1 figure will be measured again on it. Hold
+The block is not signed off. The items below fail on S5 and stand open in
+``signoff/pending``. Paths through the SRAMs rest on their typical view and
+are estimates.
+
++-----------------------------+------------------------------------------------+------------+
+| Item                        | S5 figure                                      | Limit      |
++=============================+================================================+============+
+| setup, func and capture, ss | -0.234 ns on 4 gather read data paths (SRAM    | 0 ns       |
+|                             | dout1 to bank_data, half a cycle)              |            |
++-----------------------------+------------------------------------------------+------------+
+| hold, shift                 | -0.234, -0.209 and -0.170 ns at ss, tt and ff, | 0 ns       |
+|                             | scan_in to the chain heads                     |            |
++-----------------------------+------------------------------------------------+------------+
+| hold, capture               | -0.007, -0.046 and -0.050 ns at ss, tt and ff, | 0 ns       |
+|                             | scan_in to the chain heads                     |            |
++-----------------------------+------------------------------------------------+------------+
+| slew, ss                    | 6 pins over, worst u_gather_bank2 din0[5] at   | 0.75 ns    |
+|                             | 0.952 ns                                       |            |
++-----------------------------+------------------------------------------------+------------+
+| clock pin slew, tt          | 34 of 7,887 clock pins over, worst 153.2 ps at | 150 ps     |
+|                             | u_link_rx1/u_fifo/g_word[15].word_data[8]      |            |
++-----------------------------+------------------------------------------------+------------+
+| link_clk port registers, ss | 0.565 ns before the mean, 6 of 272 registers   | 0.5 ns     |
++-----------------------------+------------------------------------------------+------------+
+| insertion and skew, ss      | core 3.566 and 0.861 ns, link 3.173 and        | 3.5 and    |
+| (own check)                 | 0.898 ns, link insertion 3.555 ns in shift     | 0.6 ns     |
++-----------------------------+------------------------------------------------+------------+
+
+The repair round on the S5 database (run E2) met the setup, hold and slew
+misses in its repair sessions, but its routing of the changed nets did not
+converge, so it is not part of S5 and the misses above stand.
+
+The following was not run. The full sign-off of S5 began before the
+hand-off was built, so its ``rebuilt`` check found no LEF, and the check
+was run again on its own once the views were copied (9 of 9 equal). That
+run used a copy of the configuration under another name, for which
+``runs/signoff.csv`` has no row, so its ``record`` check could not compare,
+and the record was not renewed. Hold
 arcs and the tt and ff views were not compared with flat timing, and the
-views were not read in a chip netlist. The repair round on the routed
-database (run E1) is not part of S2, so the slew and load misses of
-``electrical`` stand. The SRAM timing at ss and ff was not characterized.
+views were not read in a chip netlist. The SRAM timing at ss and ff was not
+characterized.

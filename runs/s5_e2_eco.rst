@@ -32,6 +32,21 @@ was rebuilt exactly:
    fail port_skew/func/ss_100C_1v60/link_clk: 0.56518 ns (at most 0.5), u_link_rx0/input_data[28]$_DFF_P_/CLK at 2.22, mean 2.785; 6 of 272 port registers over
    fail slew/func/tt_025C_1v80: 153.2 ps (at most 150), u_link_rx1/u_fifo/g_word[15].word_data[8]$_DFF_P_/CLK; 34 of 7887 pins over
 
+The whole sign-off on the same database (``signoff run`` on the copy,
+``-j 6``, 2,824 s, DRC last) passed 27 checks: DRC with no violation, LVS,
+routing, antenna, grid, IR drop (9.57 mV, 0.53 %), power (171.4 mW, 87.4 mW
+of it in the SRAMs), gate simulation, equivalence and the rest. It failed
+``slack``, ``clocks`` and ``electrical`` as above, ``rebuilt``, because the
+hand-off views were built only after the run began (``signoff run --only
+rebuilt`` passed 9 of 9 once ``make handoff-copy`` had copied them), and
+``record``, because the copy's name has no row in ``runs/signoff.csv``.
+The own checks (``make checks``) gave the figures of S3: scan shift through
+8 chains and 7,877 flops, four-state reset on the RTL and the netlist,
+utilization (35,336 logic cells against 35,323 planned, 48,585 placed
+cells) and the OCC simulation pass, and the clock report fails at ss with
+core_clk 3.566 / 0.861 ns and link_clk 3.173 / 0.898 ns (3.555 ns in shift)
+and passes at ff.
+
 These are the first figures of the ``clocks`` check on the trees of S3.
 core_clk's port registers now pass the 0.5 ns rule. The clock pin slew at
 tt misses by 3.2 ps on 34 pins of the gated transmit FIFO words, and six
@@ -113,6 +128,19 @@ The round's sessions had first been run end to end on the OpenROAD flow's
 clock check passed. That run had the same shape-reading fault, so it showed
 the sequence of sessions and not the held-wire routing.
 
+- E2e: only the clock nets held (``CTX_ECO_HOLD=clocks``), every other net
+  keeping its wire as a routed net. The DEF session stopped before routing,
+  when it read the data nets' wires for the later comparison: a wire with a
+  rectangle patch (opcode 8) cannot be decoded from Tcl, because the
+  decoder returns the rectangle only through reference arguments:
+
+  .. code-block:: text
+
+     Error: eco_route.tcl, 176 Wrong number of arguments :odb::dbWireDecoder_getRect self deltaX1 deltaY1 deltaX2 deltaY2  argument 2
+
+  The copy of routed wires back into the flow's database has the same
+  limit, so a routed net with a patch cannot yet come back either.
+
 3. Where this leaves the round
 ==============================
 
@@ -121,9 +149,11 @@ extraction they bring setup in func to +0.008 ns at ss and hold in shift
 and capture to +0.051 ns or better at ff, and remove every slew miss at the
 30 % margin. Routing the changed nets is the open part. Held wires of 38,000
 nets leave the router too little room, and releasing the nets around each
-marker soon approaches a full reroute. The next try holds only the clock
-nets as special nets, lets the detailed router move data nets as it does in
-the flow, copies back every data net whose wire changed, and runs each
-round's global route in a session of its own. ``make signoff`` reads the
+marker soon approaches a full reroute. Holding only the clock nets (E2e) is
+written but stopped before routing, because wires with rectangle patches
+cannot be read or copied from Tcl. The next try moves the wires between the
+sessions in a form that keeps patches (DEF of the routed nets, or the
+database's raw wire data with the layer and via names mapped), and runs
+each round's global route in a session of its own. ``make signoff`` reads the
 flow's final database again (commit 7cfa499), so the misses of S5 stand in
 ``signoff/pending``.

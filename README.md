@@ -42,10 +42,12 @@ differs from the source. That routing did not converge in E2, so the round
 is not yet in the chain that `make signoff` runs. The design is a single
 flat level, so flat timing across a hierarchy does not apply.
 
-The views in `views/` come from run S2. They are copied from a new routed
-layout with `make handoff-copy`, after which sign-off's `rebuilt` check
-compares them, and `signoff run signoff/ashtarak_ctx.toml --record`
-renews `runs/signoff.csv` for its `record` check.
+The views in `views/` come from run S5, a layout that is not signed off,
+and sign-off's `rebuilt` check finds them equal to the ones built from it
+(9 of 9). They are copied from a new routed layout with `make
+handoff-copy`. `runs/signoff.csv`, which the `record` check compares
+with, is older than S5 and is renewed with `signoff run
+signoff/ashtarak_ctx.toml --record` on the passing run.
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
 a report, a review or a failing test, given in the commit message and in
@@ -60,11 +62,11 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S3) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S3) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S3, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,336 logic cells against 35,323 planned (S3) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S3) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S5) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S5) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S5, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,336 logic cells against 35,323 planned (S5) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S5) |
 | Worst points of the static drop | `checks/ir_points.py` | report, 0.53 % worst (S2; not run on S3) |
 | Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (N1) |
 
@@ -81,19 +83,20 @@ timing view are estimates.
 | Cycles of one tile at vec_out | at most 256 | 256 | S2 |
 | Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S2 |
 | Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S2 |
-| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 48,585 cells: 35,336 logic, 9,411 repair buffers, 779 hold buffers, 933 clock cells, 2,126 antenna diodes; 45,454 taps, 8 macros | S3 |
-| Starting utilization | 46 % | 45.92 % (48.17 % routed) | S3 |
+| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 48,585 cells: 35,336 logic, 9,411 repair buffers, 779 hold buffers, 933 clock cells, 2,126 antenna diodes; 45,454 taps, 8 macros | S5 |
+| Starting utilization | 46 % | 45.92 % (48.17 % routed) | S5 |
 | Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S2 |
-| Setup at ss, func and capture | 0 ns | -0.234 ns, 4 gather read data paths (estimate, typical-only SRAM view); tt and ff figures not kept | S3 |
-| Hold, ss / tt / ff, shift / capture | 0 ns | -0.234 / -0.209 / -0.170 ns, -0.007 / -0.046 / -0.050 ns, at the scan chain heads; func met | S3 |
-| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 3.566 / 0.861 ns (ff 1.329 / 0.354 ns) | S3 |
-| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.173 / 0.898 ns, 3.555 ns in shift (ff 1.115 / 0.294 ns) | S3 |
-| Clock pin slew at tt | 150 ps | 54 of 7,887 pins over, worst 459 ps (not reached in S3) | S2 |
-| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 6 pins over, worst 0.952 ns / every pin within its limit | S3 |
-| Static IR drop per rail | 3 % | 0.53 % (VDD), 0.53 % (VSS) | S2 |
-| Global route overflow | 0 | 0 in S3; 39 to 52, or a stop in an incremental route, in the tries of S4 | S3, S4 |
-| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S2 |
-| Power on the workload | | 167.7 mW, of which 87.5 mW in the SRAMs with 6 mW added for each | S2 |
+| Setup at ss, func and capture | 0 ns | -0.234 ns, 4 gather read data paths (estimate, typical-only SRAM view); +2.128 ns at tt, +3.117 ns at ff | S5 |
+| Hold, ss / tt / ff, shift / capture | 0 ns | -0.234 / -0.209 / -0.170 ns, -0.007 / -0.046 / -0.050 ns, at the scan chain heads; func met (+0.086 ns at ff) | S5 |
+| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 3.566 / 0.861 ns (ff 1.329 / 0.354 ns) | S5 |
+| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.173 / 0.898 ns, 3.555 ns in shift (ff 1.115 / 0.294 ns) | S5 |
+| Clock pin slew at tt | 150 ps | 34 of 7,887 pins over, worst 153.2 ps | S5 |
+| Port registers from the clock mean at ss | 0.5 ns | core_clk within; link_clk 0.565 ns, 6 of 272 receive port registers early | S5 |
+| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 6 pins over, worst 0.952 ns / every pin within its limit | S5 |
+| Static IR drop per rail | 3 % | 0.53 % (9.57 mV, VDD), 0.53 % (VSS) | S5 |
+| Global route overflow | 0 | 0 in S3 and S5; 39 to 52, or a stop in an incremental route, in the tries of S4 | S5, S4 |
+| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S5 |
+| Power on the workload | | 171.4 mW, of which 87.4 mW in the SRAMs with 6 mW added for each | S5 |
 
 ## Use
 
