@@ -53,9 +53,9 @@ The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
 a report, a review or a failing test, given in the commit message and in
 `runs/`. CI runs `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database
-and the floorplan check. From a clean checkout with an empty home folder,
-`make test` passed in 1,104 s at `THREADS=4` beside a flow run of six
-threads (run N1).
+and the floorplan check. From a clean checkout of commit 9a7f0a2 with an
+empty home folder, `.ci/run` passed beside a sign-off run of six jobs. Its
+flow part, the longer one, took 1,373 s and placed the 44,248 cells of S5.
 
 The project's own checks are listed below. Each was seen failing on a bad
 input (run F2, `make check-faults`).
@@ -112,7 +112,7 @@ and a C compiler for x86-64.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): lock, design, bench, coverage and mutants at `THREADS` (8 by default) beside the flow through placement at six threads, then `signoff run --early` and the floorplan check; about 30 minutes on 15 cores |
+| `make test` | the test command that CI runs (`.ci/run`): lock, design, bench, coverage and mutants at `THREADS` (8 by default) beside the flow through placement at six threads, then `signoff run --early` and the floorplan check; its flow part took 1,373 s on a clean clone of commit 9a7f0a2 with an empty home folder, beside a sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
