@@ -28,8 +28,9 @@ coverage:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Verification runs beside the flow through placement, and the early
-# sign-off beside the floorplan check once placement is done. Each part is a
+# Verification runs beside the flow through placement, and the placement
+# reports, the early sign-off and the floorplan check side by side once the
+# placed database is written. Each part is a
 # make of its own at -j1, because a shared job server would let the flow's
 # ORFS calls run their steps out of order. The flow keeps its six threads,
 # and verification and the early sign-off take THREADS (eight in CI).
@@ -51,10 +52,12 @@ ci:
 	if [ -n "$$failed" ]; then echo "make ci: FAIL:$$failed"; exit 1; fi; \
 	echo "make ci: PASS"
 
-ci-flow: place
-	@$(call CI_PART,early,early) & early=$$!; \
+ci-flow: place-database
+	@$(call CI_PART,place-report,place-report) & report=$$!; \
+	$(call CI_PART,early,early) & early=$$!; \
 	$(call CI_PART,check-floorplan,check-floorplan) & floorplan=$$!; \
 	failed=""; \
+	wait $$report || failed="$$failed place-report"; \
 	wait $$early || failed="$$failed early"; \
 	wait $$floorplan || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "make ci-flow: FAIL:$$failed"; exit 1; fi
@@ -62,7 +65,7 @@ ci-flow: place
 verify:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_verify
 
-early: place
+early: place-database
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff_early
 
 # ------------------------------------------------------------------------------

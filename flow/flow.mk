@@ -135,7 +135,7 @@ place-report: place-database
 # Floorplan, pin and scan rules on the placed design and the settings. The
 # check always runs. CTX_CHECK_FLOORPLAN and CTX_CHECK_PLACED name other
 # databases, and a setting given on the command line overrides config.mk.
-check-floorplan: place
+check-floorplan: place-database
 	$(call CTX_RUN,check_floorplan.py)
 
 # ------------------------------------------------------------------------------
