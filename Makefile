@@ -75,9 +75,9 @@ include flow/flow.mk
 include flow/eco.mk
 
 # Sign-off and the hand-off views read the flow's final database. The repair
-# round on the routed block (make eco) is not yet in this chain, because its
-# routing of the changed nets around the held wires has not converged (run
-# E2).
+# round on the routed block (make eco) is not yet in this chain: in run E3
+# its routing converged with the clock wires held, but 21 clock nets had
+# lost their wires by the end of its antenna rounds.
 CTX_SIGNED_STAGE   = final
 CTX_SIGNED         = $(CTX_RESULTS)
 CTX_HANDOFF_SOURCE = $(CTX_SIGNED)

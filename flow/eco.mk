@@ -19,8 +19,8 @@ CTX_ECO_ORFS = $(MAKE) --no-print-directory -C $(CTX_FLOW_ROOT) -f $(FLOW_HOME)/
 # ------------------------------------------------------------------------------
 # One repair round on the routed database, written as 6_1_fill of the ECO
 # variant, then the flow's final report and GDS for that variant. The changed
-# nets are routed in a scratch session with every other net held, and the
-# round fails if a clock wire or clock cell differs from the source. The
+# nets are routed with the clock wires held as FIXED wires, and the round
+# fails if a clock wire or clock cell differs from the source. The
 # flow's do-finish is not used, because its first step fills the variant's
 # own 5_route.odb again. The synthesized netlist is copied for sign-off.
 eco: route
@@ -45,7 +45,7 @@ eco: route
 	  --input $(CTX_FLOW_TCL)/eco_mode.tcl \
 	  --input $(CTX_FLOW_TCL)/spef_drop.py \
 	  --input $(CTX_FLOW_TCL)/eco_wires.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_route.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_wire_type.py \
 	  --input $(CTX_FLOW_TCL)/eco_check.tcl \
 	  --input $(CTX_FLOW_TCL)/fastroute.tcl \
 	  --input $(CTX_FLOW_TCL)/route_setup.tcl \

@@ -5,9 +5,10 @@
 # The round runs in sessions: extraction of the source per corner, the
 # source's state (eco_source.tcl), design repair on the flow's SDC and
 # timing repair on each sign-off mode's SDC (eco_mode.tcl), then in this
-# session legalization of the new and resized cells, routing of the changed
-# nets with every other wire held (eco_route.tcl), and the comparison of
-# the clock wires and cells with the source (eco_check.tcl).
+# session, with the clock wires held as FIXED wires (eco_wire_type.py),
+# legalization of the new and resized cells, global routing of every net
+# and detailed routing of the changed nets, and the comparison of the
+# clock wires and cells with the source (eco_check.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -139,9 +140,21 @@ foreach {mode steps} {flow design func {setup hold} capture {setup hold} shift h
 }
 
 # ------------------------------------------------------------------------------
+# Held clock wires
+# ------------------------------------------------------------------------------
+# The detailed router never rips up a net whose wire is FIXED. The clock
+# nets' wires get that type in a Python session (eco_wire_type.py), which
+# can read every step of a wire, and get the type ROUTED back once the
+# changed nets are routed.
+set held $work/eco_held.odb
+file delete $held
+log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_wire_type.py \
+  $input $held $::env(CTX_ECO_CLOCKS) FIXED >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
 # Flow constraints
 # ------------------------------------------------------------------------------
-log_cmd read_db $input
+log_cmd read_db $held
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -161,9 +174,11 @@ eco_parasitics $work/eco_before [eco_changed_nets pins_before]
 report_corners repaired
 
 # ------------------------------------------------------------------------------
-# Repaired cells
+# Fillers
 # ------------------------------------------------------------------------------
 set clock_nets [eco_clock_nets]
+source $::env(FASTROUTE_TCL)
+source $::env(CTX_ROOT)/flow/scripts/route_setup.tcl
 log_cmd remove_fillers
 
 # ------------------------------------------------------------------------------
@@ -181,7 +196,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free or fixed"
 
-source $::env(CTX_ROOT)/flow/scripts/cell_padding.tcl
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 log_cmd detailed_placement
 foreach inst $locked {
@@ -192,7 +206,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# A net whose pins changed or moved loses its wire and is routed again
+# A net whose pins changed or moved loses its wire and is routed again.
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -201,6 +215,9 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[info exists pins_before($name)] && $pins_before($name) eq [eco_net_pins $net]} {
     continue
+  }
+  if {[lsearch -exact $clock_nets $net] >= 0} {
+    error "eco: clock net $name has other pins than in the source"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -216,11 +233,131 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] nets and [llength $changed_cells] cells changed"
+# Every net is routed globally, so that each changed net has guides. The
+# detailed router keeps the wires of the other nets in its first
+# iterations and moves one later only to clear a marker. An incremental
+# global route, started before the legalization, left 66 of the changed
+# nets without guides (run E3b): those that the repair sessions had added
+# before it was watching, among them long repeater nets that cross an
+# SRAM, and it routed none of them in a second pass either.
+log_cmd global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The detailed router moves every wire that it finds in its way, clock
-# trunks and FIXED wires too. The changed nets are therefore routed in a
-# session of their own on a DEF copy, where the nets that stay are special
-# nets, and only the new wires and any antenna diodes come back.
+# A changed net still without a guide gets guides over the box of its
+# pins' shapes, widened to whole global-route cells, on met1 to met3.
+proc snap {values low high} {
+  set below [lindex $values 0]
+  set above [lindex $values end]
+  foreach value $values {
+    if {$value <= $low} {
+      set below $value
+    }
+  }
+  foreach value [lreverse $values] {
+    if {$value >= $high} {
+      set above $value
+    }
+  }
+  return [list $below $above]
+}
+set grid   [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set guided {}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lassign [snap $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x1 x2
+  lassign [snap $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y1 y2
+  foreach layer {met1 met2 met3} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+  lappend guided $name
+}
+puts "eco: [llength $guided] changed nets without a global route got guides over their pins"
+puts $summary "eco guides: [llength $guided] changed nets without a global route got guides over their pins"
+
+# Each net's wire as it stands, to find the nets that the detailed router
+# moves besides the changed ones
+set wire_sums [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    dict set wire_sums [$net getName] [expr {$wire eq "NULL" ? {} : [zlib crc32 [eco_wire_data $wire]]}]
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list \
+  -or_seed              $::env(OR_SEED) \
+  -output_drc           $drc_report \
+  -drc_report_iter_step 5 \
+  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose              1]
+
+proc markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Clock nets without a wire, after each step that can touch wires
+proc clock_nets_without_wire {step} {
+  set bare {}
+  foreach net $::clock_nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend bare [$net getName]
+    }
+  }
+  puts "eco: [llength $bare] clock nets without a wire after $step [lrange $bare 0 9]"
+  puts $::summary "eco: [llength $bare] clock nets without a wire after $step"
+}
+
+clock_nets_without_wire "global route"
+file delete $drc_report
+log_cmd detailed_route {*}$route_args
+puts "eco: detailed route left [markers $drc_report] violations"
+clock_nets_without_wire "detailed route"
+
+# Rerouted long nets can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  clock_nets_without_wire "antenna repair [expr {$antenna_rounds + 1}]"
+  log_cmd detailed_route {*}$route_args
+  puts "eco: detailed route after antenna repair left [markers $drc_report] violations"
+  clock_nets_without_wire "detailed route [expr {$antenna_rounds + 1}] after antenna repair"
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+log_cmd write_db $::env(RESULTS_DIR)/eco_routed_held.odb
+set count [markers $drc_report]
+if {$count} {
+  error "eco: detailed route left $count violations, see $drc_report"
+}
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}
+
 proc write_names {file names} {
   set handle [open $file w]
   foreach name $names {
@@ -229,57 +366,29 @@ proc write_names {file names} {
   close $handle
 }
 
-set ::env(CTX_ECO_DEF)     $::env(RESULTS_DIR)/eco_repaired.def
-set ::env(CTX_ECO_CHANGED) $::env(RESULTS_DIR)/eco_changed.txt
-set ::env(CTX_ECO_CELLS)   $::env(RESULTS_DIR)/eco_changed_cells.txt
-set ::env(CTX_ECO_ROUTED)  $::env(RESULTS_DIR)/eco_routed.txt
-log_cmd write_def $::env(CTX_ECO_DEF)
-write_names $::env(CTX_ECO_CHANGED) $changed
-write_names $::env(CTX_ECO_CELLS) $changed_cells
-log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-  $::env(CTX_ROOT)/flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
-
-# Diodes first, then the wires, which may name their pins
-set handle [open $::env(CTX_ECO_ROUTED)]
-set lines  [split [string trim [read $handle]] "\n"]
-close $handle
-
-foreach line $lines {
-  if {[lindex $line 0] eq "inst"} {
-    lassign $line - name master x y orient status pins
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    foreach {pin net} $pins {
-      [$inst findITerm $pin] connect [$block findNet $net]
+# The changed nets and any other net whose wire the router moved
+set rerouted $changed
+set moved {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set wire [$net getWire]
+  set sum  [expr {$wire eq "NULL" ? {} : [zlib crc32 [eco_wire_data $wire]]}]
+  if {![dict exists $wire_sums $name] || [dict get $wire_sums $name] ne $sum} {
+    if {[lsearch -exact $changed $name] < 0} {
+      lappend moved $name
     }
   }
 }
-set rerouted {}
-foreach line $lines {
-  if {[lindex $line 0] eq "net"} {
-    lassign $line - name records
-    set net  [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    eco_wire_build $net $records
-    if {[eco_wire_records [$net getWire]] ne $records} {
-      error "eco: wire of $name differs from the routed one once copied"
-    }
-    lappend rerouted $name
-  }
-}
+lappend rerouted {*}$moved
 set ::env(CTX_ECO_REROUTED) $::env(RESULTS_DIR)/eco_rerouted.txt
+set ::env(CTX_ECO_MOVED)    $::env(RESULTS_DIR)/eco_moved.txt
 write_names $::env(CTX_ECO_REROUTED) $rerouted
-puts "eco: [llength $rerouted] nets rerouted"
-
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
+write_names $::env(CTX_ECO_MOVED) $moved
+puts "eco: [llength $changed] changed nets routed, [llength $moved] other nets moved by the detailed router, $antenna_rounds antenna rounds"
+puts $summary "eco routed: [llength $changed] changed nets, [llength $moved] other nets moved by the detailed router, $antenna_rounds antenna rounds"
 
 # ------------------------------------------------------------------------------
 # Fill and supplies
@@ -294,7 +403,9 @@ source $::env(CTX_ROOT)/flow/scripts/supply_connect.tcl
 # The written database is compared with the source in a session of its own,
 # and becomes 6_1_fill only if it passes.
 set candidate $::env(RESULTS_DIR)/eco_unchecked.odb
-log_cmd write_db $candidate
+log_cmd write_db $::env(RESULTS_DIR)/eco_filled_held.odb
+log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_wire_type.py \
+  $::env(RESULTS_DIR)/eco_filled_held.odb $candidate $::env(CTX_ECO_CLOCKS) ROUTED >@ stdout 2>@ stderr
 set ::env(CTX_ECO_CHECK_DB)     $candidate
 set ::env(CTX_ECO_CHECK_BEFORE) $::env(RESULTS_DIR)/eco_before.txt
 log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
