@@ -98,3 +98,17 @@ give.
 |     |        | routing did not      | shift, ff     |        |         |        |          |      |             |                               |
 |     |        | converge             |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T1  | a841310| clock tree trials on | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``t1_word_gates.rst``         |
+| to  |        | the placed copy of   |               |        |         |        |          |      |             |                               |
+| T3  |        | S5 (not committed)   |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T3b | a841310| tree stage and       | func, ss      | \-     | \-      | \-     | 0        | \-   | \-          | ``t1_word_gates.rst``         |
+|     |        | global route of T3   |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| N2  | 24959a4| make test, clean     | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``n2_ci_side_by_side.rst``    |
+|     |        | clone                |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E3  | 216a934| repair round on S5:  | \-            | \-     | \-      | \-     | 0        | 0    | \-          | ``e3_eco_routing.rst``        |
+|     |        | routed, 21 clock     |               |        |         |        |          |      |             |                               |
+|     |        | nets without wire    |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -34,13 +34,18 @@ tt by up to 3.2 ps, and six link receive port registers are clocked
 the specification's 3.5 ns insertion and 0.6 ns skew at ss. Each miss
 stands in `signoff/pending` with its figure.
 
-The repair round on the routed database (`make eco`, run E2) repairs each
-sign-off mode on its own constraints and, on the source's extraction,
-clears the setup, hold and slew misses. It holds every other wire while it
-routes the nets it changed, and fails if any clock wire or clock cell
-differs from the source. That routing did not converge in E2, so the round
-is not yet in the chain that `make signoff` runs. The design is a single
-flat level, so flat timing across a hierarchy does not apply.
+The repair round on the routed database (`make eco`) repairs each sign-off
+mode on its own constraints and, on the source's extraction, clears the
+setup, hold and slew misses (run E2). In run E3 it held the clock wires as
+FIXED wires, which the detailed router never rips up, routed every net
+globally and routed the 997 changed nets in detail with no marker; but by
+the end of its five antenna rounds 21 clock nets had no wire and one
+antenna violation was left, so the round is not yet in the chain that
+`make signoff` runs. Clock tree trials on S5's placed design (T1 to T3b)
+lowered link_clk's estimated skew by moving the word gates, but at global
+route the moved gate taps lengthened a core trunk wire, so the trees stay
+as in S5. The design is a single flat level, so flat timing across a
+hierarchy does not apply.
 
 The views in `views/` come from run S5, a layout that is not signed off,
 and sign-off's `rebuilt` check finds them equal to the ones built from it
@@ -52,10 +57,11 @@ signoff/ashtarak_ctx.toml --record` on the passing run.
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
 a report, a review or a failing test, given in the commit message and in
 `runs/`. CI runs `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database
-and the floorplan check. From a clean checkout of commit 9a7f0a2 with an
-empty home folder, `.ci/run` passed beside a sign-off run of six jobs. Its
-flow part, the longer one, took 1,373 s and placed the 44,248 cells of S5.
+the flow through placement, then the placement reports, `signoff run
+--early` on the placed database and the floorplan check side by side. From
+a clean clone of commit 24959a4 with an empty home folder, `.ci/run`
+passed in 24 min 33 s beside two six-thread flow runs (run N2); its flow
+part took 1,473 s and placed the 44,248 cells of S5.
 
 The project's own checks are listed below. Each was seen failing on a bad
 input (run F2, `make check-faults`).
@@ -112,7 +118,7 @@ and a C compiler for x86-64.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): lock, design, bench, coverage and mutants at `THREADS` (8 by default) beside the flow through placement at six threads, then `signoff run --early` and the floorplan check; its flow part took 1,373 s on a clean clone of commit 9a7f0a2 with an empty home folder, beside a sign-off run |
+| `make test` | the test command that CI runs (`.ci/run`): lock, design, bench, coverage and mutants at `THREADS` (8 by default) beside the flow through placement at six threads, then the placement reports, `signoff run --early` and the floorplan check side by side; 24 min 33 s on a clean clone of commit 24959a4 with an empty home folder (run N2) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
@@ -124,7 +130,7 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet; `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet (run E3); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
 | `make eco-clock-report` | the own clock report before and after the repair round |
 | `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
 
