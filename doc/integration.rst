@@ -18,8 +18,7 @@ The hand-off views were written from the flow's final routed database of
 run S5 (commit fe26933), which rebuilt the layout of run S3 exactly, and
 were committed in ``views/`` with commit 9a7f0a2. The repair round on the
 routed block (runs E2 and E3) is not part of that database: in E3 its
-routing converged, but 21 clock nets had lost their wires by the end of its
-antenna rounds. The block is
+routing converged, but its antenna repair took the wires of 21 clock nets. The block is
 not signed off. Setup at ss, hold in shift and capture, the slew at six
 pins at ss, the clock pin slew at tt, the link_clk port register skew and
 the insertion and skew of the core and link trees miss their limits, and
@@ -674,9 +673,9 @@ are estimates.
 
 The repair round on the S5 database met the setup, hold and slew misses in
 its repair sessions (run E2). With the clock wires held as FIXED wires its
-routing of the changed nets converged (run E3), but 21 clock nets had lost
-their wires by the end of its antenna rounds and one antenna violation was
-left, so it is not part of S5 and the misses above stand.
+routing of the changed nets converged (run E3), but its antenna repair took
+the wires of 21 clock nets and one antenna violation was left, so it is not
+part of S5 and the misses above stand.
 
 The following was not run. The full sign-off of S5 began before the
 hand-off was built, so its ``rebuilt`` check found no LEF, and the check

@@ -104,12 +104,22 @@ E2. The round is still not in the chain that ``make signoff`` runs (the
 sign-off configuration and the hand-off read the flow's final database of
 S5), for two reasons found in E3e:
 
-- 21 clock nets lost their wires. Which step removed them is not known
-  yet: the database was written only at the end of the antenna rounds. The
-  round now counts the clock nets without a wire after the global route,
-  after each detailed route and after each antenna repair (run E3f, begun
-  on the same repair sessions). The comparison with the source's snapshot
-  (``eco_check.tcl``) would have failed on them as well.
+- 21 clock nets lost their wires. E3f, the same round with the clock nets
+  without a wire counted after each step, found none after the global
+  route and none after the first detailed route, and all 21 after the
+  first ``repair_antennas``. On the repaired database before routing,
+  ``check_antennas`` names the same 19 data nets, and no clock net,
+  whether the clock wires are FIXED or ROUTED; the 31 nets that it found
+  after the detailed route were not listed by name. In E3e the detailed
+  routes after the antenna repair did not route the 21 nets again. The comparison with the
+  source's snapshot (``eco_check.tcl``) would have failed on them as well.
+  E3g locked every placed cell around ``repair_antennas``, in case the
+  legalization of its diodes had moved the clock nets' flops; it placed 10
+  cells as before and the same 21 clock nets lost their wires, so the
+  cause is elsewhere in the antenna repair and the lock was not kept. E3f
+  and E3g were stopped after that step. The next try keeps the clock nets
+  out of the antenna repair, or lets the detailed router route them again
+  where the repair took their wires, and checks them against the snapshot.
 - One antenna violation is left after five rounds, on a long met1 run of a
   repair net whose diodes no longer help.
 

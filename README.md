@@ -38,10 +38,10 @@ The repair round on the routed database (`make eco`) repairs each sign-off
 mode on its own constraints and, on the source's extraction, clears the
 setup, hold and slew misses (run E2). In run E3 it held the clock wires as
 FIXED wires, which the detailed router never rips up, routed every net
-globally and routed the 997 changed nets in detail with no marker; but by
-the end of its five antenna rounds 21 clock nets had no wire and one
-antenna violation was left, so the round is not yet in the chain that
-`make signoff` runs. Clock tree trials on S5's placed design (T1 to T3b)
+globally and routed the 997 changed nets in detail with no marker; but its
+first antenna repair took the wires of 21 clock nets, which were not routed
+again, and one antenna violation was left after five rounds, so the round
+is not yet in the chain that `make signoff` runs. Clock tree trials on S5's placed design (T1 to T3b)
 lowered link_clk's estimated skew by moving the word gates, but at global
 route the moved gate taps lengthened a core trunk wire, so the trees stay
 as in S5. The design is a single flat level, so flat timing across a
