@@ -117,7 +117,12 @@ S5), for two reasons found in E3e:
   legalization of its diodes had moved the clock nets' flops; it placed 10
   cells as before and the same 21 clock nets lost their wires, so the
   cause is elsewhere in the antenna repair and the lock was not kept. E3f
-  and E3g were stopped after that step. The next try keeps the clock nets
+  and E3g were stopped after that step. A last session (E3h) wrote the
+  database after the first detailed route and ran the antenna step alone:
+  ``check_antennas`` named 31 nets, all of them data nets; ``repair_antennas
+  -iterations 1`` inserted 84 diodes, legalized 10 cells and took the wires
+  of the same 21 clock nets, which kept their guides (53 to 61 each) and
+  the net type ROUTED. Why the repair takes those wires is not found yet. The next try keeps the clock nets
   out of the antenna repair, or lets the detailed router route them again
   where the repair took their wires, and checks them against the snapshot.
 - One antenna violation is left after five rounds, on a long met1 run of a
