@@ -46,6 +46,8 @@ eco: route
 	  --input $(CTX_FLOW_TCL)/spef_drop.py \
 	  --input $(CTX_FLOW_TCL)/eco_wires.tcl \
 	  --input $(CTX_FLOW_TCL)/eco_wire_type.py \
+	  --input $(CTX_FLOW_TCL)/eco_antenna.tcl \
+	  --input $(CTX_FLOW_TCL)/eco_finish.tcl \
 	  --input $(CTX_FLOW_TCL)/eco_check.tcl \
 	  --input $(CTX_FLOW_TCL)/fastroute.tcl \
 	  --input $(CTX_FLOW_TCL)/route_setup.tcl \

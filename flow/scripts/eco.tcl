@@ -19,82 +19,6 @@ set source  $::env(CTX_ECO_SOURCE)
 set work    $::env(RESULTS_DIR)
 
 # ------------------------------------------------------------------------------
-# Extraction and reports
-# ------------------------------------------------------------------------------
-# Each corner is extracted in a session of its own, because extraction
-# rewrites the wires in the database and detailed_route then stops on them
-# (DRT-1010, non-orthogonal wires). The platform's via resistances are a
-# layer off from the kit's (via3 0.38 and via4 0.0058 ohm), so the cut
-# layers take sign-off's values per cut first. Both corners run side by
-# side.
-set via_ohms {
-  mcon  9.3
-  via   4.5
-  via2  3.41
-  via3  3.41
-  via4  0.38
-}
-
-proc extract_corners {stage database} {
-  set commands {}
-  foreach {corner rules} {slow max fast min} {
-    set spef   $::env(RESULTS_DIR)/eco_${stage}_$corner.spef
-    set script $::env(RESULTS_DIR)/eco_${stage}_$corner.tcl
-    set handle [open $script w]
-    puts $handle "read_db $database"
-    puts $handle "foreach {layer ohms} {$::via_ohms} {"
-    puts $handle "  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
-    puts $handle "}"
-    puts $handle "define_process_corner -ext_model_index 0 $corner"
-    puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre"
-    puts $handle "write_spef $spef"
-    close $handle
-    file delete $spef
-    lappend commands "$::env(OPENROAD_EXE) -no_init -no_splash -threads 2 -exit $script > $::env(RESULTS_DIR)/eco_${stage}_$corner.log 2>&1 & pids=\"\$pids \$!\""
-  }
-  log_cmd exec sh -c "pids=''; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
-  foreach corner {slow fast} {
-    if {![file exists $::env(RESULTS_DIR)/eco_${stage}_$corner.spef]} {
-      error "eco: extraction of $stage at the $corner corner wrote no SPEF"
-    }
-  }
-}
-
-# Worst slack and limit violations per corner, one line each
-proc report_corners {stage} {
-  foreach corner {slow fast} {
-    set row [list $stage $corner]
-    foreach delay {max min} {
-      set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {get_property $path slack}]
-      lappend row [tcl::mathfunc::min {*}$slacks]
-    }
-
-    set checks $::env(REPORTS_DIR)/eco_${stage}_limits_$corner.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $checks
-    set counts  [dict create "max slew" 0 "max capacitance" 0 "max fanout" 0]
-    set section ""
-    set handle  [open $checks]
-    foreach line [split [read $handle] "\n"] {
-      if {[dict exists $counts $line]} {
-        set section $line
-      }
-      if {[string match "*(VIOLATED)*" $line]} {
-        if {$section eq ""} {
-          error "eco: violation outside a section in $checks: $line"
-        }
-        dict incr counts $section
-      }
-    }
-    close $handle
-    lappend row {*}[dict values $counts]
-
-    set line [format "eco %-6s %-4s setup %8.3f  hold %8.3f  slew %4d  capacitance %3d  fanout %3d" {*}$row]
-    puts $line
-    puts $::summary $line
-  }
-}
-
-# ------------------------------------------------------------------------------
 # Repair per mode
 # ------------------------------------------------------------------------------
 # The source is extracted, its state is written with the flow's SDC, and
@@ -303,122 +227,52 @@ foreach net [$block getNets] {
 }
 
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_args [list \
-  -or_seed              $::env(OR_SEED) \
-  -output_drc           $drc_report \
-  -drc_report_iter_step 5 \
-  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose              1]
-
-proc markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
-# Clock nets without a wire, after each step that can touch wires
-proc clock_nets_without_wire {step} {
-  set bare {}
-  foreach net $::clock_nets {
-    if {[$net getWire] eq "NULL"} {
-      lappend bare [$net getName]
-    }
-  }
-  puts "eco: [llength $bare] clock nets without a wire after $step [lrange $bare 0 9]"
-  puts $::summary "eco: [llength $bare] clock nets without a wire after $step"
-}
+set route_args [eco_route_args $drc_report]
 
 clock_nets_without_wire "global route"
 file delete $drc_report
 log_cmd detailed_route {*}$route_args
 puts "eco: detailed route left [markers $drc_report] violations"
-clock_nets_without_wire "detailed route"
-
-# Rerouted long nets can break the antenna rule again
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  clock_nets_without_wire "antenna repair [expr {$antenna_rounds + 1}]"
-  log_cmd detailed_route {*}$route_args
-  puts "eco: detailed route after antenna repair left [markers $drc_report] violations"
-  clock_nets_without_wire "detailed route [expr {$antenna_rounds + 1}] after antenna repair"
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-log_cmd write_db $::env(RESULTS_DIR)/eco_routed_held.odb
-set count [markers $drc_report]
-if {$count} {
-  error "eco: detailed route left $count violations, see $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  error "eco: the design has unrouted nets"
+if {[clock_nets_without_wire "detailed route"]} {
+  error "eco: the detailed route took the wires of clock nets"
 }
 
-proc write_names {file names} {
-  set handle [open $file w]
-  foreach name $names {
-    puts $handle $name
-  }
-  close $handle
+# ------------------------------------------------------------------------------
+# Antenna rounds and the finish, in sessions of their own
+# ------------------------------------------------------------------------------
+# In this session, repair_antennas took the wires of 21 clock nets that it
+# did not repair and left them unrouted (run E3), while the same call on
+# the same database in a new session took only the wires of the nets that
+# it repaired (run E4). So the routed database is written here, each
+# antenna round runs in a session of its own (eco_antenna.tcl), and the
+# fill, the check against the source and the extraction follow in another
+# (eco_finish.tcl), which reads the changed nets and the wire checksums
+# written here.
+set first $work/eco_routed_first.odb
+log_cmd write_db $first
+set ::env(CTX_ECO_CHANGED)   $work/eco_changed.txt
+set ::env(CTX_ECO_WIRE_SUMS) $work/eco_wire_sums.txt
+write_names $::env(CTX_ECO_CHANGED) $changed
+set handle [open $::env(CTX_ECO_WIRE_SUMS) w]
+dict for {name sum} $wire_sums {
+  puts $handle [list $name $sum]
 }
-
-# The changed nets and any other net whose wire the router moved
-set rerouted $changed
-set moved {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set wire [$net getWire]
-  set sum  [expr {$wire eq "NULL" ? {} : [zlib crc32 [eco_wire_data $wire]]}]
-  if {![dict exists $wire_sums $name] || [dict get $wire_sums $name] ne $sum} {
-    if {[lsearch -exact $changed $name] < 0} {
-      lappend moved $name
-    }
-  }
-}
-lappend rerouted {*}$moved
-set ::env(CTX_ECO_REROUTED) $::env(RESULTS_DIR)/eco_rerouted.txt
-set ::env(CTX_ECO_MOVED)    $::env(RESULTS_DIR)/eco_moved.txt
-write_names $::env(CTX_ECO_REROUTED) $rerouted
-write_names $::env(CTX_ECO_MOVED) $moved
-puts "eco: [llength $changed] changed nets routed, [llength $moved] other nets moved by the detailed router, $antenna_rounds antenna rounds"
-puts $summary "eco routed: [llength $changed] changed nets, [llength $moved] other nets moved by the detailed router, $antenna_rounds antenna rounds"
-
-# ------------------------------------------------------------------------------
-# Fill and supplies
-# ------------------------------------------------------------------------------
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(CTX_ROOT)/flow/scripts/supply_connect.tcl
-
-# ------------------------------------------------------------------------------
-# Held wires and cells checked
-# ------------------------------------------------------------------------------
-# The written database is compared with the source in a session of its own,
-# and becomes 6_1_fill only if it passes.
-set candidate $::env(RESULTS_DIR)/eco_unchecked.odb
-log_cmd write_db $::env(RESULTS_DIR)/eco_filled_held.odb
-log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_wire_type.py \
-  $::env(RESULTS_DIR)/eco_filled_held.odb $candidate $::env(CTX_ECO_CLOCKS) ROUTED >@ stdout 2>@ stderr
-set ::env(CTX_ECO_CHECK_DB)     $candidate
-set ::env(CTX_ECO_CHECK_BEFORE) $::env(RESULTS_DIR)/eco_before.txt
-log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
-  $::env(CTX_ROOT)/flow/scripts/eco_check.tcl >@ stdout 2>@ stderr
-file rename -force $candidate $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# ------------------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------------------
-log_cmd extract_corners after $::env(RESULTS_DIR)/6_1_fill.odb
-foreach corner {slow fast} {
-  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_after_$corner.spef
-}
-report_corners after
+close $handle
 close $summary
+
+set input $first
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  set output $work/eco_antenna_$round.odb
+  file delete $output
+  log_cmd exec env CTX_ECO_ROUND=$round CTX_ECO_IN=$input CTX_ECO_OUT=$output \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(CTX_ROOT)/flow/scripts/eco_antenna.tcl >@ stdout 2>@ stderr
+  if {![file exists $output]} {
+    # No antenna violation was left: the round wrote nothing
+    break
+  }
+  set input $output
+}
+log_cmd exec env CTX_ECO_IN=$input CTX_ECO_ROUNDS=[expr {$round - 1}] \
+  $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(CTX_ROOT)/flow/scripts/eco_finish.tcl >@ stdout 2>@ stderr

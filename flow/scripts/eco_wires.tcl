@@ -230,3 +230,132 @@ proc eco_slack_line {label} {
   }
   return [format "%-24s slow setup %8.3f hold %8.3f   fast setup %8.3f hold %8.3f" {*}$row]
 }
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+# Each corner is extracted in a session of its own, because extraction
+# rewrites the wires in the database and detailed_route then stops on them
+# (DRT-1010, non-orthogonal wires). The platform's via resistances are a
+# layer off from the kit's (via3 0.38 and via4 0.0058 ohm), so the cut
+# layers take sign-off's values per cut first. Both corners run side by
+# side.
+set ::via_ohms {
+  mcon  9.3
+  via   4.5
+  via2  3.41
+  via3  3.41
+  via4  0.38
+}
+
+proc extract_corners {stage database} {
+  set commands {}
+  foreach {corner rules} {slow max fast min} {
+    set spef   $::env(RESULTS_DIR)/eco_${stage}_$corner.spef
+    set script $::env(RESULTS_DIR)/eco_${stage}_$corner.tcl
+    set handle [open $script w]
+    puts $handle "read_db $database"
+    puts $handle "foreach {layer ohms} {$::via_ohms} {"
+    puts $handle "  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
+    puts $handle "}"
+    puts $handle "define_process_corner -ext_model_index 0 $corner"
+    puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre"
+    puts $handle "write_spef $spef"
+    close $handle
+    file delete $spef
+    lappend commands "$::env(OPENROAD_EXE) -no_init -no_splash -threads 2 -exit $script > $::env(RESULTS_DIR)/eco_${stage}_$corner.log 2>&1 & pids=\"\$pids \$!\""
+  }
+  log_cmd exec sh -c "pids=''; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
+  foreach corner {slow fast} {
+    if {![file exists $::env(RESULTS_DIR)/eco_${stage}_$corner.spef]} {
+      error "eco: extraction of $stage at the $corner corner wrote no SPEF"
+    }
+  }
+}
+
+# Worst slack and limit violations per corner, one line each
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set row [list $stage $corner]
+    foreach delay {max min} {
+      set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {get_property $path slack}]
+      lappend row [tcl::mathfunc::min {*}$slacks]
+    }
+
+    set checks $::env(REPORTS_DIR)/eco_${stage}_limits_$corner.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $checks
+    set counts  [dict create "max slew" 0 "max capacitance" 0 "max fanout" 0]
+    set section ""
+    set handle  [open $checks]
+    foreach line [split [read $handle] "\n"] {
+      if {[dict exists $counts $line]} {
+        set section $line
+      }
+      if {[string match "*(VIOLATED)*" $line]} {
+        if {$section eq ""} {
+          error "eco: violation outside a section in $checks: $line"
+        }
+        dict incr counts $section
+      }
+    }
+    close $handle
+    lappend row {*}[dict values $counts]
+
+    set line [format "eco %-6s %-4s setup %8.3f  hold %8.3f  slew %4d  capacitance %3d  fanout %3d" {*}$row]
+    puts $line
+    puts $::summary $line
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+proc eco_route_args {drc_report} {
+  return [list \
+    -or_seed              $::env(OR_SEED) \
+    -output_drc           $drc_report \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose              1]
+}
+
+# Markers in a detailed route's report; a missing report counts none,
+# since the router writes it only when markers remain
+proc markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Clock nets without a wire, after each step that can touch wires
+proc clock_nets_without_wire {step} {
+  set bare {}
+  foreach net $::clock_nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend bare [$net getName]
+    }
+  }
+  puts "eco: [llength $bare] clock nets without a wire after $step [lrange $bare 0 9]"
+  puts $::summary "eco: [llength $bare] clock nets without a wire after $step"
+  return [llength $bare]
+}
+
+# Names, one a line
+proc write_names {file names} {
+  set handle [open $file w]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
+}
+
+proc read_names {file} {
+  set handle [open $file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $names
+}

@@ -1,0 +1,178 @@
+# ==============================================================================
+# eco_antenna.tcl : one antenna round of the repair round, in a session of its own
+# ==============================================================================
+
+# Reads the routed repair (CTX_ECO_IN) and writes nothing when no net breaks
+# the antenna rule. Otherwise it repairs the nets with diodes, routes them
+# in detail and writes CTX_ECO_OUT. The clock nets keep their FIXED wires,
+# and the round stops if any of them loses its wire.
+#
+# A net that still breaks the rule with diodes on it cannot take more
+# (GRT-0243). Where its driver is a buffer far from the gate over the
+# limit, and its own input comes from nearer the gate's side, the buffer
+# moves along the line from its input's driver to the gate, to
+# antenna_reach microns from the gate: the wire to the gate shortens, and
+# the wire to the buffer's larger input gate grows (run E4).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(CTX_ROOT)/flow/scripts/eco_wires.tcl
+
+set round         $::env(CTX_ECO_ROUND)
+set antenna_reach 300.0
+set summary [open $::env(REPORTS_DIR)/eco.txt a]
+
+log_cmd read_db $::env(CTX_ECO_IN)
+source $::env(FASTROUTE_TCL)
+source $::env(CTX_ROOT)/flow/scripts/route_setup.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_nets [eco_clock_nets]
+
+set report $::env(REPORTS_DIR)/eco_antennas_$round.log
+set count [check_antennas -report_file $report]
+puts $summary "eco antenna round $round: $count nets over the rule"
+puts "eco: antenna round $round, $count nets over the rule"
+if {$count == 0} {
+  close $summary
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Violating pins
+# ------------------------------------------------------------------------------
+# The report names each net, then each pin with its layers; a layer over
+# its ratio carries (VIOLATED).
+proc violating_pins {report} {
+  set handle [open $report]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line - net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line - pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "eco: violation outside a net and pin in $report: $line"
+      }
+      dict lappend pins $net $pin
+    }
+  }
+  close $handle
+  return [dict map {net list} $pins {lsort -unique $list}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+set pins [violating_pins $report]
+if {[dict size $pins] != $count} {
+  error "eco: check_antennas counted $count nets, its report names [dict size $pins]"
+}
+
+# ------------------------------------------------------------------------------
+# Buffers moved toward the gate on nets that carry diodes
+# ------------------------------------------------------------------------------
+set moved {}
+dict for {name net_pins} $pins {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of $report is missing"
+  }
+  if {$net in $clock_nets} {
+    error "eco: clock net $name breaks the antenna rule"
+  }
+  set diodes [llength [lmap term [$net getITerms] {expr {[[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? $term : [continue]}}]]
+  if {!$diodes} {
+    continue
+  }
+  set buffer [driver_of $net]
+  if {$buffer eq "" || ![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]] || [llength $net_pins] != 1} {
+    puts "eco: net $name keeps its violation with $diodes diodes: its driver is no buffer, or several pins are over"
+    continue
+  }
+  set gate [$block findInst [file dirname [lindex $net_pins 0]]]
+  set input [[$buffer findITerm A] getNet]
+  set source [driver_of $input]
+  if {$gate eq "NULL" || $source eq "" || $input in $clock_nets} {
+    error "eco: net $name: gate, input or its driver not found"
+  }
+  lassign [centre $gate]   gx gy
+  lassign [centre $source] sx sy
+  lassign [centre $buffer] bx by
+  set span  [expr {abs($sx - $gx) + abs($sy - $gy)}]
+  set reach [expr {$antenna_reach * $dbu}]
+  if {abs($bx - $gx) + abs($by - $gy) <= $reach || $span <= $reach} {
+    puts "eco: net $name keeps its violation: its buffer is already within $antenna_reach um of the gate"
+    continue
+  }
+  set share [expr {$reach / $span}]
+  set master [$buffer getMaster]
+  set x [expr {int($gx + $share * ($sx - $gx)) - [$master getWidth] / 2}]
+  set y [expr {int($gy + $share * ($sy - $gy)) - [$master getHeight] / 2}]
+  puts [format "eco: net %s (%d diodes): buffer %s moved from %.1f %.1f to %.1f %.1f um, %.1f um from the gate" \
+    $name $diodes [$buffer getName] [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $antenna_reach]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend moved [list $buffer $net $input]
+}
+
+if {[llength $moved]} {
+  set moving [lmap item $moved {lindex $item 0}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach item $moved {
+    foreach net [lrange $item 1 2] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  log_cmd global_route -allow_congestion -congestion_iterations 30
+  if {[clock_nets_without_wire "antenna round $round buffer moves"]} {
+    error "eco: moving buffers took the wires of clock nets"
+  }
+  puts $summary "eco antenna round $round: [llength $moved] buffers moved toward their gates"
+}
+
+# ------------------------------------------------------------------------------
+# Diodes and detailed route
+# ------------------------------------------------------------------------------
+repair_antennas
+if {[clock_nets_without_wire "antenna repair $round"]} {
+  error "eco: repair_antennas took the wires of clock nets"
+}
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete $drc_report
+log_cmd detailed_route {*}[eco_route_args $drc_report]
+puts "eco: detailed route after antenna round $round left [markers $drc_report] violations"
+puts $summary "eco antenna round $round: detailed route left [markers $drc_report] violations"
+if {[clock_nets_without_wire "detailed route of antenna round $round"]} {
+  error "eco: the detailed route took the wires of clock nets"
+}
+log_cmd write_db $::env(CTX_ECO_OUT)
+close $summary
