@@ -17,8 +17,9 @@ the test pins are on the north edge.
 The hand-off views were written from the flow's final routed database of
 run S5 (commit fe26933), which rebuilt the layout of run S3 exactly, and
 were committed in ``views/`` with commit 9a7f0a2. The repair round on the
-routed block (runs E2 and E3) is not part of that database: in E3 its
-routing converged, but its antenna repair took the wires of 21 clock nets. The block is
+routed block (runs E2 to E4) is not part of that database: its sign-off
+(run S6) met hold everywhere but left setup at ss 0.308 ns short and
+three routing faults against held clock wires. The block is
 not signed off. Setup at ss, hold in shift and capture, the slew at six
 pins at ss, the clock pin slew at tt, the link_clk port register skew and
 the insertion and skew of the core and link trees miss their limits, and
@@ -672,10 +673,18 @@ are estimates.
 +-----------------------------+------------------------------------------------+------------+
 
 The repair round on the S5 database met the setup, hold and slew misses in
-its repair sessions (run E2). With the clock wires held as FIXED wires its
-routing of the changed nets converged (run E3), but its antenna repair took
-the wires of 21 clock nets and one antenna violation was left, so it is not
-part of S5 and the misses above stand.
+its repair sessions (run E2). In run E4 it routed the changed nets with
+the clock wires held and ran its antenna rounds in sessions of their own,
+and its sign-off (run S6) met hold in every mode and corner, with the
+clock wires and cells equal to S5's; but setup at ss was -0.308 ns on
+three gather read data paths, 24 pins on nets with antenna diodes broke
+the slew limit at ss, and three nets that it routed touch or come too
+near held clock wires (one short and two spacing faults). With new cells kept from under
+the clock wires on met1 (run E6, sign-off S7) and a second round on it
+(run E7, sign-off S8), setup at ss was -0.125 ns on one endpoint and no pin
+broke the slew limit, but nine met3 spacing faults beside wide clock wires
+remained. It is therefore not part of the layout above, and the misses
+above stand.
 
 The following was not run. The full sign-off of S5 began before the
 hand-off was built, so its ``rebuilt`` check found no LEF, and the check

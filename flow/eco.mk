@@ -12,6 +12,12 @@ CTX_ECO_ORFS = $(MAKE) --no-print-directory -C $(CTX_FLOW_ROOT) -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CTX_FLOW_ROOT)/flow/config.mk WORK_HOME=$(CTX_FLOW_BUILD) \
   FLOW_VARIANT=$(CTX_ECO_VARIANT) CTX_OUTLINE=$(CTX_FLOW_BUILD)/outline_$(CTX_VARIANT).mk
 
+# The round's scripts, which both rounds hash
+CTX_ECO_SCRIPTS = $(foreach script,eco.tcl eco_source.tcl eco_mode.tcl spef_drop.py \
+  eco_wires.tcl eco_wire_type.py eco_clock_shapes.py eco_antenna.tcl eco_finish.tcl \
+  eco_check.tcl fastroute.tcl route_setup.tcl cell_padding.tcl supply_connect.tcl \
+  layout_image.tcl,--input $(CTX_FLOW_TCL)/$(script))
+
 .PHONY: eco
 
 # ------------------------------------------------------------------------------
@@ -40,20 +46,7 @@ eco: route
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_func.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_shift.sdc \
 	  --input $(CTX_FLOW_ROOT)/constraints/ashtarak_ctx_capture.sdc \
-	  --input $(CTX_FLOW_TCL)/eco.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_source.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_mode.tcl \
-	  --input $(CTX_FLOW_TCL)/spef_drop.py \
-	  --input $(CTX_FLOW_TCL)/eco_wires.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_wire_type.py \
-	  --input $(CTX_FLOW_TCL)/eco_antenna.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_finish.tcl \
-	  --input $(CTX_FLOW_TCL)/eco_check.tcl \
-	  --input $(CTX_FLOW_TCL)/fastroute.tcl \
-	  --input $(CTX_FLOW_TCL)/route_setup.tcl \
-	  --input $(CTX_FLOW_TCL)/cell_padding.tcl \
-	  --input $(CTX_FLOW_TCL)/supply_connect.tcl \
-	  --input $(CTX_FLOW_TCL)/layout_image.tcl \
+	  $(CTX_ECO_SCRIPTS) \
 	  --output $(CTX_ECO_RESULTS)/6_final.odb \
 	  --output $(CTX_ECO_RESULTS)/6_final.gds \
 	  --output $(CTX_ECO_RESULTS)/6_final.v \
@@ -66,6 +59,47 @@ eco: route
 	    $(CTX_ECO_ORFS) do-6_report do-gds && \
 	    CTX_IMAGE_DB=6_final.odb CTX_IMAGE=$(CTX_FLOW_BUILD)/eco.png $(CTX_ECO_ORFS) run \
 	      RUN_SCRIPT=$(CTX_FLOW_TCL)/layout_image.tcl RUN_LOG_NAME_STEM=layout_image_eco'
+
+# ------------------------------------------------------------------------------
+# Second round
+# ------------------------------------------------------------------------------
+# A second round on the first round's final database, as the variant
+# eco2. In run E4 the first round left setup at ss 0.3 ns short on three
+# gather read data paths and 24 pins over the slew limit on nets with
+# antenna diodes: its repair sessions estimate the nets that they change
+# from placement, and its antenna rounds add diodes after the repair. The
+# second round repairs with those nets and diodes extracted (run E5).
+CTX_ECO2_VARIANT = eco2
+CTX_ECO2_RESULTS = $(CTX_FLOW_BUILD)/results/sky130hd/ashtarak_ctx/$(CTX_ECO2_VARIANT)
+CTX_ECO2_ORFS    = $(subst FLOW_VARIANT=$(CTX_ECO_VARIANT),FLOW_VARIANT=$(CTX_ECO2_VARIANT),$(CTX_ECO_ORFS))
+
+.PHONY: eco2
+eco2: eco
+	@$(CTX_STAMP) --stamp $(CTX_FLOW_BUILD)/stamps/$(CTX_ECO2_VARIANT)/eco \
+	  --part $(CTX_CONFIG):Design \
+	  --part $(CTX_CONFIG):Corners \
+	  --part $(CTX_CONFIG):Layers \
+	  --part $(CTX_CONFIG):Repair \
+	  --part $(CTX_CONFIG):Routing \
+	  --part '$(CTX_ECO_MK):ECO' \
+	  --part '$(CTX_ECO_MK):Second round' \
+	  --input $(CTX_ECO_RESULTS)/6_final.odb \
+	  --input $(CTX_RESULTS)/1_2_yosys.v \
+	  --input '$(CTX_VIEW_DIR)/*' \
+	  --input '$(CTX_FLOW_ROOT)/constraints/*.sdc' \
+	  $(CTX_ECO_SCRIPTS) \
+	  --output $(CTX_ECO2_RESULTS)/6_final.odb \
+	  --output $(CTX_ECO2_RESULTS)/6_final.gds \
+	  --output $(CTX_ECO2_RESULTS)/6_final.v \
+	  --output $(CTX_FLOW_BUILD)/eco2.png \
+	  -- sh -c 'mkdir -p $(CTX_ECO2_RESULTS) && \
+	    cp $(CTX_RESULTS)/1_2_yosys.v $(CTX_ECO2_RESULTS)/1_2_yosys.v && \
+	    CTX_ECO_SOURCE=$(CTX_ECO_RESULTS)/6_final.odb $(CTX_ECO2_ORFS) run \
+	      RUN_SCRIPT=$(CTX_FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	    cp $(CTX_ECO2_RESULTS)/6_1_fill.sdc $(CTX_ECO2_RESULTS)/6_final.sdc && \
+	    $(CTX_ECO2_ORFS) do-6_report do-gds && \
+	    CTX_IMAGE_DB=6_final.odb CTX_IMAGE=$(CTX_FLOW_BUILD)/eco2.png $(CTX_ECO2_ORFS) run \
+	      RUN_SCRIPT=$(CTX_FLOW_TCL)/layout_image.tcl RUN_LOG_NAME_STEM=layout_image_eco2'
 
 # ------------------------------------------------------------------------------
 # Clock trees before and after the ECO

@@ -94,6 +94,7 @@ place-database: floorplan
 	  --input $(CTX_RESULTS)/2_floorplan.sdc \
 	  --input $(CTX_FLOW_TCL)/after_global_place.tcl \
 	  --input $(CTX_FLOW_TCL)/occ_place.tcl \
+	  --input $(CTX_FLOW_TCL)/read_stage_place.tcl \
 	  --input $(CTX_FLOW_TCL)/scan_stitch.tcl \
 	  --input $(CTX_FLOW_TCL)/cell_padding.tcl \
 	  --input $(CTX_FLOW_TCL)/supply_connect.tcl \

@@ -112,3 +112,44 @@ give.
 |     |        | routed, 21 clock     |               |        |         |        |          |      |             |                               |
 |     |        | nets without wire    |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E4  | cc597fb| repair round on S5,  | \-            | \-     | \-      | \-     | 0        | 0    | \-          | ``e4_eco_antennas.rst``       |
+|     |        | antenna rounds in    |               |        |         |        |          |      |             |                               |
+|     |        | sessions of their own|               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S6  | cc597fb| sign-off of E4:      | func, ss      | -0.308 | \-      | +0.054 | \-       | 3    | 507,230 um2 | ``e4_eco_antennas.rst``       |
+|     |        | SIGNOFF FAIL         | every, ff     |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T4  | f76c609| split word buffers   | func, ss      | \-     | \-      | \-     | 26, then | \-   | \-          | ``t4_tap_stages.rst``         |
+| to  |        | and tap stages, to   |               |        |         |        | 0        |      |             |                               |
+| T4d |        | global route (not    |               |        |         |        |          |      |             |                               |
+|     |        | committed)           |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| K1  | cc597fb| probes on E3's       | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e4_eco_antennas.rst``       |
+| to  |        | post-route database  |               |        |         |        |          |      |             |                               |
+| K3  |        |                      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E5  | cc597fb| second round on E4,  | \-            | \-     | \-      | \-     | \-       | 5    | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | stopped at 5 markers |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E6  | cc597fb| first round on S5,   | \-            | \-     | \-      | \-     | \-       | 0    | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | met1 blockages       |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S7  | cc597fb| sign-off of E6:      | func, ss      | -0.270 | \-      | met    | \-       | 4    | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | SIGNOFF FAIL         | every, ff     |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E7  | cc597fb| second round on E6   | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e5_e6_eco_rounds.rst``      |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S8  | cc597fb| sign-off of E7, six  | func, ss      | -0.125 | \-      | met    | \-       | \-   | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | checks: routing      | every, ff     |        |         |        |          |      |             |                               |
+|     |        | fails                |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| K5  | cc597fb| reroute with wide    | \-            | \-     | \-      | \-     | \-       | 0    | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | clocks obstructed    |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E8  | cc597fb| first round, both    | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e5_e6_eco_rounds.rst``      |
+|     |        | changes; cut off     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| P5  | cc597fb| read data registers  | func, ss      | 0.06   | \-      | \-     | 94       | \-   | \-          | ``p5_read_stage.rst``         |
+| P5b |        | at SRAM pins, to     |               | 0.08   |         |        | 0        |      |             |                               |
+|     |        | global route         |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

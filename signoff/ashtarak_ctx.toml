@@ -7,10 +7,24 @@ design  = "design.json"
 
 related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by two, in phase at the pins
 
+# The flow's final database by default; -D stage=eco (or eco2) judges a
+# repair round's result instead.
+[vars]
+stage = "base"
+
 [files]
 synth = "build/flow/results/sky130hd/ashtarak_ctx/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/ashtarak_ctx/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/ashtarak_ctx/base/6_final.gds"
+odb   = "build/flow/results/sky130hd/ashtarak_ctx/$stage/6_final.odb"
+gds   = "build/flow/results/sky130hd/ashtarak_ctx/$stage/6_final.gds"
+
+# A repair round (make eco, make eco2) starts from the flow's routed
+# database and may only resize and add buffers, hold buffers and antenna
+# diodes: the clock tree's cells, places and sinks, the ports, pins and
+# outline stay as they are, and the logic stays the same. The flow's own
+# final database differs from the same start by its fill alone.
+[frozen]
+start  = "build/flow/results/sky130hd/ashtarak_ctx/base/5_route.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # ------------------------------------------------------------------------------
 # Modes

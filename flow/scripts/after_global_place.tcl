@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(CTX_ROOT)/flow/scripts/occ_place.tcl
+source $::env(CTX_ROOT)/flow/scripts/read_stage_place.tcl
 source $::env(CTX_ROOT)/flow/scripts/scan_stitch.tcl
 
 # The regions steer global placement only. Legalization inside them

@@ -74,6 +74,16 @@ set held $work/eco_held.odb
 file delete $held
 log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_wire_type.py \
   $input $held $::env(CTX_ECO_CLOCKS) FIXED >@ stdout 2>@ stderr
+set ::env(CTX_ECO_CLOCK_MET1) $work/eco_clock_met1.txt
+log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_clock_shapes.py \
+  $held $::env(CTX_ECO_CLOCKS) met1 $::env(CTX_ECO_CLOCK_MET1) >@ stdout 2>@ stderr
+# The shapes on met3 and met4 of the clock nets with a non-default rule
+set ::env(CTX_ECO_WIDE_SHAPES) {}
+foreach layer {met3 met4} {
+  log_cmd exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(CTX_ROOT)/flow/scripts/eco_clock_shapes.py \
+    $held $::env(CTX_ECO_CLOCKS) $layer $work/eco_wide_clock_$layer.txt wide >@ stdout 2>@ stderr
+  lappend ::env(CTX_ECO_WIDE_SHAPES) $layer $work/eco_wide_clock_$layer.txt
+}
 
 # ------------------------------------------------------------------------------
 # Flow constraints
@@ -121,7 +131,14 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free or fixed"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set blockages [eco_block_clock_shapes $::env(CTX_ECO_CLOCK_MET1)]
 log_cmd detailed_placement
+eco_unblock $blockages
+set free [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+set over [eco_cells_on_clock_shapes $::env(CTX_ECO_CLOCK_MET1) $free]
+if {[llength $over]} {
+  error "eco: [llength $over] legalized cells lie under clock wires on met1: [lrange $over 0 9]"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -231,7 +248,9 @@ set route_args [eco_route_args $drc_report]
 
 clock_nets_without_wire "global route"
 file delete $drc_report
+set obstructions [eco_obstruct_wide_clocks $::env(CTX_ECO_WIDE_SHAPES)]
 log_cmd detailed_route {*}$route_args
+eco_unobstruct $obstructions
 puts "eco: detailed route left [markers $drc_report] violations"
 if {[clock_nets_without_wire "detailed route"]} {
   error "eco: the detailed route took the wires of clock nets"

@@ -8,11 +8,12 @@
 # and the round stops if any of them loses its wire.
 #
 # A net that still breaks the rule with diodes on it cannot take more
-# (GRT-0243). Where its driver is a buffer far from the gate over the
-# limit, and its own input comes from nearer the gate's side, the buffer
-# moves along the line from its input's driver to the gate, to
-# antenna_reach microns from the gate: the wire to the gate shortens, and
-# the wire to the buffer's larger input gate grows (run E4).
+# (GRT-0243). Where its driver is a buffer and one gate is over the
+# limit, the buffer moves along the line from its own input's driver to
+# the gate, to antenna_reach microns from the gate, or to half its
+# distance from the gate if it stands nearer already: the wire to the
+# gate shortens, and the wire to the buffer's larger input gate grows
+# (runs E4 and E6).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(CTX_ROOT)/flow/scripts/eco_wires.tcl
@@ -112,9 +113,10 @@ dict for {name net_pins} $pins {
   lassign [centre $source] sx sy
   lassign [centre $buffer] bx by
   set span  [expr {abs($sx - $gx) + abs($sy - $gy)}]
-  set reach [expr {$antenna_reach * $dbu}]
-  if {abs($bx - $gx) + abs($by - $gy) <= $reach || $span <= $reach} {
-    puts "eco: net $name keeps its violation: its buffer is already within $antenna_reach um of the gate"
+  set now   [expr {abs($bx - $gx) + abs($by - $gy)}]
+  set reach [expr {min($antenna_reach * $dbu, $now / 2.0)}]
+  if {$reach < 20.0 * $dbu || $span <= $reach} {
+    puts "eco: net $name keeps its violation: its buffer is already within 40 um of the gate"
     continue
   }
   set share [expr {$reach / $span}]
@@ -123,7 +125,7 @@ dict for {name net_pins} $pins {
   set y [expr {int($gy + $share * ($sy - $gy)) - [$master getHeight] / 2}]
   puts [format "eco: net %s (%d diodes): buffer %s moved from %.1f %.1f to %.1f %.1f um, %.1f um from the gate" \
     $name $diodes [$buffer getName] [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $antenna_reach]
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$reach / $dbu}]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend moved [list $buffer $net $input]
@@ -139,7 +141,13 @@ if {[llength $moved]} {
     }
   }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set blockages [eco_block_clock_shapes $::env(CTX_ECO_CLOCK_MET1)]
   log_cmd detailed_placement
+  eco_unblock $blockages
+  set over [eco_cells_on_clock_shapes $::env(CTX_ECO_CLOCK_MET1) $moving]
+  if {[llength $over]} {
+    error "eco: moved buffers lie under clock wires on met1: $over"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -162,13 +170,27 @@ if {[llength $moved]} {
 # ------------------------------------------------------------------------------
 # Diodes and detailed route
 # ------------------------------------------------------------------------------
+# The diodes are legalized with the same blockages
+set blockages [eco_block_clock_shapes $::env(CTX_ECO_CLOCK_MET1)]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_antennas
+eco_unblock $blockages
+set diodes [lmap inst [$block getInsts] {expr {[dict exists $before_repair [$inst getName]] ? [continue] : $inst}}]
+set over [eco_cells_on_clock_shapes $::env(CTX_ECO_CLOCK_MET1) $diodes]
+if {[llength $over]} {
+  error "eco: diodes lie under clock wires on met1: [lrange $over 0 9]"
+}
 if {[clock_nets_without_wire "antenna repair $round"]} {
   error "eco: repair_antennas took the wires of clock nets"
 }
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete $drc_report
+set obstructions [eco_obstruct_wide_clocks $::env(CTX_ECO_WIDE_SHAPES)]
 log_cmd detailed_route {*}[eco_route_args $drc_report]
+eco_unobstruct $obstructions
 puts "eco: detailed route after antenna round $round left [markers $drc_report] violations"
 puts $summary "eco antenna round $round: detailed route left [markers $drc_report] violations"
 if {[clock_nets_without_wire "detailed route of antenna round $round"]} {

@@ -359,3 +359,93 @@ proc read_names {file} {
   close $handle
   return $names
 }
+
+# ------------------------------------------------------------------------------
+# Held clock wires on met1
+# ------------------------------------------------------------------------------
+# Hard placement blockages over the clock wires' met1 shapes (written by
+# eco_clock_shapes.py), while new, resized and moved cells are legalized:
+# a cell whose pin lies under a held clock wire cannot be reached without
+# touching it, and the detailed router does not report that against a
+# FIXED wire (run S6). The blockages are removed once the cells are placed.
+proc eco_block_clock_shapes {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set blockages {}
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 4} {
+      error "eco: line not understood in $file: $line"
+    }
+    lappend blockages [odb::dbBlockage_create $block {*}$line]
+  }
+  close $handle
+  if {![llength $blockages]} {
+    error "eco: no clock shape in $file"
+  }
+  puts "eco: [llength $blockages] placement blockages over the clock wires on met1"
+  return $blockages
+}
+
+proc eco_unblock {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Cells that are not locked and overlap a clock shape of the file, after
+# legalization: none may be left
+proc eco_cells_on_clock_shapes {file cells} {
+  set handle [open $file]
+  set boxes [split [string trim [read $handle]] "\n"]
+  close $handle
+  set found {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach shape $boxes {
+      lassign $shape x1 y1 x2 y2
+      if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+        lappend found [$inst getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# Corridors beside the wide clock wires
+# ------------------------------------------------------------------------------
+# Routing obstructions over the shapes of the clock nets with a non-default
+# rule on met3 and met4 (written by eco_clock_shapes.py), widened by 0.3 um,
+# while the detailed router routes the changed nets. Against these wide
+# FIXED wires the router left data wires 0.215 um away, under met3's
+# 0.3 um (run S7); with the obstructions the same nets kept 0.685 um
+# (probe K5). They are removed before the database is written.
+proc eco_obstruct_wide_clocks {files} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  foreach {layer file} $files {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      if {[llength $line] != 4} {
+        error "eco: line not understood in $file: $line"
+      }
+      lassign $line x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block $tech_layer \
+        [expr {$x1 - 300}] [expr {$y1 - 300}] [expr {$x2 + 300}] [expr {$y2 + 300}]]
+    }
+    close $handle
+  }
+  if {![llength $obstructions]} {
+    error "eco: no wide clock shape in $files"
+  }
+  puts "eco: [llength $obstructions] routing obstructions beside the wide clock wires"
+  return $obstructions
+}
+
+proc eco_unobstruct {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}

@@ -35,17 +35,34 @@ the specification's 3.5 ns insertion and 0.6 ns skew at ss. Each miss
 stands in `signoff/pending` with its figure.
 
 The repair round on the routed database (`make eco`) repairs each sign-off
-mode on its own constraints and, on the source's extraction, clears the
-setup, hold and slew misses (run E2). In run E3 it held the clock wires as
-FIXED wires, which the detailed router never rips up, routed every net
-globally and routed the 997 changed nets in detail with no marker; but its
-first antenna repair took the wires of 21 clock nets, which were not routed
-again, and one antenna violation was left after five rounds, so the round
-is not yet in the chain that `make signoff` runs. Clock tree trials on S5's placed design (T1 to T3b)
-lowered link_clk's estimated skew by moving the word gates, but at global
-route the moved gate taps lengthened a core trunk wire, so the trees stay
-as in S5. The design is a single flat level, so flat timing across a
-hierarchy does not apply.
+mode on its own constraints, holds the clock wires as FIXED wires while it
+routes the changed nets, runs each antenna round in a session of its own
+and compares every clock wire and clock cell with its source. In run E4
+it routed clean by the router's count, with no clock net losing its wire
+and no antenna violation after two rounds, and its sign-off (run S6,
+`runs/e4_eco_antennas.rst`) met hold in every mode and corner and passed
+`frozen`; but setup at ss was 0.308 ns short on three gather read data
+paths, 24 pins on nets with antenna diodes broke the slew limit, and three
+nets that it routed touch or come too near held clock wires (one short, two
+spacing faults in `routing`, `drc` and `lvs`). With new and moved cells kept
+from under the clock wires on met1 (run E6, sign-off S7) the short was
+gone and LVS passed, but nine met3 spacing faults beside wide clock wires
+remained; a second round on it (`make eco2`, run E7, sign-off S8 of six
+checks) left setup at ss -0.125 ns on one endpoint and no slew miss
+(`runs/e5_e6_eco_rounds.rst`). The round now also keeps the routed nets
+clear of the wide clock wires (probe K5). So the round is not yet in the
+chain that `make signoff` runs. `signoff run signoff/ashtarak_ctx.toml -D
+stage=eco` judges a round's result.
+
+The flow at this commit places each read data register at its SRAM pin
+and removes the repeater chains that the floorplan's repair had put
+between them (trial P5b, `runs/p5_read_stage.rst`: the gather's
+half-cycle paths from +0.199 to +3.842 ns at placement). A clean checkout
+therefore builds a new layout, whose results are not yet in the table
+below; the figures there are those of S5, built without it. Clock
+tree trials on S5's placed design (T1 to T4d) did not give a better tree at
+global route, so the trees stay as in S5. The design is a single flat
+level, so flat timing across a hierarchy does not apply.
 
 The views in `views/` come from run S5, a layout that is not signed off,
 and sign-off's `rebuilt` check finds them equal to the ones built from it
@@ -130,7 +147,8 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet (run E3); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet (runs E4 and S6); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco2` | a second repair round on the first round's result, written to `.../eco2/` (runs E5 and E7) |
 | `make eco-clock-report` | the own clock report before and after the repair round |
 | `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
 
