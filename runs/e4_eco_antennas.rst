@@ -23,14 +23,14 @@ flow's routing layers and adjustments:
 +-------+--------------------------------------------+-----------------------------------+
 | Probe | Steps in the session                       | Nets whose wire was taken         |
 +=======+============================================+===================================+
-| K1    | ``repair_antennas -iterations 1``          | the 31 nets that it repaired      |
+| Q1    | ``repair_antennas -iterations 1``          | the 31 nets that it repaired      |
 |       |                                            | (84 diodes); no clock net         |
 +-------+--------------------------------------------+-----------------------------------+
-| K2    | ``global_route``, then                     | none after the global route; the  |
+| Q2    | ``global_route``, then                     | none after the global route; the  |
 |       | ``repair_antennas -iterations 1``          | 31 repaired nets after the        |
 |       |                                            | repair; no clock net              |
 +-------+--------------------------------------------+-----------------------------------+
-| K3    | ``detailed_route`` (the round's arguments, | none after the detailed route;    |
+| Q3    | ``detailed_route`` (the round's arguments, | none after the detailed route;    |
 |       | nothing left to route), then               | 231 nets after the repair, the 31 |
 |       | ``repair_antennas -iterations 1``          | repaired and 200 others, the same |
 |       |                                            | 21 clock nets as in E3 among them |
@@ -193,7 +193,7 @@ of them:
   (1207.27, 941.19) um, over a filler.
 
 Rerouting the three nets alone, on the round's held database in a new
-session (probe K4), converged to no marker in the detailed router, and
+session (probe Q4), converged to no marker in the detailed router, and
 the router's own check (``drt::check_drc``) on the result, with the clock
 wires typed ROUTED again, still shows the two met1 faults at the same
 places. So the detailed router does not see a routed net against a held

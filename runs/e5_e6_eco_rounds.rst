@@ -121,7 +121,7 @@ pending slew row then has nothing under it), ``frozen`` and ``antenna``
 passed, and ``routing`` failed on E6's met3 faults, which the second
 round carried over. DRC and LVS were not run on E7.
 
-5. Wide clock wires kept clear (probe K5)
+5. Wide clock wires kept clear (probe Q5)
 =========================================
 
 On E6's held database, the wires of ``u_regs/net12101`` and

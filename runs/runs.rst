@@ -124,9 +124,9 @@ give.
 | T4d |        | global route (not    |               |        |         |        |          |      |             |                               |
 |     |        | committed)           |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
-| K1  | cc597fb| probes on E3's       | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e4_eco_antennas.rst``       |
+| Q1  | cc597fb| probes on E3's       | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e4_eco_antennas.rst``       |
 | to  |        | post-route database  |               |        |         |        |          |      |             |                               |
-| K3  |        |                      |               |        |         |        |          |      |             |                               |
+| Q3  |        |                      |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | E5  | cc597fb| second round on E4,  | \-            | \-     | \-      | \-     | \-       | 5    | \-          | ``e5_e6_eco_rounds.rst``      |
 |     |        | stopped at 5 markers |               |        |         |        |          |      |             |                               |
@@ -143,7 +143,7 @@ give.
 |     |        | checks: routing      | every, ff     |        |         |        |          |      |             |                               |
 |     |        | fails                |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
-| K5  | cc597fb| reroute with wide    | \-            | \-     | \-      | \-     | \-       | 0    | \-          | ``e5_e6_eco_rounds.rst``      |
+| Q5  | cc597fb| reroute with wide    | \-            | \-     | \-      | \-     | \-       | 0    | \-          | ``e5_e6_eco_rounds.rst``      |
 |     |        | clocks obstructed    |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | E8  | cc597fb| first round, both    | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e5_e6_eco_rounds.rst``      |

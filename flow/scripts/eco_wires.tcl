@@ -420,7 +420,7 @@ proc eco_cells_on_clock_shapes {file cells} {
 # while the detailed router routes the changed nets. Against these wide
 # FIXED wires the router left data wires 0.215 um away, under met3's
 # 0.3 um (run S7); with the obstructions the same nets kept 0.685 um
-# (probe K5). They are removed before the database is written.
+# (probe Q5). They are removed before the database is written.
 proc eco_obstruct_wide_clocks {files} {
   set block [ord::get_db_block]
   set obstructions {}

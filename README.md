@@ -50,7 +50,7 @@ gone and LVS passed, but nine met3 spacing faults beside wide clock wires
 remained; a second round on it (`make eco2`, run E7, sign-off S8 of six
 checks) left setup at ss -0.125 ns on one endpoint and no slew miss
 (`runs/e5_e6_eco_rounds.rst`). The round now also keeps the routed nets
-clear of the wide clock wires (probe K5). So the round is not yet in the
+clear of the wide clock wires (probe Q5). So the round is not yet in the
 chain that `make signoff` runs. `signoff run signoff/ashtarak_ctx.toml -D
 stage=eco` judges a round's result.
 
