@@ -74,12 +74,12 @@ early: place-database
 include flow/flow.mk
 include flow/eco.mk
 
-# Sign-off and the hand-off views read the flow's final database. The repair
-# round on the routed block (make eco) is not yet in this chain: in run E3
-# its routing converged with the clock wires held, but 21 clock nets had
-# lost their wires by the end of its antenna rounds.
-CTX_SIGNED_STAGE   = final
-CTX_SIGNED         = $(CTX_RESULTS)
+# Sign-off, the own checks and the hand-off views read the second repair
+# round's final database: the flow's routed database, one repair round
+# (make eco) and a second round on its result (make eco2), each of which
+# leaves the clock cells and clock wires as they were (run S9).
+CTX_SIGNED_STAGE   = eco2
+CTX_SIGNED         = $(CTX_ECO2_RESULTS)
 CTX_HANDOFF_SOURCE = $(CTX_SIGNED)
 CTX_HANDOFF_STAGE  = $(CTX_SIGNED_STAGE)
 include flow/handoff.mk

@@ -153,3 +153,9 @@ give.
 | P5b |        | at SRAM pins, to     |               | 0.08   |         |        | 0        |      |             |                               |
 |     |        | global route         |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S9  | 0766ede| flow, E9, E10, make  | all modes     | met    | \-      | met    | 0        | 0    | \-          | ``s9_read_stage_eco.rst``     |
+|     |        | signoff: SIGNOFF FAIL|               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T5  | 0766ede| tree trials at global| func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``s9_read_stage_eco.rst``     |
+| T6  |        | route (not kept)     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -7,10 +7,11 @@ design  = "design.json"
 
 related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by two, in phase at the pins
 
-# The flow's final database by default; -D stage=eco (or eco2) judges a
-# repair round's result instead.
+# The second repair round's final database, which make signoff builds;
+# -D stage=base (the flow's own) or -D stage=eco (the first round)
+# judges another.
 [vars]
-stage = "base"
+stage = "eco2"
 
 [files]
 synth = "build/flow/results/sky130hd/ashtarak_ctx/base/1_2_yosys.v"

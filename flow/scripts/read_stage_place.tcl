@@ -4,14 +4,14 @@
 
 # Sourced in after_global_place.tcl, after occ_place.tcl and before the
 # scan chains are stitched by location, so that the chains follow the new
-# places (trial P4b, runs/p4_read_stage.rst). Each SRAM gives its read
+# places (trial P5b, runs/p5_read_stage.rst). Each SRAM gives its read
 # data after the falling edge of the clock, so the path from dout to the
 # bank_data register has half a cycle.
 # Global placement put the gather's bank_data registers near the rotation
 # that reads them, up to 14 repeaters from their SRAM (run S6). Each such
 # register moves to the SRAM pin that drives its D input, just outside the
 # macro's halo on the pin's side, and the full-cycle path to the rotation
-# carries the distance instead (run P4b).
+# carries the distance instead (run P5b).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set outside [expr {int(12.0 * $dbu)}]

@@ -50,9 +50,18 @@ gone and LVS passed, but nine met3 spacing faults beside wide clock wires
 remained; a second round on it (`make eco2`, run E7, sign-off S8 of six
 checks) left setup at ss -0.125 ns on one endpoint and no slew miss
 (`runs/e5_e6_eco_rounds.rst`). The round now also keeps the routed nets
-clear of the wide clock wires (probe Q5). So the round is not yet in the
+clear of the wide clock wires (probe Q5). Since run S9 both rounds are in the
 chain that `make signoff` runs. `signoff run signoff/ashtarak_ctx.toml -D
 stage=eco` judges a round's result.
+
+Run S9 (`runs/s9_read_stage_eco.rst`) built the new layout from an empty
+build folder, ran both repair rounds on it and signed off the second
+round's database, which `make signoff` now reads: setup and hold pass in
+every mode and corner, and `drc`, `lvs`, `routing`, `antenna` and `frozen`
+pass; it fails `electrical` (3 slew and 4 SRAM read data load misses),
+`clocks` (open), `rebuilt` and `record`, and the own clock report (core_clk
+4.036 ns insertion and 1.378 ns skew at ss). The table below still gives
+S5's figures.
 
 The flow at this commit places each read data register at its SRAM pin
 and removes the repeater chains that the floorplan's repair had put
@@ -147,8 +156,8 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, which neither sign-off nor the hand-off reads yet (runs E4 and S6); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
-| `make eco2` | a second repair round on the first round's result, written to `.../eco2/` (runs E5 and E7) |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, on which the second round runs (runs E4, E9); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco2` | a second repair round on the first round's result, written to `.../eco2/`, which sign-off, the own checks and the hand-off read (runs E7, E10, S9) |
 | `make eco-clock-report` | the own clock report before and after the repair round |
 | `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
 
