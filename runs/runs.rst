@@ -159,3 +159,22 @@ give.
 | T5  | 0766ede| tree trials at global| func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``s9_read_stage_eco.rst``     |
 | T6  |        | route (not kept)     |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S10 | 8ae3d31| S9 rebuilt, E9, E10, | all modes     | 0.055  | \-      | 0.053  | 0        | 0    | 500,855 um2 | ``s10_route_detours.rst``     |
+|     |        | make signoff: FAIL   |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q6  | 8ae3d31| S10's trees, global  | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``s10_route_detours.rst``     |
+|     |        | route and extracted  |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T7  | 8ae3d31| tree trials (not     | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``s10_route_detours.rst``     |
+| T8  |        | kept)                |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S11 | 8ae3d31| tap wires on default | func, ss      | \-     | \-      | \-     | 0        | 0    | \-          | ``s10_route_detours.rst``     |
+|     |        | rule; ECO stopped    |               |        |         |        |          |      |             |                               |
+|     |        | (not kept)           |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S12 | 8ae3d31| S10 signed off again,| all modes     | 0.055  | \-      | 0.053  | 0        | 0    | 500,855 um2 | ``s10_route_detours.rst``     |
+|     |        | views renewed,       |               |        |         |        |          |      |             |                               |
+|     |        | --record: OPEN       |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| H3  | 8ae3d31| S10 views read back  | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``h3_readback_s10.rst``       |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
