@@ -14,20 +14,24 @@ and leave on the west edge with link_clk, the precoder's vector streams
 use the east edge, and the AXI4-Lite port, the other clocks, the resets and
 the test pins are on the north edge.
 
-The hand-off views were written from the flow's final routed database of
-run S5 (commit fe26933), which rebuilt the layout of run S3 exactly, and
-were committed in ``views/`` with commit 9a7f0a2. The repair round on the
-routed block (runs E2 to E4) is not part of that database: its sign-off
-(run S6) met hold everywhere but left setup at ss 0.308 ns short and
-three routing faults against held clock wires. The block is
-not signed off. Setup at ss, hold in shift and capture, the slew at six
-pins at ss, the clock pin slew at tt, the link_clk port register skew and
-the insertion and skew of the core and link trees miss their limits, and
-they are listed in section 9.
+The layout of these notes is that of run S10 (commit 8ae3d31), built from
+an empty build folder. Its flow places each read data register at its SRAM
+pin, and two repair rounds (``make eco`` and ``make eco2``) then run on the
+routed database. Sign-off, the own checks and the hand-off views all read
+the second round's database, and the views in ``views/`` were copied from
+it. Setup and hold are met in every mode and corner. The block is not
+signed off. The slew at eight pins at ss and three at tt and ff, the load
+on four SRAM read data pins, the clock pin slew at tt, the link_clk port
+register skew and the insertion and skew of the core and link trees miss
+their limits, and they are listed in section 9.
 
-Figures marked S5 come from sign-off and the own checks on the S5
-database, and figures marked H2 from the read-back of its views (run H2,
-commit 9a7f0a2). The views and the way to read them are described in
+Figures marked S10 come from sign-off, the own checks and the views of
+run S10, S12 is the sign-off of the same layout once its views were
+committed, and H3 is the read-back of those views. A few figures have no
+counterpart in these runs and are kept from the earlier layout of run S5
+(commit fe26933) and the read-back of its views (run H2, commit 9a7f0a2),
+and each of them is marked S5 or H2 where it appears. The views and the
+way to read them are described in
 section 7, and the run records are kept in ``runs/``.
 
 1. Clocks
@@ -64,91 +68,101 @@ those paths and must be timed at the chip level with the netlist.
 -----------------------------
 
 The insertion delay from each pin through its OCC to the latest sink, and
-the skew among the sinks, are given below for each mode (S5, own
+the skew among the sinks, are given below for each mode (S10, own
 check ``checks/clock_report.tcl``, in ns). The specification's limits are
 3.5 ns of insertion and 0.6 ns of skew for the core and link domains, and
 the axi domain is given for information. At ss the skew of both domains
-fails in every mode, and so does the insertion of the core domain in func
-and capture and of the link domain in shift. These misses stand in
+fails in every mode, and so does the insertion of the core domain in every
+mode and of the link domain in shift. These misses stand in
 ``signoff/pending``. Every ff figure passes.
 
 +---------+----------+--------+---------------------+---------------------+
 | Mode    | Pin      | Domain | ss insertion / skew | ff insertion / skew |
 +=========+==========+========+=====================+=====================+
-| func    | core_clk | core   | 3.566 / 0.861       | 1.329 / 0.354       |
+| func    | core_clk | core   | 4.036 / 1.378       | 1.544 / 0.587       |
 +---------+----------+--------+---------------------+---------------------+
-| func    | link_clk | link   | 3.173 / 0.898       | 1.115 / 0.294       |
+| func    | link_clk | link   | 3.158 / 0.909       | 1.108 / 0.296       |
 +---------+----------+--------+---------------------+---------------------+
-| func    | axi_clk  | axi    | 3.315 / 0.357       | 1.275 / 0.149       |
+| func    | axi_clk  | axi    | 3.244 / 0.372       | 1.250 / 0.155       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | core   | 3.462 / 0.861       | 1.323 / 0.354       |
+| shift   | scan_clk | core   | 3.938 / 1.378       | 1.541 / 0.587       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | link   | 3.555 / 0.898       | 1.302 / 0.294       |
+| shift   | scan_clk | link   | 3.522 / 0.909       | 1.290 / 0.296       |
 +---------+----------+--------+---------------------+---------------------+
-| shift   | scan_clk | axi    | 3.564 / 0.357       | 1.373 / 0.149       |
+| shift   | scan_clk | axi    | 3.490 / 0.372       | 1.348 / 0.155       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | core_clk | core   | 3.566 / 0.861       | 1.329 / 0.354       |
+| capture | core_clk | core   | 4.036 / 1.378       | 1.544 / 0.587       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | link_clk | link   | 3.173 / 0.898       | 1.115 / 0.294       |
+| capture | link_clk | link   | 3.158 / 0.909       | 1.108 / 0.296       |
 +---------+----------+--------+---------------------+---------------------+
-| capture | scan_clk | axi    | 3.564 / 0.357       | 1.373 / 0.149       |
+| capture | scan_clk | axi    | 3.490 / 0.372       | 1.348 / 0.155       |
 +---------+----------+--------+---------------------+---------------------+
+
+The core tree is later and has more skew than in S5, whose figures at ss
+in func were 3.566 and 0.861 ns. At global route the S10 core tree was
+3.453 and 0.778 ns. Most of the difference comes from one tap wire near
+the die centre, which detailed routing took far round, as section 9
+describes.
 
 1.3 Mean arrival and the chip's tree
 ------------------------------------
 
 The port budgets count from the mean clock arrival over the registers of
 each clock, measured by sign-off at every corner. The means are given
-below (S5, in ns). In shift, core_clk and link_clk reach only the OCCs' own
+below (S10, in ns). In shift, core_clk and link_clk reach only the OCCs' own
 registers beside their pins.
 
 +---------------+----------+-------+-------+-------+
 | Mode          | Clock    | ss    | tt    | ff    |
 +===============+==========+=======+=======+=======+
-| func, capture | core_clk | 3.011 | 1.665 | 1.101 |
+| func, capture | core_clk | 3.017 | 1.666 | 1.100 |
 +---------------+----------+-------+-------+-------+
-| func, capture | link_clk | 2.785 | 1.502 | 0.984 |
+| func, capture | link_clk | 2.794 | 1.504 | 0.985 |
 +---------------+----------+-------+-------+-------+
-| func          | axi_clk  | 3.016 | 1.722 | 1.156 |
+| func          | axi_clk  | 2.932 | 1.671 | 1.126 |
 +---------------+----------+-------+-------+-------+
-| shift         | scan_clk | 3.012 | 1.686 | 1.124 |
+| shift         | scan_clk | 3.014 | 1.686 | 1.123 |
 +---------------+----------+-------+-------+-------+
-| capture       | scan_clk | 3.253 | 1.858 | 1.250 |
+| capture       | scan_clk | 3.166 | 1.806 | 1.219 |
 +---------------+----------+-------+-------+-------+
 
 The chip's tree should treat each block clock pin as a sink whose
 insertion is this mean, so that the block's registers and the registers of
 the neighbour on the same clock are clocked together. Sign-off allows the
 port registers of core_clk and link_clk 0.5 ns from the mean of their
-clock. At ss the port registers of core_clk lie within 0.382 ns (S5), the
-earliest being u_scatter/in_start at 2.628 ns. Six of the 272 port
-registers of link_clk miss, the earliest being u_link_rx0/input_data[28]
-at 2.22 ns, 0.565 ns before the mean (S5, open). At tt and ff every port
+clock. At ss the port registers of core_clk lie within 0.398 ns (S10),
+the earliest being u_gather/vec_out_data[122] at 2.619 ns. Three of the 272
+port registers of link_clk miss, the earliest being u_link_rx0/input_valid
+at 2.287 ns, 0.507 ns before the mean (S10, open). At tt and ff every port
 register passes.
 
 1.4 Clock tree path in the timing views
 ---------------------------------------
 
 Each Liberty view (section 7.3) gives a minimum and a maximum clock tree
-path for every clock pin, which are listed below (H2, rise, in ns).
+path for every clock pin, which are listed below (S10 views, rise, in ns).
+The last column gives the flat figures of the same layout from the
+read-back (run H3).
 
 +----------+---------------+---------------+---------------+------------------------+
 | Clock    | ss min / max  | tt min / max  | ff min / max  | ss flat, as handed off |
+|          |               |               |               | (S10 layout, H3)       |
 +==========+===============+===============+===============+========================+
-| core_clk | 0.229 / 3.303 | 0.128 / 1.840 | 0.086 / 1.235 | 0.31 / 3.57            |
+| core_clk | 0.227 / 3.764 | 0.127 / 2.167 | 0.085 / 1.444 | 0.29 / 4.04            |
 +----------+---------------+---------------+---------------+------------------------+
-| link_clk | 0.224 / 2.938 | 0.125 / 1.581 | 0.084 / 1.034 | 0.29 / 3.17            |
+| link_clk | 0.233 / 2.918 | 0.130 / 1.569 | 0.088 / 1.025 | 0.31 / 3.16            |
 +----------+---------------+---------------+---------------+------------------------+
-| axi_clk  | 2.752 / 3.095 | 1.568 / 1.773 | 1.051 / 1.193 | 2.67 / 3.32            |
+| axi_clk  | 2.669 / 3.027 | 1.518 / 1.734 | 1.021 / 1.169 | 2.59 / 3.24            |
 +----------+---------------+---------------+---------------+------------------------+
 
 The maximum is the latest register's clock arrival from the pin, and for
 core_clk and link_clk the minimum is the OCC's scan_en synchronizer beside
 the pin, which runs on the raw pin clock. Both are taken without the
 derate and with an ideal transition at the pin, which is why the flat
-figures at ss are larger. Neither is a balancing target, and a tree
-builder that reads the clock tree path of a macro pin must be given the
-mean arrival of section 1.3 instead.
+figures at ss are larger. The flat maxima equal the latest arrivals of
+the own clock report at ss in func (4.036 and 3.158 ns, section 1.2). Neither figure is a balancing
+target, and a tree builder that reads the clock tree path of a macro pin
+must be given the mean arrival of section 1.3 instead.
 
 2. Resets
 =========
@@ -235,28 +249,30 @@ the ports that a mode holds still are bounded as in section 4.
 The standalone SDC files name the register nearest the mean arrival of
 each clock at both the slow and the fast corner, and count the budgets
 from its clock pin with ``-reference_pin``. The registers are listed below
-(S5). The files hold no ``set_propagated_clock``, and the chip's STA must
+(S10). The files hold no ``set_propagated_clock``, and the chip's STA must
 propagate the clocks, or the reference pin adds no arrival.
 
 +---------------+----------+------------------------------------------------------+
 | Mode          | Clock    | Reference register                                   |
 +===============+==========+======================================================+
-| func, capture | core_clk | u_gather/beat_tile_first$_DFFE_PN0P_                 |
+| func, capture | core_clk | u_status/arrival_time[39]$_DFFE_PN0P_                |
 +---------------+----------+------------------------------------------------------+
-| func, capture | link_clk | u_link_rx0/u_fifo/g_word[5].word_data[5]$_DFF_P_     |
+| func, capture | link_clk | u_link_rx0/u_fifo/g_word[0].word_data[18]$_DFF_P_    |
 +---------------+----------+------------------------------------------------------+
-| func          | axi_clk  | scan_head[7]$_DFF_P_                                 |
+| func          | axi_clk  | scan_head[1]$_DFF_P_                                 |
 +---------------+----------+------------------------------------------------------+
-| shift         | scan_clk | u_link_tx0/u_fifo/rd_data[24]$_DFFE_PN0P_            |
+| shift         | scan_clk | u_aligner/deadline_miss$_DFF_PN0_                    |
 +---------------+----------+------------------------------------------------------+
-| capture       | scan_clk | scan_head[7]$_DFF_P_                                 |
+| capture       | scan_clk | scan_head[1]$_DFF_P_                                 |
 +---------------+----------+------------------------------------------------------+
 
 As an example, the vec_in data must reach the pins 4.0 ns after core_clk
-reaches u_gather/beat_tile_first, which at ss is 3.02 ns after the edge at
-the core_clk pin (S5), so 7.02 ns after that edge. In the S5 layout the
-worst slack of each interface in func at ss is +2.572 ns (vec_in),
-+4.223 ns (link_rx), +5.113 ns (vec_out) and +5.402 ns (link_tx) (H2).
+reaches u_status/arrival_time[39], which at ss is 3.01 ns after the edge at
+the core_clk pin (S10), so 7.01 ns after that edge. In the S10 layout the
+worst slack of each interface in func at ss is +2.765 ns (vec_in),
++4.288 ns (link_rx), +5.252 ns (vec_out) and +5.326 ns (link_tx), as
+sign-off found it. Sign-off counts the budgets from registers of its own
+choosing, whose arrivals lie within 0.005 ns of the registers above.
 
 4. Constraints
 ==============
@@ -295,7 +311,7 @@ which no cell meets at ss.
 --------------
 
 The exceptions and their reasons are given below. Each maximum delay is
-one core period, 11.322 ns, and ignores clock latency. In S5 sign-off
+one core period, 11.322 ns, and ignores clock latency. In S10 sign-off
 found 27 exceptions, each with a written reason and each matching a path.
 
 +--------------------------------------+----------+--------------------------------------+
@@ -367,10 +383,11 @@ strap, and the static drop check assumes exactly those points
 ---------------
 
 The limit of 3 % per rail (54 mV) is the block's share of the drop, and
-the chip's own drop up to the feed points adds to it. In S5 the worst drop
-was 9.57 mV (0.53 %) on VDD and 9.55 mV on VSS, on li1 under the macro of
-u_gather_bank1 at (1,512.45, 1,365.73) um, at the workload's power of the
-S5 netlist.
+the chip's own drop up to the feed points adds to it. In S10 the worst
+drop was 9.40 mV (0.52 %) on VDD and 9.38 mV on VSS, on li1 under the
+macro of u_gather_bank1 at (1,512.45, 1,365.73) um, at the workload's
+power of the S10 netlist. The drop rests on the macro power and is an
+estimate (section 8).
 
 5.3 Power on the workload
 -------------------------
@@ -378,23 +395,24 @@ S5 netlist.
 Sign-off's power comes from the final netlist with its parasitics at tt in
 func mode, with the activity of the testbench's workload, which moves
 three symbols at full link rate through both directions (751 us). The
-result is given below (S5, in mW).
+result is given below (S10, in mW). The macro figure, and so the total,
+is an estimate (section 8).
 
 +------------------------------------------+--------+
 | Group                                    | Power  |
 +==========================================+========+
-| SRAM macros, with 6 mW added for each    | 87.4   |
+| SRAM macros, with 6 mW added for each    | 87.3   |
 +------------------------------------------+--------+
-| combinational logic                      | 42.4   |
+| combinational logic                      | 38.2   |
 +------------------------------------------+--------+
 | clock network                            | 20.7   |
 +------------------------------------------+--------+
-| registers                                | 20.8   |
+| registers                                | 21.3   |
 +------------------------------------------+--------+
-| total, of which 0.14 mW leakage          | 171.4  |
+| total, of which 0.14 mW leakage          | 167.5  |
 +------------------------------------------+--------+
 
-The total draws about 95 mA from each rail at 1.8 V. The activity comes
+The total draws about 93 mA from each rail at 1.8 V. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 6. Test
@@ -428,10 +446,9 @@ rising edges after the fall, so scan_en must stay low for at least six
 link_clk cycles (85 ns). scan_en rises again while scan_clk is low, and
 shifting resumes. The OCC's mux changes over only while both of its inputs
 are low, so no runt or extra pulse can reach the tree. The simulation of
-both OCCs with layout delays is summarized below (S5,
-``views/ashtarak_ctx.occ.txt`` of commit 9a7f0a2), with 32 capture
-triggers at each point and scan_en falls from 9 ns before to 20 ns after
-the start of a low tester cycle.
+both OCCs with layout delays is summarized below (S10, the OCC table of
+section 7.1), with 32 capture triggers at each point and scan_en falls
+from 9 ns before to 20 ns after the start of a low tester cycle.
 
 +--------+----------------+----------------+-------------+------------+
 | Corner | Pulses per     | Least phase,   | Runts,      | Shift      |
@@ -457,7 +474,7 @@ Each chain begins at a head register that samples ``scan_in[n]`` and ends
 at a tail register that drives ``scan_out[n]``, both in the axi domain,
 which is on scan_clk in test mode. Neither is part of the chain's count, so
 a chain of N registers returns its first shifted bit at ``scan_out[n]``
-after N + 2 scan_clk edges. The chains are listed below (S5), as the own
+after N + 2 scan_clk edges. The chains are listed below (S10), as the own
 check ``checks/scan_shift.py`` traced them in the final netlist and shifted
 a pattern through each without a mismatch.
 
@@ -482,7 +499,7 @@ a pattern through each without a mismatch.
 +-------+----------+-------------+--------------------+
 
 A full load of the longest chain takes 1,180 cycles, or 47.2 us at 25 MHz.
-Of the 7,887 flip-flops of the S5 netlist, the 7,861 chain registers and
+Of the 7,887 flip-flops of the S10 netlist, the 7,861 chain registers and
 the eight heads and eight tails form the scan paths. The ten
 registers of the two OCCs (the two-stage scan_en synchronizer,
 scan_en_last, first_pulse and capture_enable of each) run on the raw pin
@@ -496,9 +513,10 @@ arrays are not covered by scan.
 7.1 Committed views
 -------------------
 
-``make handoff`` builds the views from the final routed database into
-``build/handoff/``, and ``make handoff-copy`` copies the small text views
-into ``views/``, which is committed. ``views/GENERATED`` says so, and the files must not be
+``make handoff`` builds the views into ``build/handoff/`` from the database
+that sign-off reads, which since S10 is that of the second repair round,
+and ``make handoff-copy`` copies the small text views into ``views/``,
+which is committed. ``views/GENERATED`` says so, and the files must not be
 edited by hand. Sign-off compares each committed view with the one just
 built (``[[rebuilt]]`` in ``signoff/ashtarak_ctx.toml``), Liberty figures
 within 1 %. The committed views are listed below.
@@ -549,15 +567,17 @@ committed.
 +------------------------------------------+----------------------------------------------------+
 
 ``make handoff-readback`` reads the views in ``build/handoff/`` back with
-KLayout, OpenROAD and OpenSTA without building them again. On the S5 views
-(run H2) all 161 cells of the kit's SRAM GDS were found unchanged in the
-layout with the eight instances, the top cell's outline equals the LEF
+KLayout, OpenROAD and OpenSTA without building them again. On the S10
+views (run H3) all 161 cells of the kit's SRAM GDS were found unchanged in
+the layout with the eight instances, the top cell's outline equals the LEF
 size, and the LEF, the pin order file and the three Liberty views agree on
 every one of the 663 signal pins. Each SPEF read without a warning against
-the netlist (48,593 instances), and its 311 drivers without parasitics
-drive no load. Each mode's SDC read without a warning.
-A hand-off from another database is built with ``CTX_HANDOFF_SOURCE``, and
-an empty ``CTX_HANDOFF_STAGE`` builds it without remaking the flow.
+the netlist (47,453 instances), and its 311 drivers without parasitics
+drive no load. Each mode's SDC read without a warning. Sign-off's
+``rebuilt`` check found all nine committed views equal to the ones built
+(run S12). A hand-off from another database is built with
+``CTX_HANDOFF_SOURCE``, and an empty ``CTX_HANDOFF_STAGE`` builds it
+without remaking the flow.
 
 7.3 Reading the timing views
 ----------------------------
@@ -567,15 +587,15 @@ corner a session, from the func constraints without the input driving cell
 and the output load. Each arc already contains the block's own clock tree
 from the pin, so the views must be read with propagated clocks. With ideal
 clocks the timer takes the latest clock tree path off every output arc
-(H2). VDD and VSS appear in the views as plain input pins without timing,
-while the LEF makes them supply pins, so a chip netlist must connect them
-as supplies.
+(H3). VDD and VSS appear in the views as plain input
+pins without timing, while the LEF makes them supply pins, so a chip
+netlist must connect them as supplies.
 
 The views leave out the 5 % OCV derate and the transition at the block's
 inputs, including its clock pins. A chip STA that derates the block's cell
 arcs by 5 % recovers the derate on clock to output arcs, but not on setup
-and hold arcs. The comparison below was made at ss in func mode (H2). The
-flat figures come from the netlist with the ss SPEF and the func SDC, with
+and hold arcs. The comparison below was made at ss in func mode on the
+S10 views (H3). The flat figures come from the netlist with the ss SPEF and the func SDC, with
 propagated clocks and without clock uncertainty. A setup figure counts from
 the clock edge at the block pin. Figures are in ns.
 
@@ -583,18 +603,19 @@ the clock edge at the block pin. Figures are in ns.
 | Arc                     | Worst port        | View   | Flat   | Flat without      |
 |                         |                   |        |        | driver and derate |
 +=========================+===================+========+========+===================+
-| vec_in setup            | vec_in_start      | +0.970 | +1.242 | +0.970            |
+| vec_in setup            | vec_in_start      | +0.757 | +1.048 | +0.757            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_rx setup           | link_rx0_valid    | -0.634 | -0.529 | -0.634            |
+| link_rx setup           | link_rx0_valid    | -0.702 | -0.595 | -0.702            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| vec_out clock to output | vec_out_data[7]   | 4.703  | 5.036  | 4.703             |
+| vec_out clock to output | vec_out_data[67]  | 4.587  | 4.899  | 4.587             |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_tx clock to output | link_tx2_valid    | 3.879  | 4.161  | 3.879             |
+| link_tx clock to output | link_tx2_data[21] | 3.944  | 4.237  | 3.945             |
 +-------------------------+-------------------+--------+--------+-------------------+
 
-The views are therefore up to 0.33 ns optimistic at ss on these arcs. They
-serve floorplanning and early chip timing, and the block's interfaces must
-be signed off flat with the netlist and SPEF.
+The views are therefore up to 0.31 ns optimistic at ss on these arcs
+(0.33 ns on the S5 views, H2). The views serve
+floorplanning and early chip timing, and the block's interfaces must be
+signed off flat with the netlist and SPEF.
 
 8. Estimates
 ============
@@ -615,19 +636,9 @@ The runs behind these notes are listed below.
 +------+----------------+------------------------------------------+--------------------------------------+
 | Run  | Commit         | What                                     | Result                               |
 +======+================+==========================================+======================================+
-| S2   | 6fc3987        | ``make signoff``, the flow to GDS, the   | SIGNOFF FAIL on ``clocks`` and       |
-|      |                | hand-off views, every sign-off check at  | ``electrical``, both pending. Setup  |
-|      |                | ss, tt and ff in three modes, and the    | +0.181 ns at ss and hold +0.107 ns   |
-|      |                | own checks                               | at ff. DRC and LVS clean.            |
-+------+----------------+------------------------------------------+--------------------------------------+
 | F2   | d265321, again | each own check on its bad input          | each bad input rejected              |
 |      | on the S2      |                                          |                                      |
 |      | layout         |                                          |                                      |
-+------+----------------+------------------------------------------+--------------------------------------+
-| H1   | f57cf8f        | the S2 views committed and compared by   | all views read                       |
-|      |                | sign-off, then read back, and four port  |                                      |
-|      |                | arcs of the ss view compared with flat   |                                      |
-|      |                | timing                                   |                                      |
 +------+----------------+------------------------------------------+--------------------------------------+
 | S5   | fe26933        | ``make final`` with the flow of run S3,  | SIGNOFF FAIL on ``slack``,           |
 |      |                | which rebuilt the S3 layout exactly,     | ``clocks`` and ``electrical``, all   |
@@ -643,55 +654,93 @@ The runs behind these notes are listed below.
 |      |                | and four port arcs of the ss view        | section 7.3                          |
 |      |                | compared with flat timing                |                                      |
 +------+----------------+------------------------------------------+--------------------------------------+
+| S10  | 8ae3d31        | ``make eco2`` from an empty build        | Setup +0.055 ns at ss and hold       |
+|      |                | folder, which runs the flow with the     | +0.053 ns in shift at ff, DRC and    |
+|      |                | read data registers at their SRAM pins   | LVS clean. SIGNOFF FAIL on           |
+|      |                | and two repair rounds on the routed      | ``electrical``, ``rebuilt`` (views   |
+|      |                | database, then ``make signoff`` with     | of S5) and ``record``, with          |
+|      |                | every sign-off check at ss, tt and ff in | ``clocks`` open. ``clock_report``    |
+|      |                | three modes, the hand-off views and the  | fails at ss, the other own checks    |
+|      |                | own checks on the second round's         | pass.                                |
+|      |                | database                                 |                                      |
++------+----------------+------------------------------------------+--------------------------------------+
+| S12  | 8ae3d31        | ``make handoff-copy`` on S10, then       | SIGNOFF OPEN, 30 checks passed,      |
+|      |                | ``make signoff`` with ``--record`` on    | ``rebuilt`` 9 of 9, ``clocks`` and   |
+|      |                | the same layout                          | ``electrical`` open on their pending |
+|      |                |                                          | rows. ``clock_report`` fails at ss,  |
+|      |                |                                          | the other own checks pass.           |
++------+----------------+------------------------------------------+--------------------------------------+
+| H3   | 8ae3d31        | the S10 views read back, and four port   | all views read, the arcs as in       |
+|      |                | arcs of the ss view compared with flat   | section 7.3                          |
+|      |                | timing                                   |                                      |
++------+----------------+------------------------------------------+--------------------------------------+
+| Q6   | 8ae3d31        | the clock trees of S10's flow database   | one core tap wire and the nets of    |
+|      |                | extracted with the slow rules and        | both electrical misses routed far    |
+|      |                | compared driver by driver with the       | round near the die centre            |
+|      |                | global-route parasitics at ss in func,   |                                      |
+|      |                | and the nets of the electrical misses    |                                      |
+|      |                | traced                                   |                                      |
++------+----------------+------------------------------------------+--------------------------------------+
 
-The block is not signed off. The items below fail on S5 and stand open in
+The block is not signed off. The items below fail on S10 and stand open in
 ``signoff/pending``. Paths through the SRAMs rest on their typical view and
 are estimates.
 
 +-----------------------------+------------------------------------------------+------------+
-| Item                        | S5 figure                                      | Limit      |
+| Item                        | S10 figure                                     | Limit      |
 +=============================+================================================+============+
-| setup, func and capture, ss | -0.234 ns on 4 gather read data paths (SRAM    | 0 ns       |
-|                             | dout1 to bank_data, half a cycle)              |            |
+| slew, every mode            | 8 pins over at ss and 3 at tt and ff, worst    | 0.75 ns    |
+|                             | u_regs/place12108/A with ANTENNA_1766 at       |            |
+|                             | 1.98 ns at ss and 1.365 ns at tt               |            |
 +-----------------------------+------------------------------------------------+------------+
-| hold, shift                 | -0.234, -0.209 and -0.170 ns at ss, tt and ff, | 0 ns       |
-|                             | scan_in to the chain heads                     |            |
+| load of SRAM read data      | 4 scatter bank 1 read data pins over, worst    | 27.56 fF   |
+| pins, every mode and corner | dout1[9] at 98.92 fF at ss, dout1[31] at       |            |
+|                             | 62.45 fF                                       |            |
 +-----------------------------+------------------------------------------------+------------+
-| hold, capture               | -0.007, -0.046 and -0.050 ns at ss, tt and ff, | 0 ns       |
-|                             | scan_in to the chain heads                     |            |
+| clock pin slew, tt          | 34 of 7,887 clock pins over, worst 154.01 ps   | 150 ps     |
+|                             | at u_link_rx1/u_fifo/g_word[10].word_data[22]  |            |
 +-----------------------------+------------------------------------------------+------------+
-| slew, ss                    | 6 pins over, worst u_gather_bank2 din0[5] at   | 0.75 ns    |
-|                             | 0.952 ns                                       |            |
+| link_clk port registers, ss | 0.507 ns before the mean, 3 of 272 registers,  | 0.5 ns     |
+|                             | worst u_link_rx0/input_valid at 2.287 ns       |            |
 +-----------------------------+------------------------------------------------+------------+
-| clock pin slew, tt          | 34 of 7,887 clock pins over, worst 153.2 ps at | 150 ps     |
-|                             | u_link_rx1/u_fifo/g_word[15].word_data[8]      |            |
-+-----------------------------+------------------------------------------------+------------+
-| link_clk port registers, ss | 0.565 ns before the mean, 6 of 272 registers   | 0.5 ns     |
-+-----------------------------+------------------------------------------------+------------+
-| insertion and skew, ss      | core 3.566 and 0.861 ns, link 3.173 and        | 3.5 and    |
-| (own check)                 | 0.898 ns, link insertion 3.555 ns in shift     | 0.6 ns     |
+| insertion and skew, ss (own | core 4.036 and 1.378 ns in func and capture    | 3.5 and    |
+| check)                      | and 3.938 ns in shift, link skew 0.909 ns in   | 0.6 ns     |
+|                             | every mode, link insertion 3.522 ns in shift   |            |
 +-----------------------------+------------------------------------------------+------------+
 
-The repair round on the S5 database met the setup, hold and slew misses in
-its repair sessions (run E2). In run E4 it routed the changed nets with
-the clock wires held and ran its antenna rounds in sessions of their own,
-and its sign-off (run S6) met hold in every mode and corner, with the
-clock wires and cells equal to S5's; but setup at ss was -0.308 ns on
-three gather read data paths, 24 pins on nets with antenna diodes broke
-the slew limit at ss, and three nets that it routed touch or come too
-near held clock wires (one short and two spacing faults). With new cells kept from under
-the clock wires on met1 (run E6, sign-off S7) and a second round on it
-(run E7, sign-off S8), setup at ss was -0.125 ns on one endpoint and no pin
-broke the slew limit, but nine met3 spacing faults beside wide clock wires
-remained. It is therefore not part of the layout above, and the misses
-above stand.
+What is open differs from S5 as follows. Setup at ss and hold in shift and
+capture, which S5 missed by up to 0.234 ns, are met in every mode and
+corner. The worst setup path at ss, at +0.055 ns, is a link FIFO path that
+does not touch the SRAMs. The slew misses are on other pins than in S5,
+where six pins at ss were over and the worst was u_gather_bank2 din0[5] at
+0.952 ns, and they now reach tt and ff. The load limit on the SRAM read
+data pins was met in S5 and is a new miss. The clock pin slew misses on
+34 pins, as in S5, where the worst was 153.2 ps. The link port registers
+miss by less than in S5, where six registers were 0.565 ns early. The core tree
+is later and has more skew than in S5 (3.566 and 0.861 ns at ss), and its
+insertion now fails in shift as well.
 
-The following was not run. The full sign-off of S5 began before the
-hand-off was built, so its ``rebuilt`` check found no LEF, and the check
-was run again on its own once the views were copied (9 of 9 equal). That
-run used a copy of the configuration under another name, for which
-``runs/signoff.csv`` has no row, so its ``record`` check could not compare,
-and the record was not renewed. Hold
-arcs and the tt and ff views were not compared with flat timing, and the
-views were not read in a chip netlist. The SRAM timing at ss and ff was not
-characterized.
+Probe Q6 traced the electrical misses and the 0.58 ns by which the core
+insertion grew between global route (3.453 ns) and extraction to detours of
+the detailed router near the die centre, where the core trunk and its 74
+tap wires, all on the wide wiring rule, leave the centre row on met3 and
+met4. One tap wire was routed 4,132 um long for 1,742 um of half perimeter
+and made its region 0.636 ns later. The net into u_regs/place12108 took
+about 2,950 um of met1 and met2 for some 700 um between its pins. The
+global route from the dout1[9] pin to its register 32 um away went round,
+the repair after it placed six wire buffers along the detour, and the
+pin's own net was routed with 449 um of wire for 90 um. The repair rounds
+estimate the slew net from a Steiner tree, which meets the limit, so they
+leave it, and the read data detour is already in the flow's database,
+which neither round changes. That the wide rule causes the detours is a
+reading of these routes, not a proof. A trial with
+the tap wires on the default rule (S11) lost the detour but made the
+longest tap wires too slow for the slew limit, and it was not kept.
+
+The following was not run. Hold arcs and the tt and ff views were not
+compared with flat timing, and the views were not read in a chip netlist.
+The first sign-off of S10 ran before the views were copied, so its
+``rebuilt`` check compared the S5 views, and its ``record`` check compared
+with a record older than S5. Run S12 wrote its figures to the record
+without comparing them. No remedy for the tap wire detours was built, and
+the SRAM timing at ss and ff was not characterized.
