@@ -166,6 +166,35 @@ foreach net [$block getNets] {
   }
   lappend changed $name
 }
+
+# A net that broke a slew or load limit in the source's extraction, and
+# whose wire runs more than half again its pins' box and 100 um beyond it,
+# loses its wire too, so that it gets a new global route. The repair
+# sessions estimate a net from a Steiner tree and leave such a net as it
+# is: in run S10 u_regs/net12108 ran 2,957 um for a box of 706 um (1.98 ns
+# of slew at ss), and the read data pin dout1[9] of a scatter SRAM drove
+# 449 um of wire for 90 um (98.92 fF against 27.56 fF), probe Q6.
+set detoured {}
+foreach name [eco_limit_nets $::env(REPORTS_DIR)/eco_flow_limits.rpt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [lsearch -exact $changed $name] >= 0 || [lsearch -exact $clock_nets $net] >= 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set length [eco_wire_length $wire]
+  set box [eco_pin_box $net]
+  puts [format "eco: %s over its limit in the source, wire %.1f um for a box of %.1f um" $name $length $box]
+  if {$length > 1.5 * $box + 100.0} {
+    odb::dbWire_destroy $wire
+    lappend changed $name
+    lappend detoured $name
+  }
+}
+puts "eco: [llength $detoured] nets over a limit with long wires lose them: $detoured"
+puts $summary "eco detours: [llength $detoured] nets over a limit with wires over 1.5 times their box lose them: $detoured"
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -249,8 +278,12 @@ set route_args [eco_route_args $drc_report]
 clock_nets_without_wire "global route"
 file delete $drc_report
 set obstructions [eco_obstruct_wide_clocks $::env(CTX_ECO_WIDE_SHAPES)]
-log_cmd detailed_route {*}$route_args
+set retried [eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_detailed_route.log $clock_nets]
 eco_unobstruct $obstructions
+if {[llength $retried]} {
+  lappend changed {*}$retried
+  puts $summary "eco route: DRT-1231 on [llength $retried] nets, whose wires were destroyed and routed again: $retried"
+}
 puts "eco: detailed route left [markers $drc_report] violations"
 if {[clock_nets_without_wire "detailed route"]} {
   error "eco: the detailed route took the wires of clock nets"

@@ -37,6 +37,12 @@ set_propagated_clock [all_clocks]
 eco_read_state $::env(CTX_ECO_STATE)
 eco_parasitics $::env(CTX_ECO_SPEF) [eco_changed_nets pins_before]
 
+# The pins over a slew or load limit in the source's extraction, before
+# any repair, for the main session (eco.tcl)
+if {$mode eq "flow"} {
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_flow_limits.rpt
+}
+
 set before [eco_slack_line "$mode before $::env(CTX_ECO_STEPS)"]
 puts "eco_mode: $before"
 

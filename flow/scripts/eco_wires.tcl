@@ -449,3 +449,146 @@ proc eco_unobstruct {obstructions} {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# ------------------------------------------------------------------------------
+# Detailed route with a retry
+# ------------------------------------------------------------------------------
+# The detailed router can stop with DRT-1231 (a pin without an access
+# point) on a net that the round did not change: in trial S11 it stopped
+# on u_status/vec_in_count[3] RESET_B. The error names the pin only in the
+# log, so the router's messages are copied to a file as well, the wires of
+# the nets whose pins it names are destroyed, and the route runs again, at
+# most twice more. Any other error, a DRT-1231 on a clock net or one whose
+# pin cannot be read from the log stops the round. Returns the names of
+# the nets whose wires were destroyed.
+proc eco_detailed_route {route_args log_file clock_nets} {
+  set block [ord::get_db_block]
+  set destroyed {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $log_file
+    utl::teeFileBegin $log_file
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return $destroyed
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+      error "eco: detailed route attempt $attempt stopped: $message"
+    }
+    set handle [open $log_file]
+    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set nets {}
+    foreach {line pin} $pins {
+      # The database keeps the escaped brackets of the netlist's names
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\[ [ \\] ]} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names pin $pin, whose cell is not in the design"
+      }
+      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "eco: DRT-1231 names pin $pin, which has no net"
+      }
+      lappend nets [$term getNet]
+    }
+    if {![llength $nets]} {
+      error "eco: detailed route stopped with DRT-1231, and no pin was read from $log_file"
+    }
+    foreach net [lsort -unique $nets] {
+      if {[lsearch -exact $clock_nets $net] >= 0} {
+        error "eco: DRT-1231 on clock net [$net getName], whose wire the round holds"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend destroyed [$net getName]
+      puts "eco: DRT-1231 on [$net getName]: its wire destroyed, route attempt [expr {$attempt + 1}]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Wire length and pin box
+# ------------------------------------------------------------------------------
+# Length of a routed wire in um: the sum of its segments, vias aside
+proc eco_wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || \
+        $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} {
+        incr total [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+    }
+  }
+  return [expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Half perimeter in um of the box of a net's pins
+proc eco_pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Nets of the pins that a report_check_types -violators report lists. A
+# report that is missing, or that lists no pin while it has a violation
+# line, stops the round.
+proc eco_limit_nets {file} {
+  if {![file exists $file]} {
+    error "eco: no limit report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  set lines 0
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    incr lines
+    # The first word as written: a list read would drop the backslashes
+    # of escaped names
+    regexp {^\s*(\S+)} $line - pin
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      set found [get_ports -quiet $pin]
+    }
+    if {![llength $found]} {
+      error "eco: pin $pin of $file not found"
+    }
+    set net [get_nets -quiet -of_objects $found]
+    if {[llength $net]} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  puts "eco: $lines lines over a limit in $file, on [llength [lsort -unique $nets]] nets"
+  return [lsort -unique $nets]
+}
