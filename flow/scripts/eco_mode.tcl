@@ -38,9 +38,21 @@ eco_read_state $::env(CTX_ECO_STATE)
 eco_parasitics $::env(CTX_ECO_SPEF) [eco_changed_nets pins_before]
 
 # The pins over a slew or load limit in the source's extraction, before
-# any repair, for the main session (eco.tcl)
+# any repair, for the limit buffers below and the main session (eco.tcl),
+# and the pins of their nets
 if {$mode eq "flow"} {
-  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_flow_limits.rpt
+  set limit_report $::env(REPORTS_DIR)/eco_flow_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $limit_report
+  array set limit_nets_before {}
+  foreach item [eco_limit_pins $limit_report] {
+    set pin [get_pins -quiet [lindex $item 1]]
+    if {[llength $pin]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        set limit_nets_before([$net getName]) [eco_net_pins $net]
+      }
+    }
+  }
 }
 
 set before [eco_slack_line "$mode before $::env(CTX_ECO_STEPS)"]
@@ -56,7 +68,12 @@ set hold_margin 0.05
 eco_hold_clocks [eco_clock_nets]
 foreach step $::env(CTX_ECO_STEPS) {
   switch -- $step {
-    design  { repair_design_helper }
+    design  {
+      repair_design_helper
+      if {$mode eq "flow"} {
+        eco_limit_buffers $limit_report [eco_clock_nets] sky130_fd_sc_hd__buf_4 limit_nets_before
+      }
+    }
     setup   { repair_timing_helper -setup -skip_buffering }
     hold    { repair_timing_helper -hold -hold_margin $hold_margin }
     default { error "eco_mode: step $step not known" }

@@ -592,3 +592,133 @@ proc eco_limit_nets {file} {
   puts "eco: $lines lines over a limit in $file, on [llength [lsort -unique $nets]] nets"
   return [lsort -unique $nets]
 }
+
+# ------------------------------------------------------------------------------
+# Buffers for limits that the repair leaves
+# ------------------------------------------------------------------------------
+# Pins of a report_check_types -violators report by kind: a list of
+# {slew|capacitance pin} pairs, the pin as written
+proc eco_limit_pins {file} {
+  if {![file exists $file]} {
+    error "eco: no limit report $file"
+  }
+  set handle [open $file]
+  set kind ""
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^max slew} $line]} {
+      set kind slew
+    } elseif {[regexp {^max capacitance} $line]} {
+      set kind capacitance
+    } elseif {[regexp {^max fanout} $line]} {
+      set kind fanout
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$kind eq ""} {
+        close $handle
+        error "eco: violation line without a section in $file: $line"
+      }
+      regexp {^\s*(\S+)} $line - pin
+      lappend pins [list $kind $pin]
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc eco_sta_net {net} {
+  set found [get_nets -quiet [$net getName]]
+  if {[llength $found] != 1} {
+    error "eco: net [$net getName] found [llength $found] times by name"
+  }
+  return $found
+}
+
+proc eco_sta_pin {term} {
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1} {
+    error "eco: pin $name found [llength $found] times by name"
+  }
+  return $found
+}
+
+proc eco_term_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# The repair estimates a net from a Steiner tree with the platform's wire
+# values, which can read under a limit that the extraction of the routed
+# net breaks: after run E10's two rounds, a 860 um SRAM input net was
+# extracted at 0.76 ns of slew, and a 1,455 um net at 0.84 ns, both left by
+# the repair with its 30 % margin. So a non-clock net that the extraction
+# of the source put over a limit, and that the design repair left as it
+# was, gets one buffer: for load pins over the slew limit, midway between
+# the driver and those loads, driving them alone; for a driver over its
+# load limit, at the driver, driving every load. Antenna diode pins are
+# not loads that a buffer takes over. Pins and nets are named in
+# pins_before (their pins before the repair) of the caller.
+proc eco_limit_buffers {file clock_nets cell nets_before_name} {
+  upvar $nets_before_name nets_before
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach item [eco_limit_pins $file] {
+    lassign $item kind name
+    if {$kind eq "fanout"} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      if {[llength [get_ports -quiet $name]]} {
+        continue
+      }
+      error "eco: pin $name of $file not found"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    set net [$term getNet]
+    if {$net eq "NULL" || [lsearch -exact $clock_nets $net] >= 0} {
+      continue
+    }
+    set net_name [$net getName]
+    if {![info exists nets_before($net_name)] || $nets_before($net_name) ne [eco_net_pins $net]} {
+      continue
+    }
+    if {$kind eq "capacitance"} {
+      dict set targets $net_name all 1
+    } elseif {![string match *diode* [[[$term getInst] getMaster] getName]]} {
+      dict lappend targets $net_name loads $term
+    }
+  }
+  set count 0
+  dict for {net_name target} $targets {
+    set net [$block findNet $net_name]
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$driver eq ""} {
+      puts "eco: $net_name has no cell driver, no limit buffer"
+      continue
+    }
+    lassign [eco_term_xy $driver] driver_x driver_y
+    set name eco_limit_buffer_$count
+    if {[dict exists $target all]} {
+      set location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]
+      log_cmd insert_buffer -buffer_cell $cell -net [eco_sta_net $net] \
+        -location $location -buffer_name $name -net_name ${name}_net
+    } else {
+      set loads [lsort -unique [dict get $target loads]]
+      set xs [lmap term $loads {lindex [eco_term_xy $term] 0}]
+      set ys [lmap term $loads {lindex [eco_term_xy $term] 1}]
+      set x [expr {($driver_x + ([tcl::mathop::+ {*}$xs] / [llength $xs])) / 2000.0}]
+      set y [expr {($driver_y + ([tcl::mathop::+ {*}$ys] / [llength $ys])) / 2000.0}]
+      log_cmd insert_buffer -buffer_cell $cell -net [eco_sta_net $net] \
+        -load_pins [lmap term $loads {eco_sta_pin $term}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+    incr count
+  }
+  puts "eco: $count limit buffers on nets that the repair left over a limit"
+  return $count
+}
