@@ -187,7 +187,7 @@ foreach name [eco_limit_nets $::env(REPORTS_DIR)/eco_flow_limits.rpt] {
   set length [eco_wire_length $wire]
   set box [eco_pin_box $net]
   puts [format "eco: %s over its limit in the source, wire %.1f um for a box of %.1f um" $name $length $box]
-  if {$length > 1.5 * $box + 100.0} {
+  if {[eco_detoured $net]} {
     odb::dbWire_destroy $wire
     lappend changed $name
     lappend detoured $name

@@ -540,6 +540,16 @@ proc eco_wire_length {wire} {
   return [expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# A routed net whose wire runs more than half again its pins' box and 100 um
+# beyond it
+proc eco_detoured {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  return [expr {[eco_wire_length $wire] > 1.5 * [eco_pin_box $net] + 100.0}]
+}
+
 # Half perimeter in um of the box of a net's pins
 proc eco_pin_box {net} {
   set xs {}
@@ -660,7 +670,11 @@ proc eco_term_xy {term} {
 # was, gets one buffer: for load pins over the slew limit, midway between
 # the driver and those loads, driving them alone; for a driver over its
 # load limit, at the driver, driving every load. Antenna diode pins are
-# not loads that a buffer takes over. Pins and nets are named in
+# not loads that a buffer takes over, and a driver's own slew is mended
+# through its loads. A net that runs far round (eco_detoured) gets no
+# buffer: the main session routes it again, which cures the cause (in a
+# first build of run S13, buffers put on such nets kept the detours, and
+# a buffer's output read 1.00 ns). Pins and nets are named in
 # pins_before (their pins before the repair) of the caller.
 proc eco_limit_buffers {file clock_nets cell nets_before_name} {
   upvar $nets_before_name nets_before
@@ -687,9 +701,13 @@ proc eco_limit_buffers {file clock_nets cell nets_before_name} {
     if {![info exists nets_before($net_name)] || $nets_before($net_name) ne [eco_net_pins $net]} {
       continue
     }
+    # A detour is routed again by the main session instead
+    if {[eco_detoured $net]} {
+      continue
+    }
     if {$kind eq "capacitance"} {
       dict set targets $net_name all 1
-    } elseif {![string match *diode* [[[$term getInst] getMaster] getName]]} {
+    } elseif {[$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
       dict lappend targets $net_name loads $term
     }
   }
