@@ -663,15 +663,17 @@ proc eco_term_xy {term} {
 
 # The repair estimates a net from a Steiner tree with the platform's wire
 # values, which can read under a limit that the extraction of the routed
-# net breaks: after run E10's two rounds, a 860 um SRAM input net was
+# net breaks: after run E12's two rounds, a 860 um SRAM input net was
 # extracted at 0.76 ns of slew, and a 1,455 um net at 0.84 ns, both left by
 # the repair with its 30 % margin. So a non-clock net that the extraction
-# of the source put over a limit, and that the design repair left as it
-# was, gets one buffer: for load pins over the slew limit, midway between
-# the driver and those loads, driving them alone; for a driver over its
-# load limit, at the driver, driving every load. Antenna diode pins are
-# not loads that a buffer takes over, and a driver's own slew is mended
-# through its loads. A net that runs far round (eco_detoured) gets no
+# of the source put over a limit gets one buffer: for load pins over the
+# slew limit, if the design repair left their net as it was, midway
+# between the driver and those loads, driving them alone; for a driver
+# over its load limit, at the driver, driving every load of the net that
+# it drives after the repair (in run S13 the repair changed the net of a
+# scatter SRAM's dout1[16] and left it at 42.82 fF, run S14). Antenna
+# diode pins are not loads that a buffer takes over, and a driver's own
+# slew is mended through its loads. A net that runs far round (eco_detoured) gets no
 # buffer: the main session routes it again, which cures the cause (in a
 # first build of run S13, buffers put on such nets kept the detours, and
 # a buffer's output read 1.00 ns). Pins and nets are named in
@@ -698,16 +700,14 @@ proc eco_limit_buffers {file clock_nets cell nets_before_name} {
       continue
     }
     set net_name [$net getName]
-    if {![info exists nets_before($net_name)] || $nets_before($net_name) ne [eco_net_pins $net]} {
+    set changed [expr {![info exists nets_before($net_name)] || $nets_before($net_name) ne [eco_net_pins $net]}]
+    # A detour that the repair left is routed again by the main session
+    if {!$changed && [eco_detoured $net]} {
       continue
     }
-    # A detour is routed again by the main session instead
-    if {[eco_detoured $net]} {
-      continue
-    }
-    if {$kind eq "capacitance"} {
+    if {$kind eq "capacitance" && [$term isOutputSignal]} {
       dict set targets $net_name all 1
-    } elseif {[$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
+    } elseif {!$changed && [$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
       dict lappend targets $net_name loads $term
     }
   }
