@@ -594,9 +594,11 @@ proc eco_limit_nets {file} {
     if {![llength $found]} {
       error "eco: pin $pin of $file not found"
     }
+    # The database's name, which keeps the escaped brackets of a bus bit
+    # (run S15 missed u_scatter/read_data\[48\] by its timing name)
     set net [get_nets -quiet -of_objects $found]
     if {[llength $net]} {
-      lappend nets [get_full_name $net]
+      lappend nets [[sta::sta_to_db_net $net] getName]
     }
   }
   puts "eco: $lines lines over a limit in $file, on [llength [lsort -unique $nets]] nets"
