@@ -14,24 +14,28 @@ and leave on the west edge with link_clk, the precoder's vector streams
 use the east edge, and the AXI4-Lite port, the other clocks, the resets and
 the test pins are on the north edge.
 
-The layout of these notes is that of run S10 (commit 8ae3d31), built from
-an empty build folder. Its flow places each read data register at its SRAM
-pin, and two repair rounds (``make eco`` and ``make eco2``) then run on the
-routed database. Sign-off, the own checks and the hand-off views all read
-the second round's database, and the views in ``views/`` were copied from
-it. Setup and hold are met in every mode and corner. The block is not
-signed off. The slew at eight pins at ss and three at tt and ff, the load
-on four SRAM read data pins, the clock pin slew at tt, the link_clk port
-register skew and the insertion and skew of the core and link trees miss
-their limits, and they are listed in section 9.
+The layout of these notes is that of run S15 (commit 91666c0): the
+placement, clock trees and detailed route of run S10 (commit 8ae3d31,
+built from an empty build folder by the flow, which places each read data
+register at its SRAM pin), and then the two repair rounds (``make eco``
+and ``make eco2``) of commit 91666c0 on the routed database. Sign-off,
+the own checks and the hand-off views all read the second round's
+database, and the views in ``views/`` were copied from it. Setup and hold
+are met in every mode and corner. The block is not signed off. The slew at the input of one core region inverter at ss,
+the clock pin slew at tt, the link_clk port register skew and the
+insertion and skew of the core and link trees miss their limits, and they
+are listed in section 9.
 
-Figures marked S10 come from sign-off, the own checks and the views of
-run S10, S12 is the sign-off of the same layout once its views were
-committed, and H3 is the read-back of those views. A few figures have no
-counterpart in these runs and are kept from the earlier layout of run S5
-(commit fe26933) and the read-back of its views (run H2, commit 9a7f0a2),
-and each of them is marked S5 or H2 where it appears. The views and the
-way to read them are described in
+The repair rounds hold every clock cell and clock wire of the routed
+database, so the trees are those of S10. Figures marked S10 come from
+sign-off, the own checks and the views of run S10; where S16 (the
+sign-off of S15 with its views) gives the same figure, the clock report
+agrees within 3 ps. S12 is the sign-off of S10 once its views were
+committed, and H3 is the read-back of S10's views, which was not repeated
+on S15's. A few figures have no counterpart in these runs and are kept
+from the earlier layout of run S5 (commit fe26933) and the read-back of
+its views (run H2, commit 9a7f0a2), and each of them is marked S5 or H2
+where it appears. The views and the way to read them are described in
 section 7, and the run records are kept in ``runs/``.
 
 1. Clocks
@@ -681,34 +685,71 @@ The runs behind these notes are listed below.
 |      |                | and the nets of the electrical misses    |                                      |
 |      |                | traced                                   |                                      |
 +------+----------------+------------------------------------------+--------------------------------------+
+| S13  | 9ef03c0        | ``make eco2`` on S10's routed database,  | both rounds' checks against their    |
+|      |                | with the repair rounds that route again  | source passed; the rounds' own       |
+|      |                | far-round nets over a limit and buffer   | counts left 2 slew pins and 1 load   |
+|      |                | the direct ones                          | pin over at ss                       |
++------+----------------+------------------------------------------+--------------------------------------+
+| S14  | 9ef03c0        | ``make handoff-copy``, then ``make       | SIGNOFF OPEN, 30 checks passed,      |
+|      |                | signoff`` with ``--record`` on S13       | ``clocks`` and ``electrical`` open   |
+|      |                |                                          | on their pending rows; setup +0.124  |
+|      |                |                                          | ns at ss, hold +0.053 ns at ff.      |
+|      |                |                                          | ``clock_report`` fails at ss, the    |
+|      |                |                                          | other own checks pass.               |
++------+----------------+------------------------------------------+--------------------------------------+
+| S15  | 91666c0        | ``make eco2`` on S10's routed database   | both rounds' checks against their    |
+|      |                | with the rounds that also buffer an      | source passed; the rounds' own       |
+|      |                | overloaded driver's repaired net and     | counts left 2 slew pins (a clock     |
+|      |                | find nets by their database names        | net) and no load pin over            |
++------+----------------+------------------------------------------+--------------------------------------+
+| S16  | 91666c0        | ``make handoff-copy``, then ``make       | SIGNOFF FAIL only because the        |
+|      |                | signoff`` with ``--record`` on S15       | pending row of the SRAM load limit   |
+|      |                |                                          | was stale (the item passed); 30      |
+|      |                |                                          | checks passed; setup +0.087 ns at    |
+|      |                |                                          | ss, hold +0.055 ns at ff.            |
+|      |                |                                          | ``clock_report`` fails at ss, the    |
+|      |                |                                          | other own checks pass.               |
++------+----------------+------------------------------------------+--------------------------------------+
+| S17  | 91666c0        | ``signoff run --only electrical,clocks`` | SIGNOFF PARTIAL, ``electrical`` and  |
+|      |                | on S15 with that row removed             | ``clocks`` open on their pending     |
+|      |                |                                          | rows                                 |
++------+----------------+------------------------------------------+--------------------------------------+
 
-The block is not signed off. The items below fail on S10 and stand open in
-``signoff/pending``. Paths through the SRAMs rest on their typical view and
-are estimates.
+The block is not signed off. The items below fail on S16 and stand open
+in ``signoff/pending``. Paths through the SRAMs rest on their typical view
+and are estimates.
 
 +-----------------------------+------------------------------------------------+------------+
-| Item                        | S10 figure                                     | Limit      |
+| Item                        | Figure                                         | Limit      |
 +=============================+================================================+============+
-| slew, every mode            | 8 pins over at ss and 3 at tt and ff, worst    | 0.75 ns    |
-|                             | u_regs/place12108/A with ANTENNA_1766 at       |            |
-|                             | 1.98 ns at ss and 1.365 ns at tt               |            |
+| slew, every mode            | 2 pins over at ss, none at tt and ff:          | 0.75 ns    |
+|                             | clock_core_region_28/A and ANTENNA_1804 at     |            |
+|                             | 0.932 ns                                       |            |
 +-----------------------------+------------------------------------------------+------------+
-| load of SRAM read data      | 4 scatter bank 1 read data pins over, worst    | 27.56 fF   |
-| pins, every mode and corner | dout1[9] at 98.92 fF at ss, dout1[31] at       |            |
-|                             | 62.45 fF                                       |            |
-+-----------------------------+------------------------------------------------+------------+
-| clock pin slew, tt          | 34 of 7,887 clock pins over, worst 154.01 ps   | 150 ps     |
+| clock pin slew, tt          | 34 of 7,887 clock pins over, worst 154.72 ps   | 150 ps     |
 |                             | at u_link_rx1/u_fifo/g_word[10].word_data[22]  |            |
 +-----------------------------+------------------------------------------------+------------+
-| link_clk port registers, ss | 0.507 ns before the mean, 3 of 272 registers,  | 0.5 ns     |
-|                             | worst u_link_rx0/input_valid at 2.287 ns       |            |
+| link_clk port registers, ss | 0.506 ns before the mean, 3 of 272 registers,  | 0.5 ns     |
+|                             | worst u_link_rx0/input_valid at 2.288 ns       |            |
 +-----------------------------+------------------------------------------------+------------+
-| insertion and skew, ss (own | core 4.036 and 1.378 ns in func and capture    | 3.5 and    |
-| check)                      | and 3.938 ns in shift, link skew 0.909 ns in   | 0.6 ns     |
+| insertion and skew, ss (own | core 4.034 and 1.374 ns in func and capture    | 3.5 and    |
+| check)                      | and 3.936 ns in shift, link skew 0.908 ns in   | 0.6 ns     |
 |                             | every mode, link insertion 3.522 ns in shift   |            |
 +-----------------------------+------------------------------------------------+------------+
 
-What is open differs from S5 as follows. Setup at ss and hold in shift and
+The repair rounds of S15 mended the signal nets behind S10's electrical
+misses (runs E11 to E13 and S13). The nets that the extraction put over a
+limit and that the detailed router had run far round, among them the net
+into u_regs/place12108 (2,957 um for a pin box of 706 um, 1.98 ns in S10)
+and the read data net of dout1[9] (451 um for 94 um, 98.92 fF in S10),
+were routed again from a new global route and now pass; a direct net that
+the repair reads under its limit gets one buffer. What stays open at the
+slew limit is a clock net: the tap wire of core region 28, which the
+detailed router ran 4,134 um for 1,751 um near the die centre (probe Q6).
+Routed alone into the finished layout, it took the same way round (probe
+Q7), and no repair round may change a clock wire.
+
+In S10, what was open differed from S5 as follows. Setup at ss and hold in shift and
 capture, which S5 missed by up to 0.234 ns, are met in every mode and
 corner. The worst setup path at ss, at +0.055 ns, is a link FIFO path that
 does not touch the SRAMs. The slew misses are on other pins than in S5,
@@ -739,6 +780,8 @@ longest tap wires too slow for the slew limit, and it was not kept.
 
 The following was not run. Hold arcs and the tt and ff views were not
 compared with flat timing, and the views were not read in a chip netlist.
+The views of S15 were not read back (H3 read S10's), and its port arcs
+were not compared with flat timing again.
 The first sign-off of S10 ran before the views were copied, so its
 ``rebuilt`` check compared the S5 views, and its ``record`` check compared
 with a record older than S5. Run S12 wrote its figures to the record

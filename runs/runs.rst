@@ -178,3 +178,38 @@ give.
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
 | H3  | 8ae3d31| S10 views read back  | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``h3_readback_s10.rst``       |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E11 | 316b27e| S11's first round    | func, ss      | \-     | \-      | \-     | \-       | 0    | \-          | ``e11_e13_eco_limits.rst``    |
+|     |        | again, DRT-1231      |               |        |         |        |          |      |             |                               |
+|     |        | retried twice        |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E12 | 316b27e| S10's rounds with    | all modes     | \-     | \-      | \-     | \-       | 0    | \-          | ``e11_e13_eco_limits.rst``    |
+|     |        | detours routed again |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| E13 | c666d21| third round with     | all modes     | 0.072  | \-      | 0.054  | \-       | 0    | \-          | ``e11_e13_eco_limits.rst``    |
+|     |        | limit buffers        |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q7  | c666d21| core tap wire 28     | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``e11_e13_eco_limits.rst``    |
+|     |        | routed alone         |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S13a| 4ab088f| port registers moved,| func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``s13_tree_trials.rst``       |
+| S13b|        | global route stopped |               |        |         |        |          |      |             |                               |
+| S13c|        | (not kept)           |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S13 | 9ef03c0| S10's route with the | all modes     | \-     | \-      | \-     | \-       | 0    | \-          | ``s13_tree_trials.rst``       |
+|     |        | new repair rounds    |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S14 | 9ef03c0| S13 views and        | all modes     | 0.124  | \-      | 0.053  | 0        | 0    | 501,011 um2 | ``s13_tree_trials.rst``       |
+|     |        | sign-off, --record:  |               |        |         |        |          |      |             |                               |
+|     |        | OPEN                 |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S15 | 91666c0| S10's route, rounds  | all modes     | \-     | \-      | \-     | \-       | 0    | \-          | ``s13_tree_trials.rst``       |
+|     |        | mended again         |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S16 | 91666c0| S15 views, sign-off, | all modes     | 0.087  | \-      | 0.055  | 0        | 0    | 500,960 um2 | ``s13_tree_trials.rst``       |
+|     |        | --record: FAIL on a  |               |        |         |        |          |      |             |                               |
+|     |        | stale pending row    |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S17 | 91666c0| electrical, clocks   | all modes     | \-     | \-      | \-     | \-       | \-   | \-          | ``s13_tree_trials.rst``       |
+|     |        | with the row removed:|               |        |         |        |          |      |             |                               |
+|     |        | PARTIAL, both open   |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -97,7 +97,7 @@ if {$ctx_mode in {func flow}} {
 # In capture scan_clk is held, so scan_en is not timed from its edges but
 # bounded from the pin, below.
 if {$ctx_mode in {shift capture flow}} {
-    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {scan_head[1]$_DFF_P_/CLK}]]
+    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_axi_reset_sync/sync_stage2$_DFF_PN0_/CLK}]]
     set scan_inputs  [get_ports [expr {$ctx_mode eq "capture" ? "scan_in*" : "scan_in* scan_en"}]]
     set_input_delay  {*}$scan_arrival -max 16.0 $scan_inputs
     set_input_delay  {*}$scan_arrival -min 0.0  $scan_inputs

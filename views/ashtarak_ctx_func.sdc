@@ -82,7 +82,7 @@ if {$ctx_mode in {func capture flow}} {
 if {$ctx_mode in {func flow}} {
     set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
     set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-    set axi_arrival [list -clock axi_clk -reference_pin [get_pins {scan_head[1]$_DFF_P_/CLK}]]
+    set axi_arrival [list -clock axi_clk -reference_pin [get_pins {u_axi_reset_sync/sync_stage2$_DFF_PN0_/CLK}]]
     set_input_delay  {*}$axi_arrival -max 10.2 $axi_inputs
     set_input_delay  {*}$axi_arrival -min 0.0  $axi_inputs
     set_output_delay {*}$axi_arrival -max 10.2 $axi_outputs

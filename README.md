@@ -13,7 +13,7 @@ at-speed capture modes.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed design of run S10 (gather macros in the north
+The picture shows the routed design of run S15 (gather macros in the north
 row, scatter macros in the south row, link logic in the west column, the
 status counters in the channel beside the aligner), after the second
 repair round. `make eco2` draws it into `build/flow/eco2.png` with
@@ -23,36 +23,53 @@ with ImageMagick's `convert`.
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The
-layout that sign-off reads is that of run S10 (commit 8ae3d31,
-`runs/s10_route_detours.rst`): the flow with each read data register at its
-SRAM pin, then two repair rounds on the routed database (`make eco`,
-`make eco2`), rebuilt from an empty build folder with the same figures as
-run S9. Setup and hold are met in every mode and corner, and `drc`, `lvs`,
-`routing`, `antenna`, `frozen`, `gatesim`, `equiv` and `ir` pass. Sign-off
-of that layout with the views renewed (run S12) ends SIGNOFF OPEN:
-30 checks pass, and `clocks` and `electrical` are open on their pending
-rows. The own clock report fails at ss. Five items stand in `signoff/pending` with their figures and causes:
+layout that sign-off reads is that of run S15 (commit 91666c0,
+`runs/s13_tree_trials.rst`): S10's placement, clock tree and detailed
+route, built by the flow of commit 8ae3d31, which is unchanged up to
+routing, then the two repair rounds on the routed database (`make eco`,
+`make eco2`) as they now stand. The rounds route again a net that the
+extraction puts over a limit and that the detailed router ran far round,
+give one buffer to such a net that is direct, and retry the detailed route
+after DRT-1231 (runs E11 to E13). Setup and hold are met in every mode and
+corner, and `drc`, `lvs`, `routing`, `antenna`, `frozen`, `gatesim`,
+`equiv` and `ir` pass. Sign-off of that layout with its views (run S16) ended SIGNOFF FAIL only
+because the pending row of the SRAM read data load had become stale (every
+load item passed); 30 checks passed and `clocks` was open. With that row
+removed, `signoff run --only electrical,clocks` (run S17) ended PARTIAL
+with both open on their pending rows; a full sign-off with the row
+removed was not run. The own clock report fails at ss. The items in
+`signoff/pending`, with their figures and causes:
 
-- slew at the SDC's 0.75 ns limit on one net in the middle of the die
-  (1.98 ns at ss) and the load of four scatter bank 1 read data pins
-  (up to 98.92 fF against 27.56 fF), each a detailed-route detour of about
-  three times the direct length;
-- clock pin slew at tt, 154.01 ps against 150 ps on link FIFO words;
-- link port registers 0.507 ns from the link mean against 0.5 ns;
-- the own clock report at ss: core_clk 4.036 ns insertion and 1.378 ns
-  skew against 3.5 and 0.6 ns, link_clk 3.522 ns in shift. At global
-  route core_clk was 3.453 / 0.778 ns; one tap wire that the detailed
-  router took 4,132 um round for 1,742 um makes most of the difference
-  (probe Q6). The same tree on the default wiring rule (trial S11) lost
-  the detour but made the longest tap wires too slow, and was not kept.
+- slew at the SDC's 0.75 ns limit, at ss only, on the input of the core
+  region inverter `clock_core_region_28` and a diode on its net
+  (0.932 ns), whose tap wire the detailed router ran 4,134 um for
+  1,751 um; the repair rounds hold every clock wire (S10: 8 pins, worst
+  1.98 ns on a signal net, and four SRAM read data pins over their load,
+  all now within);
+- clock pin slew at tt, 154.72 ps against 150 ps on 34 link FIFO word
+  pins;
+- link port registers 0.506 ns from the link mean against 0.5 ns;
+- the own clock report at ss: core_clk 4.034 ns insertion and 1.374 ns
+  skew against 3.5 and 0.6 ns, link_clk 0.908 ns skew and 3.522 ns
+  insertion in shift. At global route core_clk was 3.453 / 0.778 ns; the
+  tap wire that the detailed router took 4,134 um round for 1,751 um makes
+  most of the difference (probes Q6, Q7).
+
+Three trees that moved port registers to leaves near their domain's mean
+(S13a to S13c) met the port limit at the placement estimate, but none got
+through global route: the layout runs at the global router's capacity
+along the top edge of the scatter SRAM row, and each tree change tipped
+it into overflow or into a router fault (GRT-0183).
 
 The repair rounds hold the clock cells and wires as they are, route only
 the nets they change, and compare every clock wire and cell with the
 source; each round's record gives the clock report and hold slack before
-and after it. The views in `views/` are those of S10, and sign-off's
+and after it. The views in `views/` are those of S15, and sign-off's
 `rebuilt` check compares them with the ones built from it.
-`runs/signoff.csv` was renewed from run S12. The design is a single flat
-level, so flat timing across a hierarchy does not apply.
+`runs/signoff.csv` was renewed from run S16. The design is a single flat
+level, so flat timing across a hierarchy does not apply. The two repair
+rounds on S10's routed database took about 41 min, and `make signoff`
+about 29 to 32 min (runs S13 to S16).
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
 a report, a review or a failing test, given in the commit message and in
@@ -70,12 +87,12 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S10) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S10) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S10, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,331 logic cells against 35,323 planned (S10) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S10) |
-| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S10) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S16) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S16) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S16, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,332 logic cells against 35,323 planned (S16) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S16) |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S16) |
 | Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (N1) |
 
 ## Targets and results
@@ -86,25 +103,25 @@ timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | S12 |
-| Symbol cycles under sustained load | at most 22,080 | 20,750 | S12 |
-| Cycles of one tile at vec_out | at most 256 | 256 | S12 |
-| Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S12 |
-| Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S12 |
-| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 47,445 cells: 35,331 logic, 8,471 repair buffers, 883 hold buffers, 921 clock cells, 1,839 antenna diodes; 45,454 taps, 8 macros | S10 |
-| Starting utilization | 46 % | 48.14 % routed | S10 |
-| Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S10 |
-| Setup at ss, func and capture | 0 ns | +0.055 ns (estimate, typical-only SRAM view); +2.877 ns at tt, +3.637 ns at ff; shift +2.218 ns at ss | S10 |
-| Hold, every mode, ss / tt / ff | 0 ns | +0.281 / +0.063 / +0.053 ns (worst at ff in shift) | S10 |
-| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 4.036 / 1.378 ns (3.453 / 0.778 ns at global route); ff passes | S10 |
-| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.158 / 0.909 ns, 3.522 ns in shift; ff passes | S10 |
-| Clock pin slew at tt | 150 ps | 34 of 7,887 pins over, worst 154.01 ps | S10 |
-| Port registers from the clock mean at ss | 0.5 ns | core_clk within; link_clk 0.507 ns, 3 of 272 receive port registers early | S10 |
-| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 8 pins over, worst 1.98 ns / 4 scatter bank 1 pins over, worst 98.92 fF | S10 |
-| Static IR drop per rail | 3 % | 0.52 % (9.40 mV) | S10 |
+| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | S16 |
+| Symbol cycles under sustained load | at most 22,080 | 20,750 | S16 |
+| Cycles of one tile at vec_out | at most 256 | 256 | S16 |
+| Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S16 |
+| Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S16 |
+| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 47,455 cells: 35,332 logic, 8,475 repair buffers, 883 hold buffers, 921 clock cells, 1,844 antenna diodes; 45,454 taps, 8 macros | S16 |
+| Starting utilization | 46 % | 48.14 % routed | S16 |
+| Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S16 |
+| Setup at ss, func and capture | 0 ns | +0.087 ns (estimate, typical-only SRAM view); +2.882 ns at tt, +3.644 ns at ff; shift +2.237 ns at ss | S16 |
+| Hold, every mode, ss / tt / ff | 0 ns | +0.287 / +0.058 / +0.055 ns (worst at ff in shift) | S16 |
+| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 4.034 / 1.374 ns (3.453 / 0.778 ns at global route, S10); ff passes | S16 |
+| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.158 / 0.908 ns, 3.522 ns in shift; ff passes | S16 |
+| Clock pin slew at tt | 150 ps | 34 of 7,887 pins over, worst 154.72 ps | S16 |
+| Port registers from the clock mean at ss | 0.5 ns | core_clk within; link_clk 0.506 ns, 3 of 272 receive port registers early | S16 |
+| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 2 pins over (a region inverter's input and a diode on its net), 0.932 ns at clock_core_region_28/A / none over (S10: 4 pins, worst 98.92 fF) | S16 |
+| Static IR drop per rail | 3 % | 0.52 % (9.40 mV) | S16 |
 | Global route overflow | 0 | 0 | S10 |
-| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S10 |
-| Power on the workload | | 167.5 mW, of which 87.3 mW in the SRAMs (estimate) | S10 |
+| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S16 |
+| Power on the workload | | 167.4 mW, of which 87.3 mW in the SRAMs (estimate) | S16 |
 
 ## Use
 
@@ -132,7 +149,7 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, on which the second round runs (runs E4, E9); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, on which the second round runs (runs E4, E9); it routes again the nets over a limit that run far round, buffers the direct ones, and retries the detailed route after DRT-1231 (runs E11 to E13); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
 | `make eco2` | a second repair round on the first round's result, written to `.../eco2/`, which sign-off, the own checks and the hand-off read (runs E7, E10, S9) |
 | `make eco-clock-report` | the own clock report before and after the repair round |
 | `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
