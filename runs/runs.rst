@@ -254,3 +254,38 @@ give.
 | N3  | 986cdef| make test (.ci/run), | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``s18_s23_clock_diodes.rst``  |
 |     |        | clean clone: PASS    |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q9  | c543d84| arrivals per tap of  | func, ss      | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | S22: estimate, global|               |        |         |        |          |      |             |                               |
+|     |        | route, final         |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T9a | \-     | tap and region sizes,| all modes, ss | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | clock tree trial     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T9b | \-     | T9a and tap buffers, | all modes, ss | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | clock tree trial     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T9c | \-     | tap buffers in three | all modes, ss | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | rounds, one scan_clk |               |        |         |        |          |      |             |                               |
+|     |        | buffer, trial        |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T9d | \-     | T9c and taps sized   | all modes, ss | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | again, trial         |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T9e | \-     | tap buffers in two   | all modes, ss | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | rounds, trial        |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q10 | \-     | scan_clk to the link | shift, ss     | \-     | \-      | \-     | \-       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | OCC, one buffer      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S27 | \-     | T9e tree, global     | \-            | \-     | \-      | \-     | 65       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | route (stopped)      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S28 | \-     | S27 with 60 rounds a | \-            | \-     | \-      | \-     | 38       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | phase (stopped)      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q11 | \-     | S27 global route in  | \-            | \-     | \-      | \-     | 0 to 65  | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | sessions of its own  |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S29 | \-     | T9a tree, global     | \-            | \-     | \-      | \-     | 32       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
+|     |        | route (stopped)      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -59,6 +59,18 @@ open on its pending row. The own clock report fails at ss. The items in
 Every tree change so far that moved sinks (S13a to S13c, S24) tipped the
 global route into overflow along the top edge of the scatter SRAM row,
 which runs at the router's capacity; S22 is the one that got through.
+Probe Q9 (`runs/t9_s29_tap_sizes.rst`) found where S22's skew lies: between
+taps, not inside them. Small regions near the centre stay early at every
+tap and region size, and the region sizing took the smallest size, which
+made some of them earlier still. A trial tree with the sizes chosen for the
+latest mean and one sized clock buffer ahead of each early tap (T9e) met
+0.549 and 0.572 ns of skew at the placement estimate. Its build (S27, S28),
+and the sizes alone (S29), stopped at global route with 65, 38 and 32
+overflow in the gcell row above the scatter SRAMs. There the read data
+nets from the `dout1` pins and the clock nets, which are held to met3 and
+met4, run out of upward tracks (probe Q11). None of these changes is in
+the repository. That row needs a floorplan fix before the tree can be
+rebuilt.
 
 The repair rounds hold the clock cells and wires as they are, route only
 the nets they change, and compare every clock wire and cell with the
