@@ -29,8 +29,58 @@ set handle [open $view.tmp]
 set body   [read $handle]
 close $handle
 
+# write_timing_model gives a pin's timing groups in no fixed order: the
+# same layout gave scan_en's setup arcs to axi_clk, core_clk and link_clk
+# in two orders in two runs (S30 against S23), so that the view differed
+# from the committed one. Each run of timing groups inside a pin is put in
+# the order of its related pin, timing type and text.
+proc timing_key {group} {
+  set related ""
+  set type ""
+  regexp {related_pin\s*:\s*"([^"]*)"} $group -> related
+  regexp {timing_type\s*:\s*([A-Za-z_]+)} $group -> type
+  return [list $related $type $group]
+}
+
+proc sort_timing_groups {body} {
+  set out {}
+  set run {}
+  set group {}
+  set depth 0
+  foreach line [split $body "\n"] {
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        lappend run [join $group "\n"]
+        set group {}
+      }
+      continue
+    }
+    if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set group [list $line]
+      set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        error "handoff_liberty: a timing group opens and closes on one line: $line"
+      }
+      continue
+    }
+    if {[llength $run]} {
+      foreach item [lsort -index 0 -dictionary [lsort -index 1 [lsort -index 2 [lmap g $run {timing_key $g}]]]] {
+        lappend out [lindex $item 2]
+      }
+      set run {}
+    }
+    lappend out $line
+  }
+  if {$depth != 0 || [llength $run]} {
+    error "handoff_liberty: the view ends inside a timing group"
+  }
+  return [join $out "\n"]
+}
+
 set handle [open $view w]
 puts $handle "/* ashtarak_ctx at $corner, functional mode. Scan shift and capture are not modelled. */"
-puts -nonewline $handle $body
+puts -nonewline $handle [sort_timing_groups $body]
 close $handle
 file delete $view.tmp
