@@ -289,3 +289,17 @@ give.
 | S29 | \-     | T9a tree, global     | \-            | \-     | \-      | \-     | 32       | \-   | \-          | ``t9_s29_tap_sizes.rst``      |
 |     |        | route (stopped)      |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S30 | 1744c82| make signoff, clean  | all modes     | 0.249  | \-      | 0.052  | 0        | 0    | 501,681 um2 | ``s30_s33_row_offsets.rst``   |
+|     |        | checkout: rebuilt    |               |        |         |        |          |      |             |                               |
+|     |        | fails (Liberty order)|               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q12 | \-     | S27 global route,    | \-            | \-     | \-      | \-     | 0 to 65  | \-   | \-          | ``s30_s33_row_offsets.rst``   |
+|     |        | SRAM rows moved      |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S31 | \-     | row offsets and T9e  | all modes     | -0.305 | \-      | 0.055  | 0        | 0    | 499,821 um2 | ``s30_s33_row_offsets.rst``   |
+|     |        | tree, make signoff:  |               |        |         |        |          |      |             |                               |
+|     |        | FAIL                 |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| T10a| \-     | four scan_clk        | shift, ss     | \-     | \-      | \-     | \-       | \-   | \-          | ``s30_s33_row_offsets.rst``   |
+|     |        | inverters, trial     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
