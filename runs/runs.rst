@@ -303,3 +303,12 @@ give.
 | T10a| \-     | four scan_clk        | shift, ss     | \-     | \-      | \-     | \-       | \-   | \-          | ``s30_s33_row_offsets.rst``   |
 |     |        | inverters, trial     |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S32 | 11f94fb| make signoff, clean  | all modes     | 0.249  | \-      | 0.052  | 0        | 0    | 501,681 um2 | ``s30_s33_row_offsets.rst``   |
+|     |        | checkout: OPEN       |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S33 | \-     | row offsets, link    | all modes     | -0.336 | \-      | 0.054  | 0        | 1    | 499,458 um2 | ``s30_s33_row_offsets.rst``   |
+|     |        | tap buffers: FAIL    |               |        |         |        |          | open |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S32r| 11f94fb| signoff run          | all modes     | \-     | \-      | \-     | \-       | \-   | \-          | ``s30_s33_row_offsets.rst``   |
+|     |        | --release on S32     |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

@@ -123,8 +123,13 @@ inputs are the six pins over the slew limit. Every core root net runs
 from the core OCC on the north edge down to the middle of the die through
 the 60 um gap between gather banks 1 and 2 (wires from x 1,712 um out to
 1,860 to 1,890 um in both runs); in S31 two of the four took that gap on
-met1 and met2. Why the router gave up the clock layers there was not
-found; what else crowds met3 and met4 in that gap in S31 was not read.
+met1 and met2. The final guides over the bank's height in that gap
+(x 1,854 to 1,914 um, y 1,157 to 1,573 um) hold on met4 6,979 um in S30
+(3,483 um of clock nets, 1,664 um of them the four core roots, and 3,496
+um of signal nets) and 6,775 um in S31 (2,082 um of clock nets and 4,693
+um of signal nets): signal nets took more of the gap's met4, and two root
+nets went down to met2 (832 um). Why the router let clock nets leave
+their layers rather than move the signal nets was not found.
 
 So the row offsets cure the global route, and the link buffers ahead of
 the early taps bring link_clk within the limits, but two core root nets
@@ -139,7 +144,69 @@ two between the scan_clk pin and the link OCC (one every 450 um) gave
 link_clk 3.934 ns in shift at the placement estimate, against 3.762 ns with
 two: the two more gates cost more than the shorter wires gained. Not kept.
 
-5. S32 and S33
-==============
+5. The new rows with buffers on the link taps only (S33)
+========================================================
 
-(to follow)
+S33 is S31 without the clock buffers ahead of the core taps: the row
+offsets, T9a's tap and region sizes and the link tap buffers (a branch, not
+in the repository's history, with the hand-off order of section 1).
+``make signoff THREADS=6`` on a clean clone took 2 h 4 min 52 s (7,492 s).
+
+- The tree stage at the placement estimate: core_clk 3.434 / 0.838 ns,
+  link_clk 3.212 / 0.344 ns, 3.762 ns in shift; no port register moved.
+  Global route: no overflow after 12 rounds. One core root net
+  (``clock_core_root_1_net``) again has 918 um of met2 guides in the gap
+  between gather banks 1 and 2.
+- Own clock report at ss: core_clk 3.460 / 0.840 ns (insertion within the
+  limit, skew as S22's), link_clk 3.113 / 0.316 ns, and 3.502 ns for
+  link_clk in shift, 2 ps over the limit. Every domain passes at ff.
+- Sign-off's ``clocks`` check passed every item: the clock pin slew at tt
+  is 148.80 ps at worst, and the port registers are within 0.5 ns, so
+  nothing fails under the pending slew row any more.
+- Sign-off ended SIGNOFF FAIL on other items: one open net, the read
+  address pin ``addr1[7]`` of scatter bank 3 on met4 at (3,273.37, 162.79)
+  um, on the bank's bottom edge, which now lies 3.34 um into its gcell row
+  (``routing``, ``lvs``, ``parasitics``); setup -0.336 ns at ss in func and
+  capture from ``scan_en`` to the SCE pins of the link FIFOs (142
+  endpoints, as in S31's -0.305 ns); and two pins of one net with an
+  antenna diode at 0.843 ns of slew. Hold +0.054 ns, 47,339 placed cells,
+  48.11 % utilization, 167.30 mW, 0.52 % static drop.
+
+S33 is not kept: the open net, the scan_en setup and the shift figure
+stand against it. It shows that the row offsets with the link tap buffers
+clear the clock slew and port skew items that S22 leaves open, and bring
+link_clk within its limits in func and capture.
+
+6. S22 again from a clean checkout, and the release bars (S32, S32r)
+====================================================================
+
+``make signoff THREADS=8`` on a clean clone of commit 11f94fb took 2 h 15
+min 31 s (8,131 s), beside S33. It rebuilt S22 again, figure for figure,
+and sign-off ended SIGNOFF OPEN: 32 checks passed, ``rebuilt`` among them
+(9 of 9 views equal), ``record`` passed against ``runs/signoff.csv``, and
+``clocks`` is open on its pending row (57 pins over 150 ps at tt, worst
+286.93 ps). The own checks passed but for the clock report, which gave
+S23's figures at ss (core_clk 3.475 / 0.837 ns, link_clk 3.216 / 0.990 ns,
+3.579 ns in shift) and passed at ff; so ``make signoff`` ended FAIL on
+``checks``.
+
+``signoff run signoff/ashtarak_ctx.toml --release -j 8`` on S32's build,
+with its own output folder (run S32r), took 24 min 6 s (1,446 s) and ended
+SIGNOFF FAIL: 32 checks passed, and ``clocks`` failed on the three clock
+pin slew items at tt (57 pins over 150 ps, worst 286.93 ps), which the
+release bars do not take as pending. Release 1.0 is therefore not made.
+
+7. Next steps found
+===================
+
+- Keep the row offsets (global route in 10 to 12 rounds with no overflow),
+  but look at the scatter banks' bottom edge, 3.34 um into its gcell row,
+  where S33's open address pin lies.
+- Hold the core root nets on met3 and met4 in the gap between gather banks
+  1 and 2, where signal nets took the met4 tracks in S31 and S33.
+- Find why ``scan_en`` misses its bound at the link FIFOs on the new
+  placement (S31, S33) and not in S22.
+- link_clk in shift is 3.494 to 3.502 ns with the link tap buffers: a few
+  ps must come off the scan_clk path or the link trunk.
+- core_clk skew stays at 0.84 ns without core tap buffers and came out at
+  0.995 ns with them (S31, through the root nets above).

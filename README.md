@@ -42,7 +42,16 @@ removed, `signoff run --only electrical,clocks` (run S25) ended
 SIGNOFF PARTIAL with `electrical` passing and `clocks` open on its row,
 and `make signoff` with `--record` on the same layout and rows (run S26)
 ended SIGNOFF OPEN in 29 min 8 s: 31 checks passed, and `clocks` is
-open on its pending row. The own clock report fails at ss. The items in
+open on its pending row. The own clock report fails at ss. From a clean
+checkout, `make signoff` rebuilt S22 figure for figure: on commit 1744c82
+(run S30, 2 h 4 min 51 s) `rebuilt` failed only because the Liberty writer
+gave `scan_en`'s three setup arcs in another order, and on commit 11f94fb,
+whose hand-off script puts each pin's arcs in a fixed order, sign-off
+ended SIGNOFF OPEN with 32 checks passed, `rebuilt` among them (run S32,
+2 h 15 min 31 s, `runs/s30_s33_row_offsets.rst`). `signoff
+run --release` on that build (run S32r, 24 min 6 s) ended SIGNOFF FAIL on
+the clock pin slew items of `clocks`, which a release does not take as
+pending, so release 1.0 is not made. The items in
 `signoff/pending`, with their figures and causes:
 
 - clock pin slew at tt, 286.93 ps against 150 ps on 57 pins, all on the
@@ -57,20 +66,28 @@ open on its pending row. The own clock report fails at ss. The items in
   at the placement estimate), and the attempts listed in the row missed.
 
 Every tree change so far that moved sinks (S13a to S13c, S24) tipped the
-global route into overflow along the top edge of the scatter SRAM row,
-which runs at the router's capacity; S22 is the one that got through.
-Probe Q9 (`runs/t9_s29_tap_sizes.rst`) found where S22's skew lies: between
-taps, not inside them. Small regions near the centre stay early at every
-tap and region size, and the region sizing took the smallest size, which
-made some of them earlier still. A trial tree with the sizes chosen for the
-latest mean and one sized clock buffer ahead of each early tap (T9e) met
-0.549 and 0.572 ns of skew at the placement estimate. Its build (S27, S28),
-and the sizes alone (S29), stopped at global route with 65, 38 and 32
-overflow in the gcell row above the scatter SRAMs. There the read data
-nets from the `dout1` pins and the clock nets, which are held to met3 and
-met4, run out of upward tracks (probe Q11). None of these changes is in
-the repository. That row needs a floorplan fix before the tree can be
-rebuilt.
+global route into overflow along the top edge of the scatter SRAM row.
+Probe Q9 (`runs/t9_s29_tap_sizes.rst`) found that S22's skew lies between
+taps, and a trial tree with the sizes chosen for the latest mean and one
+sized clock buffer ahead of each early tap (T9e) met 0.549 and 0.572 ns at
+the placement estimate, but its builds (S27, S28, S29) stopped at global
+route in the gcell row above the scatter SRAMs. Probe Q12
+(`runs/s30_s33_row_offsets.rst`) found the cause in the floorplan: both
+SRAM rows had their top edge 0.8 um into a row of the global router's 6.9
+um cells, which takes that row's upward tracks along the whole bank. With
+the gather top edge on a line and the scatter top edge 0.8 um below one,
+S27's database routed without overflow. Built from a clean checkout with
+T9e's tree (S31), the new rows routed in 10 rounds (80 for S22) and link_clk
+passed every limit (3.111 / 0.314 ns, 3.494 ns in shift), but two core root
+nets were routed on met1 and met2 through a gap between gather banks and
+core_clk came out at 3.720 / 0.995 ns, with setup, slew and port skew
+misses. With the link tap buffers alone (S33), link_clk passed in func and
+capture (3.113 / 0.316 ns) and missed 3.5 ns in shift by 2 ps, sign-off's
+clock pin slew and port skew items passed, and core_clk came out at 3.460 /
+0.840 ns; but S33 has one open net at a scatter bank's bottom edge and
+misses setup by 0.336 ns on the bound of `scan_en`. Neither build beats
+S22, so the row offsets and the tree changes are not in the repository
+yet; the record lists the next steps.
 
 The repair rounds hold the clock cells and wires as they are, route only
 the nets they change, and compare every clock wire and cell with the
@@ -113,7 +130,9 @@ input (run F2, `make check-faults`).
 
 Each figure names the run in `runs/runs.rst` that produced it, and the
 table there gives its commit. Figures that rest on the SRAM's typical-only
-timing view are estimates.
+timing view are estimates. Run S32, `make signoff` from a clean checkout
+of commit 11f94fb, gave every sign-off and own-check figure of S23 below
+again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
