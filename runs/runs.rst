@@ -312,3 +312,27 @@ give.
 | S32r| 11f94fb| signoff run          | all modes     | \-     | \-      | \-     | \-       | \-   | \-          | ``s30_s33_row_offsets.rst``   |
 |     |        | --release on S32     |               |        |         |        |          |      |             |                               |
 +-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q13 | \-     | S31 global route,    | \-            | \-     | \-      | \-     | 0        | \-   | \-          | ``s34_s35_scan_en_roots.rst`` |
+|     |        | root nets on the     |               |        |         |        |          |      |             |                               |
+|     |        | trunk rule           |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S34 | \-     | scan_en bound, root  | \-            | \-     | \-      | \-     | 0        | 0    | \-          | ``s34_s35_scan_en_roots.rst`` |
+|     |        | rule: stopped in     |               |        |         |        |          |      |             |                               |
+|     |        | make eco (DPL-0033)  |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S35 | \-     | S34 with core tap    | \-            | \-     | \-      | \-     | 0        | 288  | \-          | ``s34_s35_scan_en_roots.rst`` |
+|     |        | buffers: make eco    |               |        |         |        |          |      |             |                               |
+|     |        | stopped (288 markers)|               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S34b| \-     | S34, tie cells freed:| all modes     | 0.186  | \-      | 0.053  | 0        | 1    | 498,442 um2 | ``s34_s35_scan_en_roots.rst`` |
+|     |        | FAIL, one open net   |               |        |         |        |          | open |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| N4  | \-     | make test (.ci/run), | \-            | \-     | \-      | \-     | \-       | \-   | \-          | ``s34_s35_scan_en_roots.rst`` |
+|     |        | clean clone: pass    |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| S34c| \-     | S34, buffer beside   | all modes     | 0.187  | \-      | 0.053  | 0        | 1    | 498,442 um2 | ``s34_s35_scan_en_roots.rst`` |
+|     |        | the SRAM pin: FAIL   |               |        |         |        |          | open |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+
+| Q14 | \-     | open net routed in a | \-            | \-     | \-      | \-     | \-       | 0    | \-          | ``s34_s35_scan_en_roots.rst`` |
+|     |        | plain session        |               |        |         |        |          |      |             |                               |
++-----+--------+----------------------+---------------+--------+---------+--------+----------+------+-------------+-------------------------------+

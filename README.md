@@ -85,9 +85,21 @@ misses. With the link tap buffers alone (S33), link_clk passed in func and
 capture (3.113 / 0.316 ns) and missed 3.5 ns in shift by 2 ps, sign-off's
 clock pin slew and port skew items passed, and core_clk came out at 3.460 /
 0.840 ns; but S33 has one open net at a scatter bank's bottom edge and
-misses setup by 0.336 ns on the bound of `scan_en`. Neither build beats
-S22, so the row offsets and the tree changes are not in the repository
-yet; the record lists the next steps.
+misses setup by 0.336 ns on the bound of `scan_en`. The implementation
+constraints had timed `scan_en` from scan_clk, so the flow's repair never
+saw that bound; bounded there as in capture, and with the clock root nets
+on the trunk wiring rule, which keeps them on met3 and met4 (probe Q13),
+the same rows and tree (S34b, `runs/s34_s35_scan_en_roots.rst`) met setup
+at ss with +0.186 ns (estimate), passed every clock pin at tt at 141.15 ps
+and every slew and load limit, with core_clk at 3.537 / 0.847 ns and
+link_clk at 3.224 / 0.632 ns and 3.604 ns in shift. But the repair round's
+antenna round leaves the read address pin `addr1[7]` of scatter bank 3
+open (S33, S34b, S34c): a plain session routes it, and the same session
+with the antenna repair call before the detailed route leaves it open
+(probe Q14).
+None of these builds beats S22, so the row offsets and the tree and
+constraint changes are not in the repository yet; the records list the
+next steps.
 
 The repair rounds hold the clock cells and wires as they are, route only
 the nets they change, and compare every clock wire and cell with the
