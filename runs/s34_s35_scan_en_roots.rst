@@ -125,9 +125,16 @@ repair or its order of steps), which was not found.
 A third plain session, with ``repair_antennas`` called between the
 global and the detailed route, left the pin open again, although the call
 found no violation and the net's guides were the same as in the first
-session (met4 over the pin's global-route cell in both). So the call,
-which the antenna round makes before its detailed route, was enough in
-this case for the router to leave the pin out; why was not found.
+session (met4 over the pin's global-route cell in both). Written after
+``repair_antennas`` and read in a new session, the database already held
+a wire on the net, although its wire had been destroyed before the global
+route: the call leaves a wire built from the global route on a net that
+has none, and the detailed router keeps that wire and adds no connection
+to the pin, without a marker. In a fifth plain session the wires that
+``repair_antennas`` left on the 8 nets that had none before it were
+destroyed (one wire, on this net) ahead of the detailed route, and the
+router reached the pin with a met4 stub from 159.99 um. The antenna round
+does the same since (a change on the branch, not yet run in a build).
 
 Sign-off of S34c (the two rounds again, then the views and sign-off, 75
 min 53 s for S34b and about as long for S34c) failed on the same items as
@@ -146,9 +153,9 @@ passed in 711 s beside the two repair rounds of S34 and S35.
 5. Next steps found
 ===================
 
-- Route the antenna round's nets in detail without the ``repair_antennas``
-  call in the same session (Q14), or check each changed net's pins after
-  the round's routes and route an open net again in a session of its own.
+- Run S34's repair rounds again with the antenna round destroying the
+  wires that ``repair_antennas`` leaves (Q14), and check in sign-off that
+  ``addr1[7]`` of scatter bank 3 is reached.
 - With that, S34's layout passes every sign-off check that S34b ran but
   the views, which must then be copied and signed off again.
 - core_clk insertion (3.537 ns) and both skews stay over the

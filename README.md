@@ -94,9 +94,9 @@ at ss with +0.186 ns (estimate), passed every clock pin at tt at 141.15 ps
 and every slew and load limit, with core_clk at 3.537 / 0.847 ns and
 link_clk at 3.224 / 0.632 ns and 3.604 ns in shift. But the repair round's
 antenna round leaves the read address pin `addr1[7]` of scatter bank 3
-open (S33, S34b, S34c): a plain session routes it, and the same session
-with the antenna repair call before the detailed route leaves it open
-(probe Q14).
+open (S33, S34b, S34c): the antenna repair leaves a wire built from the
+global route on the net, which the detailed router keeps, and with that
+wire destroyed first a plain session routes the pin (probe Q14).
 None of these builds beats S22, so the row offsets and the tree and
 constraint changes are not in the repository yet; the records list the
 next steps.
