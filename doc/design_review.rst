@@ -264,3 +264,50 @@ Severity B marks a finding that would break the specification or sign-off.
 | L10 | The repeater procedure of the tree script is |     | Removed.                                      |
 |     | never called.                                |     |                                               |
 +-----+----------------------------------------------+-----+-----------------------------------------------+
+
+6. Review of the taps beside remote regions
+===========================================
+
+A change to the trunk shape was given, with the specification's clocking
+section and the plan of section 5, to one reviewer who had not worked on
+it, before it was built. A region in the strip north of the gather row or
+south of the scatter row, behind a macro as seen from the centre, takes
+its tap in that strip beside it, and one trunk cell at the centre drives
+the single wire through the row to the taps of its group. The reviewer
+read the specification, the plan, sections 4 and 5 above and the tree
+script's change, and timed the clock stage's database of trial T11 and
+that of S36's tree in sessions of its own, at the stage's placement
+estimate at ss. The findings and what followed are listed below, with
+severity as in section 5.
+
++-----+----------------------------------------------+-----+-----------------------------------------------+
+| ID  | Finding                                      | Sev | What followed                                 |
++=====+==============================================+=====+===============================================+
+| M1  | A clkbuf_16 trunk buffer driving six clkinv  | B   | Each remote group is driven by a clkinv_16    |
+|     | taps over 1,719 um of wire reaches 0.888 ns  |     | trunk cell, and its taps are clock buffers,   |
+|     | at its output and 0.912 ns at the taps.      |     | which keeps the polarity and loads the wire   |
+|     |                                              |     | less. Tap sizing also holds a remote tap's    |
+|     |                                              |     | input slew under 0.45 ns (T11b).              |
++-----+----------------------------------------------+-----+-----------------------------------------------+
+| M2  | With groups of 1,500 um, region 41 is fed    |     | Groups span at most 600 um (eight groups in   |
+|     | 1,719 um east and then 459 um back west, and |     | T11b).                                        |
+|     | becomes the latest sink.                     |     |                                               |
++-----+----------------------------------------------+-----+-----------------------------------------------+
+| M3  | The rule reads the leaf centroid, which can  |     | The rule reads the region inverter's place    |
+|     | lie inside a macro, so region 34 keeps its   |     | after it is moved off the macro (T11b).       |
+|     | wire through the row.                        |     |                                               |
++-----+----------------------------------------------+-----+-----------------------------------------------+
+| M4  | The vec_in port registers move 76 ps later   |     | Not changed. Sign-off's port skew item        |
+|     | and stay under the 0.4 ns move threshold, so |     | judges the routed result.                     |
+|     | the routed margin may not hold (projected).  |     |                                               |
++-----+----------------------------------------------+-----+-----------------------------------------------+
+| M5  | The rule also moves axi region 0's tap into  |     | The rule holds only regions in the strips     |
+|     | the channel, and the axi mean moves further  |     | beyond both macro rows, which leaves axi_clk  |
+|     | from the core mean.                          |     | and link_clk as they were (T11b).             |
++-----+----------------------------------------------+-----+-----------------------------------------------+
+
+The reviewer noted that the tap placement tests no macro or blockage. The
+first attempt at T11b stopped in the clock stage's placement check on
+three remote taps that had been put in rows which do not reach their
+group's point (DPL-0004), and taps now go only in a row that spans the
+point.

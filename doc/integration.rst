@@ -14,8 +14,9 @@ and leave on the west edge with link_clk, the precoder's vector streams
 use the east edge, and the AXI4-Lite port, the other clocks, the resets and
 the test pins are on the north edge.
 
-The layout of these notes is that of run S36 (commit 3c1cc1c), and later
-commits change only comments and documents of the flow. The four scatter
+These notes describe release 1.0, commit b9754c5. Its layout is that of
+run S36 (commit 3c1cc1c), which the release build of run S38 gave again
+from a clean checkout of b9754c5, with the same views and figures. The four scatter
 banks lie at y = 162.26 to 578.8 um and the four gather banks at y =
 1,156.66 to 1,573.2 um, and in both rows the banks start at x = 427.8 um
 and repeat every 743.1 um (H5). scan_en is bounded in the implementation
@@ -28,18 +29,20 @@ pin of earlier attempts. Sign-off, the own checks and the hand-off views
 all read the second round's database, and the views in ``views/`` were
 copied from it.
 
-Setup and hold are met in every mode and corner (S36). The block is not
-signed off, and release 1.0 has not been made. Two items stand open in
+Setup and hold are met in every mode and corner (S36, S38). The block is
+not signed off: sign-off with ``--release`` on the release build (run
+S38r) fails on the slew item below. Two items stand open in
 ``signoff/pending``, and both are described in section 9. Two pins exceed
 the 0.75 ns slew limit at ss, clock_core_region_29/A and its diode at
 0.7915 ns, because the global router sent the wire of that region's tap
-round (3,863 um routed for a path of 1,665 um). The own clock report gives
+round in its first route (3,863 um routed for a path of 1,665 um, probe
+Q17). The own clock report gives
 core_clk 3.738 ns of insertion and 1.062 ns of skew at ss, link_clk 3.222
 and 0.640 ns, and link_clk 3.597 ns of insertion in shift, against limits
 of 3.5 and 0.6 ns. Every ff figure of the clock report passes.
 
 Figures marked S36 come from the sign-off of run S36 and from the own
-checks run on its database and netlist. Figures marked H5 come from the
+checks run on its database and netlist, and S38 gave each of them again. Figures marked H5 come from the
 read-back of S36's views (commit 21dd718). A few figures of earlier
 layouts are kept for comparison and are marked with their own runs. S23
 and H4 are the sign-off and the read-back of the earlier layout of run S22
@@ -800,10 +803,19 @@ The runs behind these notes are listed below.
 |      |                | rows renewed                             | among them, ``electrical`` open on   |
 |      |                |                                          | its row                              |
 +------+----------------+------------------------------------------+--------------------------------------+
+| S38  | b9754c5        | release 1.0: ``make place``, then        | S36's layout, views and figures      |
+|      |                | ``make signoff``, from a clean checkout  | again; SIGNOFF OPEN, 32 checks       |
+|      |                | with an empty build folder               | passed, ``electrical`` open on its   |
+|      |                |                                          | row. ``clock_report`` fails at ss,   |
+|      |                |                                          | the other own checks pass            |
++------+----------------+------------------------------------------+--------------------------------------+
+| S38r | b9754c5        | ``signoff run --release`` on S38         | SIGNOFF FAIL on ``electrical``, 32   |
+|      |                |                                          | checks passed                        |
++------+----------------+------------------------------------------+--------------------------------------+
 
-The block is not signed off. The items below fail on S36 and stand open
-in ``signoff/pending``. Paths through the SRAMs rest on their typical
-view and are estimates.
+The block is not signed off. The items below fail on S36 and on the
+release build S38, and stand open in ``signoff/pending``. Paths through
+the SRAMs rest on their typical view and are estimates.
 
 +-----------------------------+------------------------------------------------+------------+
 | Item                        | Figure                                         | Limit      |

@@ -13,7 +13,8 @@ at-speed capture modes.
 
 ![Routed layout](doc/images/final.png)
 
-The picture shows the routed design of run S36 (gather macros in the
+The picture shows the routed design of release 1.0 (run S38, the layout of
+run S36; gather macros in the
 north row, scatter macros in the south row, link logic in the west column,
 the status counters in the channel beside the aligner), after the second
 repair round. `make eco2` draws it into `build/flow/eco2.png` with
@@ -22,44 +23,48 @@ with ImageMagick's `convert`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The
-layout that sign-off reads is that of run S36 (commit 3c1cc1c,
-`runs/s36_s37_relays.rst`), which the flow in this repository builds (later commits change only comments and documents of the flow): the SRAM
-rows on the global router's 6.9 um cell lines (probe Q12), `scan_en`
-bounded in the implementation constraints as in capture, the clock tree
-with taps sized for the latest mean, clock buffers ahead of the early link
-taps and the root nets on the trunk wiring rule (probe Q13), and the
-repair rounds that free a crowded tie cell and destroy the wires that the
-antenna repair leaves on nets without one (probe Q14), which closed the
-open SRAM address pin of S33 and S34.
+Release 1.0 is commit b9754c5, and the block is not signed off. From a
+clean checkout of that commit, `make place` and `make signoff` took 2 h
+24 min 32 s (run S38, `runs/s38_release.rst`) and gave again the layout,
+views and figures of run S36. `signoff run --release` on that build (run
+S38r) then ended SIGNOFF FAIL on `electrical` alone, with 32 checks passed
+(`rebuilt` with 9 of 9 views equal, `clocks`, `drc` and `lvs` among
+them). Two items stay open in `signoff/pending`,
+and they are listed below with their best figures.
 
-S36 was built with `make place` and `make signoff` from a clean checkout
-in 2 h 6 min 8 s. Setup and hold are met in every mode and corner (setup
-+0.325 ns at ss, an estimate on the SRAM's typical-only view; hold +0.053
-ns at ff in shift), every clock pin is within 150 ps of slew at tt (143.41
-ps), the port registers are within 0.5 ns of their mean (0.390 ns), and
-`drc`, `lvs`, `routing`, `antenna` and `parasitics` pass. Sign-off of S36
-with its views and `--record` (run S36r, `signoff run --record` at eight
-threads, 24 min 59 s) ended SIGNOFF OPEN: 31 checks passed, `rebuilt`
-(9 of 9 views equal) and `clocks` among them, and `electrical` is open on
-its pending row. Two items stay in `signoff/pending`:
+The layout is that of run S36 (commit 3c1cc1c, `runs/s36_s37_relays.rst`):
+the SRAM rows on the global router's 6.9 um cell lines (probe Q12),
+`scan_en` bounded in the implementation constraints as in capture, the
+clock tree with taps sized for the latest mean, clock buffers ahead of the
+early link taps and the root nets on the trunk wiring rule (probe Q13),
+and the repair rounds that free a crowded tie cell and destroy the wires
+that the antenna repair leaves on nets without one (probe Q14).
+
+Setup and hold are met in every mode and corner (setup +0.325 ns at ss,
+an estimate on the SRAM's typical-only view; hold +0.053 ns at ff in
+shift), every clock pin is within 150 ps of slew at tt (143.41 ps), the
+port registers are within 0.5 ns of their mean (0.390 ns), and `drc`,
+`lvs`, `routing`, `antenna` and `parasitics` pass (S38). `make signoff`
+ends with `make signoff: FAIL: checks`, because the own clock report
+fails; every view and report is written all the same. The open items:
 
 - slew at ss, 0.7915 ns against 0.75 ns on two pins (the core region
-  inverter `clock_core_region_29` and its diode). The global router sent
+  inverter `clock_core_region_29` and its diode). The global router sends
   that region's tap wire from the tap row at the die centre round through
   the far gap of the gather row and along the north strip, 3,863 um for a
-  path of 1,665 um. Its first global route is straight, and the global
-  route stage's repair steps send it round (probe Q16). A clock buffer
-  halfway on every tap wire that crosses
-  a macro row (S37) cured that wire, but four other tap wires from the
-  centre went round instead (0.80 to 1.08 ns at their region inputs at
-  global route, probe Q15), and its repair round stopped with 33 markers
-  after DRT-1231, so S37 is not kept;
+  path of 1,665 um, in the global route stage's first route (probe Q17).
+  Two attempts missed: a clock buffer halfway on every tap wire that
+  crosses a macro row (S37, four other tap wires went round and the repair
+  round did not route), and a second route of the long tap wires in the
+  same stage (Q17, the same routes came back). Taps beside the regions
+  behind a macro row (trial T11b, `runs/q17_t11_remote_taps.rst`) route
+  every such wire straight at global route, with 0.687 ns at worst at a
+  clock pin there, and are not in release 1.0;
 - the own clock report at ss: core_clk 3.738 ns insertion and 1.062 ns
   skew, link_clk 3.222 / 0.640 ns and 3.597 ns in shift, against 3.5 and
   0.6 ns; ff passes. The latest core region is the one behind the tap wire
   that went round. S22, the layout before, gave 3.475 / 0.837 ns and
-  3.216 / 0.990 ns (S23).
+  3.216 / 0.990 ns (S23). The attempts are listed in the pending row.
 
 S22 (commit bc33142, `runs/s18_s23_clock_diodes.rst`) stays rebuildable
 from commit 11f94fb (run S32); its sign-off fails the release bars on 57
@@ -92,12 +97,12 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S36) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S36) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S36, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,333 logic cells against 35,323 planned (S36) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S36) |
-| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S36) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S38) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S38) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S38, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,333 logic cells against 35,323 planned (S38) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S38) |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S38) |
 | Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S36's placement, N5) |
 
 ## Targets and results
@@ -109,25 +114,25 @@ run records (S23, S32).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | S36 |
-| Symbol cycles under sustained load | at most 22,080 | 20,750 | S36 |
-| Cycles of one tile at vec_out | at most 256 | 256 | S36 |
-| Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S36 |
-| Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S36 |
-| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 47,395 cells: 35,333 logic, 8,383 repair buffers, 930 hold buffers, 964 clock cells, 1,785 antenna diodes (182 of them on clock wires); besides them 45,454 tap cells and 8 macros | S36 |
-| Starting utilization | 46 % | 45.92 % at the start, 48.12 % routed | S36 |
-| Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S36 |
-| Setup at ss, func and capture | 0 ns | +0.325 ns (estimate, typical-only SRAM view); +4.288 ns at tt, +4.539 ns at ff; shift +2.526 ns at ss | S36 |
-| Hold, every mode, ss / tt / ff | 0 ns | +0.311 / +0.132 / +0.053 ns (worst at ff in shift) | S36 |
-| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 3.738 / 1.062 ns (S23: 3.475 / 0.837 ns); ff passes | S36 |
-| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.222 / 0.640 ns, 3.597 ns in shift (S23: 3.216 / 0.990 ns, 3.579 ns); ff passes | S36 |
-| Clock pin slew at tt | 150 ps | none over, worst 143.41 ps (S23: 57 pins over, 286.93 ps) | S36 |
-| Port registers from the clock mean at ss | 0.5 ns | within, worst 0.390 ns | S36 |
-| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 2 pins over, 0.7915 ns at clock_core_region_29/A and its diode / none over | S36 |
-| Static IR drop per rail | 3 % | 0.52 % (9.44 mV) | S36 |
-| Global route overflow | 0 | 0 | S36 |
-| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S36 |
-| Power on the workload | | 167.7 mW, of which 87.3 mW in the SRAMs (estimate) | S36 |
+| Latency, tile complete to first word | at most 7 core cycles, fixed | 6 to 6 over every tile of 12 runs | S38 |
+| Symbol cycles under sustained load | at most 22,080 | 20,750 | S38 |
+| Cycles of one tile at vec_out | at most 256 | 256 | S38 |
+| Mutants caught, all / control | 85 % / 70 % | 29 of 30 / 19 of 20 | S38 |
+| Coverage, lines / branches | 90 % / 90 % | 100 % / 100 % | S38 |
+| Placed cells | 35,323 logic cells and flops at placement, within 10 % (plan, run U1) | 47,395 cells: 35,333 logic, 8,383 repair buffers, 930 hold buffers, 964 clock cells, 1,785 antenna diodes (182 of them on clock wires); besides them 45,454 tap cells and 8 macros | S38 |
+| Starting utilization | 46 % | 45.92 % at the start, 48.12 % routed | S38 |
+| Core / die outline | 2:1 | 3,430.22 x 1,716.32 um / 3,450.46 x 1,738.08 um | S38 |
+| Setup at ss, func and capture | 0 ns | +0.325 ns (estimate, typical-only SRAM view); +4.288 ns at tt, +4.539 ns at ff; shift +2.526 ns at ss | S38 |
+| Hold, every mode, ss / tt / ff | 0 ns | +0.311 / +0.132 / +0.053 ns (worst at ff in shift) | S38 |
+| core_clk insertion / skew at ss, func and capture | 3.5 / 0.6 ns | 3.738 / 1.062 ns (S23: 3.475 / 0.837 ns); ff passes | S38 |
+| link_clk insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.222 / 0.640 ns, 3.597 ns in shift (S23: 3.216 / 0.990 ns, 3.579 ns); ff passes | S38 |
+| Clock pin slew at tt | 150 ps | none over, worst 143.41 ps (S23: 57 pins over, 286.93 ps) | S38 |
+| Port registers from the clock mean at ss | 0.5 ns | within, worst 0.390 ns | S38 |
+| Slew at ss / SRAM read data load | 0.75 ns / 27.56 fF | 2 pins over, 0.7915 ns at clock_core_region_29/A and its diode / none over | S38 |
+| Static IR drop per rail | 3 % | 0.52 % (9.44 mV) | S38 |
+| Global route overflow | 0 | 0 | S38 |
+| DRC / LVS | clean | clean / clean (SRAMs as black boxes) | S38 |
+| Power on the workload | | 167.7 mW, of which 87.3 mW in the SRAMs (estimate) | S38 |
 
 ## Use
 
