@@ -395,7 +395,12 @@ centre and reached 5.0 ns, so the tree is built by the flow's own clock
 stage. Each OCC's mux is a mux2_8. Root buffers (clkbuf_16) beside the mux
 drive the wire to the domain's centre, where each trunk buffer drives up to
 six group taps. A group tap (clkinv) drives the long wire to its region,
-whose inverter drives leaf buffers of at most 20 sinks within 150 um. Each
+whose inverter drives leaf buffers of at most 20 sinks within 150 um. A
+region in the strip north of the gather row or south of the scatter row,
+behind a macro as seen from the centre, has its tap (a clock buffer) in
+that strip beside it, in a group of at most six within 600 um, and a
+clkinv_16 trunk cell at the centre drives the one wire through the row to
+that group, so that no tap wire of its own crosses a macro row. Each
 FIFO word gate takes its clock from a gate tap beside its group of gates
 and drives two word buffers. The SRAM clock pins are leaf sinks like the
 registers. The root, trunk and tap wires run on met3 and met4 at twice the

@@ -25,6 +25,7 @@ set gate_count    4
 set gate_span     250.0
 set word_span     300.0
 set trunk_taps    6
+set remote_span   600.0
 set macro_margin  12.0
 
 # ------------------------------------------------------------------------------
@@ -139,9 +140,13 @@ proc distance {from to} {
 # ------------------------------------------------------------------------------
 # Taps on legal sites of the row nearest the given point, side by side and
 # fixed, stepping over fixed cells. Returns the tap nets.
-proc place_taps {type prefix input at count} {
+proc place_taps {type prefix input at count {first 0}} {
   set row ""
   foreach candidate [$::block getRows] {
+    set box [$candidate getBBox]
+    if {[lindex $at 0] < [$box xMin] || [lindex $at 0] > [$box xMax]} {
+      continue
+    }
     set gap [expr {abs([lindex [$candidate getOrigin] 1] - [lindex $at 1])}]
     if {$row eq "" || $gap < $row_gap} {
       set row $candidate
@@ -170,8 +175,9 @@ proc place_taps {type prefix input at count} {
         set x [expr {$high + ($site - ($high - [lindex [$row getOrigin] 0]) % $site) % $site}]
       }
     }
-    set net [new_cell $type ${prefix}_$index 0 0 $input]
-    set tap [$::block findInst ${prefix}_$index]
+    set name ${prefix}_[expr {$first + $index}]
+    set net [new_cell $type $name 0 0 $input]
+    set tap [$::block findInst $name]
     $tap setOrient [$row getOrient]
     $tap setLocation $x $y
     $tap setPlacementStatus FIRM
@@ -185,7 +191,7 @@ proc place_taps {type prefix input at count} {
 # Domain tree
 # ------------------------------------------------------------------------------
 proc domain_tree {prefix root_net centre} {
-  global leaf_sinks leaf_span region_leaves region_span gate_count gate_span trunk_taps word_span
+  global leaf_sinks leaf_span region_leaves region_span gate_count gate_span trunk_taps word_span remote_span
   set loads [lmap term [$root_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
@@ -269,9 +275,56 @@ proc domain_tree {prefix root_net centre} {
     lappend regions [list $x $y [[$::block findInst ${prefix}_region_$index] findITerm A]]
   }
 
-  # Group taps at the centre, one for each region
-  foreach region $regions net [place_taps clkinv_16 ${prefix}_tap $root_net $centre [llength $regions]] {
+  # Group taps, one for each region. A region in the strip north of the
+  # gather row or south of the scatter row, behind a macro as seen from the
+  # centre, has its tap in that strip beside it, with the other taps of its
+  # side within remote_span. Their trunk inverter at the centre drives the
+  # one long wire through the row to them, and the taps are clock buffers,
+  # which keeps the polarity and loads that wire less. With every tap at
+  # the centre, each such region had a wire of its own through the gaps of
+  # the row, and the global router sent two of them round through the far
+  # gap of the gather row (3,816 and 3,520 um of route for 1,671 and 1,482
+  # um of span, probe Q17), which left 0.7915 ns of slew at a region input
+  # at ss (run S36).
+  set centre_y [lindex $centre 1]
+  set strip_low  [tcl::mathfunc::min {*}[lmap box $::macro_boxes {lindex $box 1}]]
+  set strip_high [tcl::mathfunc::max {*}[lmap box $::macro_boxes {lindex $box 3}]]
+  set central {}
+  set remote [dict create north {} south {}]
+  foreach region $regions {
+    lassign [off_macro {*}[lrange $region 0 1]] x y
+    set side ""
+    foreach box $::macro_boxes {
+      lassign $box llx lly urx ury
+      if {$x > $llx && $x < $urx && ($y >= $strip_high || $y <= $strip_low) && min($y, $centre_y) <= $lly && max($y, $centre_y) >= $ury} {
+        set side [expr {$y > $centre_y ? "north" : "south"}]
+      }
+    }
+    if {$side eq ""} {
+      lappend central $region
+    } else {
+      dict lappend remote $side $region
+    }
+  }
+  set tap_count 0
+  foreach region $central net [place_taps clkinv_16 ${prefix}_tap $root_net $centre [llength $central]] {
     move_terms [list [lindex $region 2]] $net
+    incr tap_count
+  }
+  set remote_groups {}
+  foreach side {north south} {
+    if {![llength [dict get $remote $side]]} {
+      continue
+    }
+    foreach group [clusters [dict get $remote $side] $trunk_taps $remote_span] {
+      set names {}
+      foreach region $group net [place_taps clkbuf_16 ${prefix}_tap $root_net [centroid $group] [llength $group] $tap_count] {
+        move_terms [list [lindex $region 2]] $net
+        lappend names ${prefix}_tap_$tap_count
+        incr tap_count
+      }
+      lappend remote_groups $names
+    }
   }
 
   # Gate taps beside groups of gates
@@ -283,21 +336,27 @@ proc domain_tree {prefix root_net centre} {
     incr index
   }
 
-  # Trunk buffers at the centre, one for up to trunk_taps group taps and
-  # one for each pair of gate taps, which drives the long wire to them.
+  # Trunk buffers at the centre, one for up to trunk_taps group taps at the
+  # centre, one for each group of taps beside their regions and one for
+  # each pair of gate taps, which drives the long wire to them.
   # Root buffers beside the mux drive the wire to the centre, so that no
   # cell of the trunk drives more than a few loads and its wire.
   set driver [[lindex [lmap term [$root_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
   lassign [term_xy [$driver findITerm X]] mux_x mux_y
   set group_terms {}
   set gate_terms {}
+  set remote_terms [dict create]
   foreach term [$root_net getITerms] {
     if {![$term isInputSignal]} {
       continue
     }
     set item [list {*}[term_xy $term] $term]
-    if {[string match *gate_tap* [[$term getInst] getName]]} {
+    set name [[$term getInst] getName]
+    set group [lsearch -index 0 -all [lmap names $remote_groups {list [expr {$name in $names}]}] 1]
+    if {[string match *gate_tap* $name]} {
       lappend gate_terms $item
+    } elseif {[llength $group]} {
+      dict lappend remote_terms [lindex $group 0] $item
     } else {
       lappend group_terms $item
     }
@@ -307,13 +366,20 @@ proc domain_tree {prefix root_net centre} {
   for {set start 0} {$start < [llength $group_terms]} {incr start $trunk_taps} {
     lappend chunks [lrange $group_terms $start [expr {$start + $trunk_taps - 1}]]
   }
+  set remote_chunks [llength $chunks]
+  dict for {group items} $remote_terms {
+    lappend chunks $items
+  }
+  set remote_chunks [list $remote_chunks [expr {[llength $chunks] - 1}]]
   if {[llength $gate_terms]} {
     lappend chunks {*}[clusters $gate_terms 2 600.0]
   }
   set trunks {}
   foreach chunk $chunks {
     set name ${prefix}_trunk_[llength $trunks]
-    move_terms [lmap item $chunk {lindex $item 2}] [new_cell clkbuf_16 $name {*}$centre $root_net]
+    set index [llength $trunks]
+    set type [expr {$index >= [lindex $remote_chunks 0] && $index <= [lindex $remote_chunks 1] ? "clkinv_16" : "clkbuf_16"}]
+    move_terms [lmap item $chunk {lindex $item 2}] [new_cell $type $name {*}$centre $root_net]
     lappend trunks [list {*}$centre [[$::block findInst $name] findITerm A]]
   }
   set roots 0
@@ -322,8 +388,9 @@ proc domain_tree {prefix root_net centre} {
     move_terms [lmap item $chunk {lindex $item 2}] [new_cell clkbuf_16 ${prefix}_root_$roots $mux_x $mux_y $root_net]
     incr roots
   }
-  puts [format "clock_tree: %s %d loads, %d gates with %d word buffers and %d gate taps, %d leaves in %d regions, %d trunk and %d root buffers" \
-    $prefix [llength $loads] [llength $gates] $words [llength $gate_groups] [llength $leaves] [llength $regions] [llength $trunks] $roots]
+  puts [format "clock_tree: %s %d loads, %d gates with %d word buffers and %d gate taps, %d leaves in %d regions, %d of them with taps beside them in %d groups, %d trunk and %d root buffers" \
+    $prefix [llength $loads] [llength $gates] $words [llength $gate_groups] [llength $leaves] [llength $regions] \
+    [expr {[llength $regions] - [llength $central]}] [llength $remote_groups] [llength $trunks] $roots]
 }
 
 # ------------------------------------------------------------------------------
@@ -383,9 +450,23 @@ proc mean_arrival {inst} {
 # few leaves speeds up the long tap wire ahead of it more than it slows
 # itself, and in S22's tree stage the earliest link tap mean fell from
 # 2.455 ns at full size to 2.338 ns at the smallest (probe Q9).
+proc family {inst} {
+  return [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "clkinv" : "clkbuf"}]
+}
+
+# Worst slew at the cell's output, and for a tap beside its region also at
+# its input, at the end of the trunk wire through the row
 proc tap_slew {inst} {
-  set pin [get_pins [$inst getName]/[expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set slew 0.0
+  set pins [expr {[family $inst] eq "clkinv" ? "Y" : "X"}]
+  if {[family $inst] eq "clkbuf" && [regexp {^clock_[a-z]+_tap_\d+$} [$inst getName]]} {
+    lappend pins A
+  }
+  foreach pin $pins {
+    set pin [get_pins [$inst getName]/$pin]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
 }
 
 proc tap_means {taps {slew_limit 1e9}} {
@@ -398,9 +479,9 @@ proc tap_means {taps {slew_limit 1e9}} {
   return $means
 }
 
-proc swap_all {taps family size} {
+proc swap_all {taps size} {
   foreach inst $taps {
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_$size]
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[family $inst]_$size]
   }
 }
 
@@ -419,8 +500,8 @@ proc size_taps {prefix} {
     dict set latest $inst [dict get $before $inst]
   }
   foreach {group_size gate_size} {8 8 4 4 2 4} {
-    swap_all $groups clkinv $group_size
-    swap_all $gate_taps clkbuf $gate_size
+    swap_all $groups $group_size
+    swap_all $gate_taps $gate_size
     set means [tap_means $taps 0.45]
     foreach inst $taps {
       set mean [dict get $means $inst]
@@ -431,7 +512,7 @@ proc size_taps {prefix} {
     }
   }
   foreach inst $taps {
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[expr {$inst in $groups ? "clkinv" : "clkbuf"}]_[dict get $choice $inst]]
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[family $inst]_[dict get $choice $inst]]
   }
 
   # Then the region inverters below group taps that are still early
@@ -444,7 +525,7 @@ proc size_taps {prefix} {
   }
   set region_of [dict create]
   foreach inst $early {
-    dict set region_of $inst [[lindex [lmap term [[[$inst findITerm Y] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getInst]
+    dict set region_of $inst [[lindex [lmap term [[[$inst findITerm [expr {[family $inst] eq "clkinv" ? "Y" : "X"}]] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getInst]
   }
   set region_choice [dict create]
   set latest [dict create]
@@ -452,7 +533,7 @@ proc size_taps {prefix} {
     dict set latest $inst [dict get $means $inst]
   }
   foreach size {8 4} {
-    swap_all [dict values $region_of] clkinv $size
+    swap_all [dict values $region_of] $size
     set means [tap_means $early 0.45]
     foreach inst $early {
       set mean [dict get $means $inst]
@@ -473,7 +554,7 @@ proc size_taps {prefix} {
     set size [dict get $choice $inst]
     if {[dict get $means $inst] > $target + 0.06 && $size != 16} {
       set size [lindex $sizes [expr {[lsearch $sizes $size] - 1}]]
-      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[expr {$inst in $groups ? "clkinv" : "clkbuf"}]_$size]
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[family $inst]_$size]
     }
   }
   set after [tap_means $taps]
@@ -535,7 +616,7 @@ proc pad_taps {prefix} {
     set choice [dict create]
     set latest [dict create]
     foreach size {16 8 4 2 1} {
-      swap_all [lmap pair $new {lindex $pair 1}] clkbuf $size
+      swap_all [lmap pair $new {lindex $pair 1}] $size
       set means [tap_means [lmap pair $new {lindex $pair 0}] 0.45]
       foreach pair $new {
         lassign $pair inst buffer
