@@ -537,7 +537,14 @@ and ``make handoff-copy`` copies the small text views into ``views/``,
 which is committed. ``views/GENERATED`` says so, and the files must not be
 edited by hand. Sign-off compares each committed view with the one just
 built (``[[rebuilt]]`` in ``signoff/ashtarak_ctx.toml``), Liberty figures
-within 1 %. The committed views are listed below.
+within 1 %. Release 1.0 (commit b9754c5) holds the views of S36, which
+these notes describe. After the release, ``views/`` took those of run S39
+(commit da94fed), whose clock tree places the taps of the regions behind
+a macro row beside them. S39's Liberty and OCC table differ from S36's in
+their clock figures, its LEF only in the lower edge of the obstruction
+over the core (6.16 um for 10.64 um), and its SDC files only in the
+reference registers of the port budgets (section 3.2). They were not read
+back. The committed views are listed below.
 
 +--------------------------------+----------------------------------------------------+
 | File                           | Contents                                           |

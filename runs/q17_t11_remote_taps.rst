@@ -2,9 +2,9 @@
 .. q17_t11_remote_taps.rst : tap wire detours, taps beside remote regions
 .. ============================================================================
 
-================================================================
-Q17 and T11: where the tap wires go round, and remote tap groups
-================================================================
+=====================================================================
+Q17, T11 and S39: where the tap wires go round, and remote tap groups
+=====================================================================
 
 1. Where the detour starts (Q17)
 ================================
@@ -92,3 +92,99 @@ placement estimate the latest tap at full size moved from 3.371 ns to
    balance_ports: clock_core 260 port registers, worst 0.472 ns from the mean 3.256 ns, 2 moved, 0 behind word gates, now worst 0.245 ns from 3.257 ns
 
 The core skew at ss stays over 0.6 ns, and the ff figures pass.
+
+3. The tree built to sign-off (S39)
+===================================
+
+``make signoff`` ran in the clone of the trials with T11b's tree, from its
+clock stage database on: global route, detailed route, both repair rounds,
+the hand-off views, sign-off and the own checks, in 2 h 37 min 28 s beside
+S38. The global route stage gave the same database as T11b's (the first
+20 digits of its SHA-1 are b81c5825ab047ca569ad in both). The tree script
+that it ran is that of commit da94fed, which also holds S39's views. The
+first repair round needed five antenna rounds, and both rounds' checks
+against their source passed.
+
+Sign-off in that run failed only on the files of the clone (the committed
+views and recorded figures were S36's, and the slew row in
+``signoff/pending`` had nothing left under it):
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 263 s
+           fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row ashtarak_ctx:electrical:slew/*/ss_100C_1v60: remove the row
+   PASS  slack        66 of 66 items passed, 264 s
+   PASS  clocks       27 of 27 items passed, 428 s
+   PASS  drc          3 of 3 items passed, 1533 s
+
+No pin is over the slew limit at ss. On the routed design before the
+repair rounds, the worst clock pin at ss was 0.715 ns (the trunk cells on
+``clock_core_root_2``). The figures that changed against S38 (release 1.0)
+are given below.
+
++--------------------------------------------+-----------------+-----------------+
+| Figure                                     | S38             | S39             |
++============================================+=================+=================+
+| setup at ss, func and capture (estimate)   | +0.325 ns       | +0.209 ns       |
++--------------------------------------------+-----------------+-----------------+
+| setup at ss, shift                         | +2.526 ns       | +2.448 ns       |
++--------------------------------------------+-----------------+-----------------+
+| hold, ss / tt / ff                         | +0.311 / +0.132 | +0.374 / +0.164 |
+|                                            | / +0.053 ns     | / +0.058 ns     |
++--------------------------------------------+-----------------+-----------------+
+| pins over 0.75 ns of slew at ss            | 2 (0.7915 ns)   | 0               |
++--------------------------------------------+-----------------+-----------------+
+| clock pin slew at tt, worst                | 143.41 ps       | 145.74 ps       |
++--------------------------------------------+-----------------+-----------------+
+| port registers from the mean, worst        | 0.390 ns        | 0.308 ns        |
++--------------------------------------------+-----------------+-----------------+
+| core_clk at ss, insertion / skew           | 3.738 / 1.062   | 3.583 / 0.920   |
++--------------------------------------------+-----------------+-----------------+
+| link_clk at ss, insertion / skew           | 3.222 / 0.640   | 3.250 / 0.654   |
++--------------------------------------------+-----------------+-----------------+
+| link_clk at ss in shift, insertion         | 3.597           | 3.639           |
++--------------------------------------------+-----------------+-----------------+
+| placed cells                               | 47,395          | 47,336          |
++--------------------------------------------+-----------------+-----------------+
+| cell area                                  | 499,834 um2     | 499,664 um2     |
++--------------------------------------------+-----------------+-----------------+
+| power on the workload (estimate)           | 167.74 mW       | 167.75 mW       |
++--------------------------------------------+-----------------+-----------------+
+| static drop                                | 0.52 %          | 0.52 %          |
++--------------------------------------------+-----------------+-----------------+
+
+Clock figures are in ns, from the own clock report on sign-off's
+parasitics, and every ff figure of it passes (core_clk 1.386 / 0.401 ns,
+link_clk 1.143 / 0.209 ns). The own checks: scan shift PASS (8 chains,
+7,877 flops), reset-x PASS on the RTL and the netlist, utilization PASS
+(35,330 logic cells against 35,323 planned; 8,381 repair buffers, 913 hold
+buffers, 971 clock cells and 1,741 antenna diodes, 177 of them on clock
+wires), the OCC simulation PASS, and the clock report FAIL at ss. The
+routed layout is drawn in ``doc/images/s39.png``.
+
+The taps beside their regions cured the slew item and made core_clk 0.155
+ns earlier and 0.142 ns narrower at ss, but the clock report still misses
+at ss in every mode: core_clk skew, link_clk skew (which this change does
+not touch, and which moved by 14 ps), and link_clk insertion in shift.
+Setup at ss lost 0.116 ns and stays met.
+
+4. S39's views and sign-off with --record (S39r)
+================================================
+
+The nine views of S39 were committed with the tree script, the slew row
+was removed from ``signoff/pending`` (commit da94fed), and ``signoff run
+signoff/ashtarak_ctx.toml --record -j 8`` ran in a clean clone of that
+commit on S39's build, beside S39's own checks, in 26 min 46 s:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  electrical   28 of 28 items passed, 282 s
+   PASS  clocks       27 of 27 items passed, 490 s
+   PASS  drc          3 of 3 items passed, 1553 s
+   SIGNOFF PASS ashtarak_ctx: 32 passed; not applicable: levels, record
+
+``runs/signoff.csv`` holds its figures. Every check of the sign-off
+command passes on S39, but the block is not signed off: the own clock
+report fails at ss (section 3) and stays in ``signoff/pending``, and S39
+was not built from a clean checkout. Its views were not read back.

@@ -6,8 +6,10 @@
 # root buffer beside the mux, a trunk buffer at the domain's centre, a
 # tap, a region inverter or word gate, and a leaf or word buffer. Group
 # taps are inverters side by side at the centre, each driving the long
-# wire to its region, whose inverter restores the polarity. Gate taps
-# stand beside their gates, and their trunk buffer drives the long wire.
+# wire to its region, whose inverter restores the polarity. Taps of the
+# regions behind a macro row are buffers beside their regions, and their
+# trunk inverter drives the long wire, as the trunk buffer of gate taps
+# beside their gates does.
 # Sinks are clustered by recursive bisection, and the taps are sized
 # afterwards to even out the wire lengths.
 

@@ -58,8 +58,8 @@ fails; every view and report is written all the same. The open items:
   round did not route), and a second route of the long tap wires in the
   same stage (Q17, the same routes came back). Taps beside the regions
   behind a macro row (trial T11b, `runs/q17_t11_remote_taps.rst`) route
-  every such wire straight at global route, with 0.687 ns at worst at a
-  clock pin there, and are not in release 1.0;
+  every such wire straight, came after release 1.0, and close this item
+  (run S39, below);
 - the own clock report at ss: core_clk 3.738 ns insertion and 1.062 ns
   skew, link_clk 3.222 / 0.640 ns and 3.597 ns in shift, against 3.5 and
   0.6 ns; ff passes. The latest core region is the one behind the tap wire
@@ -73,9 +73,10 @@ clock pins over 150 ps at tt, which S36 passes.
 The repair rounds hold the clock cells and wires as they are, route only
 the nets they change, and compare every clock wire and cell with the
 source; each round's record gives the clock report and hold slack before
-and after it. The views in `views/` are those of S36, read back in run
-H5, and sign-off's `rebuilt` check compares them with the ones built from
-it. `runs/signoff.csv` was renewed from run S36r. The design is a single
+and after it. The views of release 1.0 are those of S36, read back in run
+H5, and sign-off's `rebuilt` check compares the views in `views/` with the
+ones built from the layout. `runs/signoff.csv` holds the figures of run
+S39r. The design is a single
 flat level, so flat timing across a hierarchy does not apply.
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
@@ -105,8 +106,36 @@ input (run F2, `make check-faults`).
 | Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S38) |
 | Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S36's placement, N5) |
 
+## Since release 1.0
+
+Main now builds the clock tree of run S39 (commit da94fed,
+`runs/q17_t11_remote_taps.rst`): a region in the strip beyond a macro row,
+behind a macro as seen from the die centre, takes its tap beside it, and
+one trunk inverter at the centre drives the single wire through the row
+to its group. The views in `views/` are S39's. S39's sign-off has no pin
+over the slew limit at ss, so the slew row is gone from `signoff/pending`,
+and the own clock report is the one item left. S39 is not a release: it
+was built in a clone from the clock stage on, not from a clean checkout.
+Its sign-off with `--record` on the committed views (run S39r) gave
+SIGNOFF PASS, 32 checks passed, but the block is not signed off while the
+own clock report fails. The
+figures that moved most are listed below. Clock pin slew at tt is 145.74
+ps at worst (S38: 143.41 ps), setup in shift +2.448 ns at ss, and the
+other figures of the next section are within rounding of S38's.
+
+| Figure | S38 (release 1.0) | S39 (main) |
+|---|---|---|
+| Setup at ss, func and capture (estimate) | +0.325 ns | +0.209 ns |
+| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.374 / +0.164 / +0.058 ns |
+| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | none |
+| Port registers from the clock mean at ss | 0.390 ns | 0.308 ns |
+| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.583 / 0.920 ns |
+| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.250 / 0.654 ns, 3.639 ns |
+| Placed cells, cell area | 47,395, 499,834 um2 | 47,336, 499,664 um2 |
+
 ## Targets and results
 
+The table gives the figures of release 1.0 (run S38, commit b9754c5).
 Each figure names the run in `runs/runs.rst` that produced it, and the
 table there gives its commit. Figures that rest on the SRAM's typical-only
 timing view are estimates. The figures of S22's layout are kept in the
