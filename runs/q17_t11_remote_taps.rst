@@ -188,3 +188,6 @@ commit on S39's build, beside S39's own checks, in 26 min 46 s:
 command passes on S39, but the block is not signed off: the own clock
 report fails at ss (section 3) and stays in ``signoff/pending``, and S39
 was not built from a clean checkout. Its views were not read back.
+
+``.ci/run`` on a clean clone of commit de185a9 with an empty home folder
+passed in 646 s, beside nothing else (run N8).
