@@ -3,6 +3,7 @@
   "files": [
     "rtl/ctx_sync.sv",
     "rtl/ctx_reset_sync.sv",
+    "rtl/ctx_fifo_clear.sv",
     "rtl/ctx_clock_gate.sv",
     "rtl/ctx_clock_mux.sv",
     "rtl/ctx_occ.sv",

@@ -108,10 +108,16 @@ module ashtarak_ctx #(
     logic core_reset_n;
     logic link_reset_n;
     logic axi_reset_n;
+    logic axi_control_reset_n;
     logic link_clear_n;
     logic core_clear_n;
+    logic core_own_fifo_reset_n;
+    logic link_own_fifo_reset_n;
+    logic core_side_hold;
+    logic link_side_hold;
     logic core_fifo_reset_n;
     logic link_fifo_reset_n;
+    logic link_logic_reset_n;
     logic fifo_clear;
 
     ctx_reset_sync u_core_reset_sync (
@@ -135,10 +141,22 @@ module ashtarak_ctx #(
         .rst_n_out (axi_reset_n)
     );
 
+    // Control registers that the core domain reads
+    ctx_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_axi_control_reset_sync (
+        .clk       (axi_clock),
+        .rst_n_in  (axi_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (axi_control_reset_n)
+    );
+
     // FIFO clears
     // Either domain's reset clears both sides of every FIFO. The reset of the
     // other domain is asserted on this side's clock, so that the FIFO head
     // and the aligner, which keep running, see the clear in the same cycle.
+    // The reset domain clears its own sides only once the other side holds
+    // its clear (ctx_fifo_clear).
     ctx_reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_fifo_reset_sync (
@@ -157,8 +175,27 @@ module ashtarak_ctx #(
         .rst_n_out (core_clear_n)
     );
 
-    assign core_fifo_reset_n = core_reset_n & link_clear_n;
-    assign link_fifo_reset_n = link_reset_n & core_clear_n;
+    ctx_fifo_clear u_core_fifo_clear (
+        .own_clk        (core_clock),
+        .own_rst_n      (core_rst_n),
+        .other_clk      (link_clock),
+        .test_mode      (test_mode),
+        .own_fifo_rst_n (core_own_fifo_reset_n),
+        .other_hold     (link_side_hold)
+    );
+
+    ctx_fifo_clear u_link_fifo_clear (
+        .own_clk        (link_clock),
+        .own_rst_n      (link_rst_n),
+        .other_clk      (core_clock),
+        .test_mode      (test_mode),
+        .own_fifo_rst_n (link_own_fifo_reset_n),
+        .other_hold     (core_side_hold)
+    );
+
+    assign core_fifo_reset_n = core_own_fifo_reset_n & link_clear_n & ~core_side_hold;
+    assign link_fifo_reset_n = link_own_fifo_reset_n & core_clear_n & ~link_side_hold;
+    assign link_logic_reset_n = link_reset_n & core_clear_n & ~link_side_hold;
     assign fifo_clear = ~core_fifo_reset_n;
 
     // ------------------------------------------------------------------------
@@ -176,7 +213,8 @@ module ashtarak_ctx #(
         .DEPTH (RX_FIFO_DEPTH)
     ) u_link_rx0 (
         .link_clk        (link_clock),
-        .link_rst_n      (link_fifo_reset_n),
+        .link_rst_n      (link_logic_reset_n),
+        .link_fifo_rst_n (link_fifo_reset_n),
         .rx_data         (link_rx0_data),
         .rx_start        (link_rx0_start),
         .rx_valid        (link_rx0_valid),
@@ -196,7 +234,8 @@ module ashtarak_ctx #(
         .DEPTH (RX_FIFO_DEPTH)
     ) u_link_rx1 (
         .link_clk        (link_clock),
-        .link_rst_n      (link_fifo_reset_n),
+        .link_rst_n      (link_logic_reset_n),
+        .link_fifo_rst_n (link_fifo_reset_n),
         .rx_data         (link_rx1_data),
         .rx_start        (link_rx1_start),
         .rx_valid        (link_rx1_valid),
@@ -216,7 +255,8 @@ module ashtarak_ctx #(
         .DEPTH (RX_FIFO_DEPTH)
     ) u_link_rx2 (
         .link_clk        (link_clock),
-        .link_rst_n      (link_fifo_reset_n),
+        .link_rst_n      (link_logic_reset_n),
+        .link_fifo_rst_n (link_fifo_reset_n),
         .rx_data         (link_rx2_data),
         .rx_start        (link_rx2_start),
         .rx_valid        (link_rx2_valid),
@@ -236,7 +276,8 @@ module ashtarak_ctx #(
         .DEPTH (RX_FIFO_DEPTH)
     ) u_link_rx3 (
         .link_clk        (link_clock),
-        .link_rst_n      (link_fifo_reset_n),
+        .link_rst_n      (link_logic_reset_n),
+        .link_fifo_rst_n (link_fifo_reset_n),
         .rx_data         (link_rx3_data),
         .rx_start        (link_rx3_start),
         .rx_valid        (link_rx3_valid),
@@ -264,6 +305,7 @@ module ashtarak_ctx #(
     ctx_regs u_regs (
         .clk              (axi_clock),
         .rst_n            (axi_reset_n),
+        .control_rst_n    (axi_control_reset_n),
         .awaddr           (s_axi_awaddr),
         .awvalid          (s_axi_awvalid),
         .awready          (s_axi_awready),

@@ -11,6 +11,7 @@ module ctx_link_rx #(
 ) (
     input  logic                   link_clk,
     input  logic                   link_rst_n,
+    input  logic                   link_fifo_rst_n,
     input  logic [31:0]            rx_data,
     input  logic                   rx_start,
     input  logic                   rx_valid,
@@ -73,7 +74,7 @@ module ctx_link_rx #(
         .GATE_WORDS (1)
     ) u_fifo (
         .wr_clk   (link_clk),
-        .wr_rst_n (link_rst_n),
+        .wr_rst_n (link_fifo_rst_n),
         .wr_en    (input_valid),
         .wr_data  ({lost_pending, input_start, input_data}),
         .wr_full  (fifo_full),

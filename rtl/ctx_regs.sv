@@ -5,6 +5,7 @@
 module ctx_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        control_rst_n,
     input  logic [11:0] awaddr,
     input  logic        awvalid,
     output logic        awready,
@@ -118,8 +119,12 @@ module ctx_regs (
 
     assign offset_in_range = offset_written < SYMBOL_CYCLES;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The core domain reads these registers every cycle without a
+    // synchronizer, so they change only at axi_clk edges, which are core_clk
+    // edges too. Their reset is asserted on axi_clk and applied in the data
+    // path.
+    always_ff @(posedge clk) begin
+        if (!control_rst_n) begin
             link_enable <= '0;
             sym_offset <= '0;
         end else if (write_fire) begin
@@ -135,27 +140,17 @@ module ctx_regs (
     // ------------------------------------------------------------------------
     // Counter clear
     // ------------------------------------------------------------------------
-    // clear_address returns to 0x000, which clears nothing, as soon as the
-    // reset is asserted. The toggle takes a synchronous reset so that it can
-    // flip only after that. An asynchronous flip could reach the core domain
-    // together with the old address and clear a counter.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clear_address <= '0;
-        end else if (write_fire && write_clears) begin
-            clear_address <= write_address;
-        end
-    end
-
-    /* verilator lint_off SYNCASYNCNET */
+    // clear_address and the toggle return to 0 at the same edge, so a toggle
+    // flip from the reset finds address 0x000, which clears nothing.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!control_rst_n) begin
+            clear_address <= '0;
             clear_toggle <= 1'b0;
         end else if (write_fire && write_clears) begin
+            clear_address <= write_address;
             clear_toggle <= ~clear_toggle;
         end
     end
-    /* verilator lint_on SYNCASYNCNET */
 
     // ------------------------------------------------------------------------
     // Write response

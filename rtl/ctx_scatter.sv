@@ -167,9 +167,8 @@ module ctx_scatter (
 
     // Slot
     // slot_elapsed counts the cycles since the previous tile's base, which is
-    // max(slot, start). It saturates at ELAPSED_MIN, which only a run of early
-    // tiles can reach, and the following slots then come sooner than the
-    // rule gives.
+    // max(slot, start). It stops at ELAPSED_MIN, so that a base is never more
+    // than 1,025 cycles after its tile's start.
     assign elapsed_wide = {slot_elapsed[10], slot_elapsed};
     assign slot_spacing = in_start ? FIRST_SLOT : TILE_SLOT;
     assign slot_on_time = ignoring | (elapsed_wide >= slot_spacing - SLOT_EARLY);

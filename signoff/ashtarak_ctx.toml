@@ -113,6 +113,11 @@ from   = ["u_link_rx*.u_fifo.read_gray", "u_link_rx*.u_fifo.write_gray", "u_link
 reason = "Gray pointers of the link FIFOs, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_fifo_clear.requested", "u_link_fifo_clear.requested", "u_core_fifo_clear.request_seen", "u_link_fifo_clear.request_seen"]
+reason = "FIFO clear request of a reset domain and its return, each a level held until the other side has answered, through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_link_rx*.u_fifo.g_word[*].word_data", "u_link_tx*.u_fifo.g_word[*].word_data"]
 to     = ["u_link_rx*.u_fifo.rd_data", "u_link_tx*.u_fifo.rd_data"]
