@@ -131,15 +131,6 @@ review and are not yet removed. Each is listed with what was seen.
 |     | not in the bench.                           | synchronizer's phase, so no port stimulus gives |
 |     |                                             | a fixed result.                                 |
 +-----+---------------------------------------------+-------------------------------------------------+
-| W6  | Metastability could let the write pointer's | Listed. Forced so in run D1, every link counted |
-|     | synchronizer see a link reset one cycle     | a false STALL and EARLY, and HIGH_WATER read    |
-|     | before the clear does.                      | 29. Unforced, 32 reset placements across a core |
-|     |                                             | cycle passed (reset_link_phase). On the S2      |
-|     |                                             | layout the pointer path is slower by 3.38 ns    |
-|     |                                             | (ss) and 1.11 ns (ff) net of clock arrival, so  |
-|     |                                             | it cannot occur there, but no constraint holds  |
-|     |                                             | that margin.                                    |
-+-----+---------------------------------------------+-------------------------------------------------+
 | W7  | Two mutants survive (31 and 111).           | Mutant 21 is caught since the reset_core run    |
 |     |                                             | sends 16,383 frames. The reasons for the other  |
 |     |                                             | two are in the run record M1.                   |

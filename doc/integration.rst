@@ -188,9 +188,10 @@ Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its own clock. The domain
 leaves reset at the second rising edge of its clock after the pin rises,
 and it takes its first transfer at the third. While a domain is in reset,
-no port behind it accepts a transfer and its outputs are zero. A reset
-pulse must last at least two cycles of every clock of the block, so that
-both sides of each FIFO see it. In test_mode the reset pins act directly,
+no port behind it accepts a transfer and its outputs are zero. A pulse of
+core_rst_n or link_rst_n must last at least 250 ns (23 cycles of core_clk),
+so that both sides of each FIFO are cleared within it, and a pulse of
+axi_rst_n at least two cycles of axi_clk. In test_mode the reset pins act directly,
 without their synchronizers. The effect of each reset alone is given
 below, as section 6 of the interface specification states it.
 
@@ -214,10 +215,10 @@ below, as section 6 of the interface specification states it.
 |            | leaves as zeros. The scatter ignores vec_in until  |                      |
 |            | the next vec_in_start.                             |                      |
 +------------+----------------------------------------------------+----------------------+
-| axi_rst_n  | LINK_ENABLE and SYM_OFFSET return to 0. The        | an AXI request at    |
-|            | counters, which live in the core domain, keep      | the third axi_clk    |
-|            | their values.                                      | edge after the pin   |
-|            |                                                    | rises                |
+| axi_rst_n  | LINK_ENABLE and SYM_OFFSET return to 0 at the      | an AXI request at    |
+|            | third axi_clk edge after the pin falls. The        | the third axi_clk    |
+|            | counters, which live in the core domain, keep      | edge after the pin   |
+|            | their values.                                      | rises                |
 +------------+----------------------------------------------------+----------------------+
 
 3. Ports and budgets

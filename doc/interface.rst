@@ -360,9 +360,13 @@ is in reset, no port behind it accepts a transfer and its outputs are zero.
 Each FIFO between two domains is cleared on both sides when either domain is
 reset. The side that was not reset sees the clear on its own clock, asserted
 and released two cycles after the other domain's reset pin changes, so its
-running logic never sees the FIFO change inside a cycle. The aligner sees
-the clear no later than the first word written after the reset. The effect of each
-reset alone is given below.
+running logic never sees the FIFO change inside a cycle. The side that was
+reset clears its own FIFO sides only after it has learned, through a
+synchronizer, that the other side holds its clear, and the other side holds
+the clear until that request is withdrawn. A pointer of the reset domain
+therefore never changes while the other side's running logic reads it. The
+aligner sees the clear no later than the first word written after the
+reset. The effect of each reset alone is given below.
 
 +------------+-------------------------------------------------------------------+
 | Reset      | Effect                                                            |
@@ -382,14 +386,19 @@ reset alone is given below.
 |            | usual time. Every link searches again. The scatter abandons its   |
 |            | tiles and ignores vec_in until the next vec_in_start.             |
 +------------+-------------------------------------------------------------------+
-| axi_rst_n  | LINK_ENABLE and SYM_OFFSET return to 0. Counters, which live in   |
-|            | the core domain, keep their values. The slave accepts a request   |
-|            | in the first axi_clk cycle after the synchronized reset ends.     |
+| axi_rst_n  | LINK_ENABLE and SYM_OFFSET return to 0 at the third axi_clk edge  |
+|            | after the pin falls, an edge that core_clk shares. Counters,      |
+|            | which live in the core domain, keep their values. The slave       |
+|            | accepts a request in the first axi_clk cycle after the            |
+|            | synchronized reset ends.                                          |
 +------------+-------------------------------------------------------------------+
 
-A reset pulse must last at least two cycles of each clock of the block, so
-that both sides of every FIFO see it. In test_mode the reset pins act
-directly, without their synchronizers.
+A pulse of core_rst_n or link_rst_n must last at least 250 ns (23 cycles of
+core_clk), so that the exchange above ends within it. A shorter pulse still
+clears both sides in this order, but words offered in the first cycles
+after it can be lost. A pulse of axi_rst_n must last at least two cycles of
+axi_clk. In test_mode the reset pins act directly, without their
+synchronizers.
 
 7. Registers
 ============

@@ -67,7 +67,9 @@ because the floorplan and constraint scripts find cells by them.
 
 The cell wrappers ``ctx_clock_gate``, ``ctx_clock_mux``, ``ctx_sync`` and
 ``ctx_reset_sync`` hold every clock gate, clock mux, synchronizer and reset
-synchronizer.
+synchronizer. One ``ctx_fifo_clear`` for core_rst_n and one for link_rst_n
+let the reset domain clear its FIFO sides only once the other domain holds
+its own in clear (interface specification, section 6).
 
 3. Sizes and margins
 ====================
