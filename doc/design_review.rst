@@ -96,6 +96,13 @@ Clock insertion and skew are measured per mode by the project's own script,
 because the sign-off figures count only the registers of one level and not
 the path from the pin through the OCC.
 
+The scatter's count of cycles since the base stops at -1,024, so a tile's
+base lies no more than 1,025 cycles after its start. The slot rule of the
+interface specification, section 5.1, includes this bound (W3).
+Without it, a burst of N short tiles would hold the slot 320N cycles ahead,
+and the precoder's next tiles at its usual cadence would be discarded until
+then.
+
 3. Open weaknesses
 ==================
 
@@ -112,13 +119,6 @@ review and are not yet removed. Each is listed with what was seen.
 +-----+---------------------------------------------+-------------------------------------------------+
 | W2  | A link clock slower than nominal eats the   | With link_clk 500 ppm slow, the scatter's       |
 |     | scatter drain margin over a symbol.         | latency assertion fired at depth 32.            |
-+-----+---------------------------------------------+-------------------------------------------------+
-| W3  | The scatter's slot count stops 1,025        | Listed. In run D1 ten one-word tiles filled the |
-|     | cycles ahead of a tile's start, so after a  | queue, and a tile 5 cycles ahead of its slot    |
-|     | run of tiles that find the zero-tile queue  | under the rule left with its samples instead of |
-|     | full it accepts a tile that the slot rule   | zeros (vec_in_burst). Runs that stay within the |
-|     | discards.                                   | queue pass (vec_in_early). Neither is in the    |
-|     |                                             | sign-off bench list, which holds its 12 runs.   |
 +-----+---------------------------------------------+-------------------------------------------------+
 | W4  | Synthesis merges the read and write address | Settled. The plan now places one register per   |
 |     | bits that the four banks share, so the      | shared bit near the middle of each row, outside |

@@ -295,14 +295,16 @@ The precoder sends each tile as 256 words with valid high on consecutive
 cycles, in the vec_out word order, with vec_in_start on word 0 of tile 0 of
 each symbol. There is no backpressure. Each tile has a slot. A tile starts
 in the cycle of its first word, and it is accepted if it starts no earlier
-than four cycles before its slot. For every tile, accepted or not, the next
-slot is ``max(slot, start) + 320``, and ``max(slot, start) + 323`` when the
-next tile carries vec_in_start, to leave room for the CRC and header words.
-The first vec_in_start after a reset or after a discard period is accepted
-whatever its time and sets the slot.
+than four cycles before its slot. For every tile, accepted or not, the base
+is ``max(slot, start)``, but no later than 1,025 cycles after the start, and
+the next slot is the base + 320, or the base + 323 when the next tile
+carries vec_in_start, to leave room for the CRC and header words. The first
+vec_in_start after a reset of either domain is accepted whatever its time
+and sets the slot. Any other vec_in_start is judged against its slot.
 
 The tiles that break a rule are handled as follows. Each of them counts in
-VEC_IN_ERRORS.
+VEC_IN_ERRORS. An early or 65th tile counts when its 256th word is taken,
+and a gapped tile when it is cut.
 
 +------------------------------------------+------------------------------------------------+
 | Tile                                     | What the links carry in its place              |
@@ -319,9 +321,8 @@ A word with vec_in_start always begins a tile, and a tile that it
 interrupts counts as gapped. Words that arrive while vec_in is ignored after
 a reset are not counted. The zero beats of discarded tiles queue with the
 tile that is draining, up to four tiles in all, the draining tile included.
-A discarded tile beyond that is counted but sends nothing, which only a precoder sending more than about
-ten early tiles back to back can cause. The LATENCY register measures
-accepted tiles only.
+A discarded tile beyond that is counted but sends nothing. The LATENCY
+register measures accepted tiles only.
 
 5.2 Transmit streams
 --------------------

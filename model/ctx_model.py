@@ -24,6 +24,7 @@ PACE_MAX      = 8
 TILE_SLOT     = 320
 FIRST_SLOT    = 323
 SLOT_EARLY    = 4
+SLOT_LEAD     = 1025
 MASK32        = 0xFFFFFFFF
 
 # Core cycles per link cycle at the nominal rates
@@ -480,6 +481,11 @@ class VecTile:
     slot: int
 
 
+def slot_base(slot, start):
+    """Base of a tile, from which the next slot counts, at max(slot, start) but no later than SLOT_LEAD cycles after the start."""
+    return min(max(slot, start), start + SLOT_LEAD)
+
+
 def vec_in_rules(runs, discard=True):
     """Apply the slot rule to runs of consecutive vec_in words, in time order."""
     tiles = []
@@ -500,7 +506,7 @@ def vec_in_rules(runs, discard=True):
         early = not discard and run.start < slot - SLOT_EARLY
         gapped = run.length < TILE_WORDS
         discard = False
-        base = max(slot, run.start)
+        base = slot_base(slot, run.start)
         if tile >= TILES:
             outcome = NOT_SENT
         elif early or gapped:

@@ -569,11 +569,11 @@ VEC_NO_IDLE = 1              # no framer meets an unflagged tile while idle
 
 
 def next_slot(schedule, symbol_start=False):
-    """Slot of the next vec_in tile under the specification's rule, which has no bound."""
+    """Slot of the next vec_in tile under the specification's rule."""
     runs = [model.VecRun(start, length, bool(first)) for start, length, first, _, _, _ in schedule]
     tiles, _ = model.vec_in_rules(runs)
     last = tiles[-1]
-    return max(last.slot, last.run.start) + (model.FIRST_SLOT if symbol_start else model.TILE_SLOT)
+    return model.slot_base(last.slot, last.run.start) + (model.FIRST_SLOT if symbol_start else model.TILE_SLOT)
 
 
 class Precoder:
@@ -637,9 +637,10 @@ def vec_in_early_schedule():
 def vec_in_burst_schedule():
     """Ten one-word tiles two cycles apart, from the slot of tile 6 on.
 
-    Three queue behind the draining tile and seven send nothing. Under the
-    rule the slot of the next tile then stands 3,200 cycles after the first
-    of them, and the probe tile five cycles ahead of it must be discarded.
+    Three queue behind the draining tile and seven send nothing. From the
+    fifth of them on, the base stands 1,025 cycles after the start, so the
+    slot of the next tile lies 1,345 cycles after the last of them, and the
+    probe tile five cycles ahead of it must be discarded.
     """
     precoder = Precoder(24)
     precoder.send()
