@@ -199,13 +199,14 @@ below, as section 6 of the interface specification states it.
 +============+====================================================+======================+
 | core_rst_n | The aligner, gather and scatter are cleared and    | vec_in_start at the  |
 |            | the FIFOs emptied, so vec_out stays zero until a   | third core_clk edge  |
-|            | tile completes again. Every counter reads zero.    | after the pin rises  |
-|            | The symbol timer restarts and the strobe phase is  |                      |
-|            | lost, so software sets SYM_OFFSET again from the   |                      |
-|            | HEADER_TIME registers. vec_in is ignored until the |                      |
-|            | first vec_in_start. Each transmit link abandons    |                      |
-|            | its frame and sends nothing until a new frame      |                      |
-|            | begins.                                            |                      |
+|            | tile completes again. Every counter reads zero,    | after the pin rises  |
+|            | and LATENCY, HIGH_WATER and HEADER_TIME return to  |                      |
+|            | their reset values. The symbol timer restarts and  |                      |
+|            | the strobe phase is lost, so software sets         |                      |
+|            | SYM_OFFSET again from the HEADER_TIME registers.   |                      |
+|            | vec_in is ignored until the first vec_in_start.    |                      |
+|            | Each transmit link abandons its frame and sends    |                      |
+|            | nothing until a new frame begins.                  |                      |
 +------------+----------------------------------------------------+----------------------+
 | link_rst_n | The receive and transmit FIFOs and the framers are | a link_rx word at    |
 |            | cleared, and the transmit symbol index returns to  | the third link_clk   |

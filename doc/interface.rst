@@ -30,7 +30,8 @@ Line ``4n+j`` is line ``j`` (0 to 3) of link ``n`` (0 to 3).
 -------------
 
 The ports are listed below by interface. All outputs are registered, and
-every data and start output is zero in a cycle in which its valid is low.
+every vec_out and link_tx data and start output is zero in a cycle in which
+its valid is low.
 
 +---------------------------+-----+-------+-----------+---------------------------------------------+
 | Port                      | Dir | Width | Clock     | Function                                    |
@@ -213,13 +214,15 @@ behaviour in each state is as follows.
 |             | and the link searches again.                                   |
 +-------------+----------------------------------------------------------------+
 
-The link enables are sampled at each strobe. At the strobe, every enabled
-waiting link is released. Every other enabled link, and every link still
-released from the previous symbol (waiting for its CRC word), is put in (or
-left in) the searching state and counts late if it is enabled. A disabled
-waiting link keeps its header. A disabled link searches and waits like the
-others, but it is never released and counts no late, early or stall event.
-If no link is released at a strobe, no symbol begins.
+The link enables are sampled at each strobe. Between strobes a link counts
+early only if it was enabled at the last strobe, and no link does before the
+first strobe after a core reset. At the strobe, every enabled waiting link
+is released. Every other enabled link, and every link still released from
+the previous symbol (waiting for its CRC word), is put in (or left in) the
+searching state and counts late if it is enabled. A disabled waiting link
+keeps its header. A disabled link searches and waits like the others, but it
+is never released and counts no late, early or stall event. If no link is
+released at a strobe, no symbol begins.
 
 4.4 Beats and pace
 ------------------
@@ -328,13 +331,13 @@ register measures accepted tiles only.
 --------------------
 
 The samples of each accepted tile go to the transmit FIFOs as link beats in
-frame order, line ``4n+j`` of tone ``t`` to link ``n`` as sample
-``256T + 64j + t``. The first sample of tile 0 carries the start of a new
-frame. The first beat of a tile enters the transmit FIFOs exactly six core
-cycles after the tile's last word is written into the tile buffer, which is
-two cycles after the word is taken at the vec_in pins. Later beats follow as
-the FIFOs make room, since a link needs 320 core cycles for a tile. The
-framer behaves as follows.
+frame order, line ``4n+j`` of tone ``t`` to link ``n`` as sample ``256T +
+64j + t``. The first sample of tile 0 carries the start of a new frame, also
+when tile 0 is discarded and zero beats take its place. The first beat of a
+tile enters the transmit FIFOs exactly six core cycles after the tile's last
+word is written into the tile buffer, which is two cycles after the word is
+taken at the vec_in pins. Later beats follow as the FIFOs make room, since a
+link needs 320 core cycles for a tile. The framer behaves as follows.
 
 +-------------------------------------------+--------------------------------------------------+
 | Condition                                 | Framer action                                    |
@@ -369,8 +372,9 @@ reset alone is given below.
 | Reset      | Effect                                                            |
 +============+===================================================================+
 | core_rst_n | The aligner, gather, scatter, symbol timer and all counters are   |
-|            | cleared, and the FIFOs are emptied. The strobe phase is lost: the |
-|            | timer restarts, and software sets SYM_OFFSET again from the       |
+|            | cleared, and LATENCY, HIGH_WATER and HEADER_TIME return to their  |
+|            | reset values. The FIFOs are emptied. The strobe phase is lost:    |
+|            | the timer restarts, and software sets SYM_OFFSET again from the   |
 |            | HEADER_TIME registers. vec_in is ignored until the first          |
 |            | vec_in_start after the reset. Each framer abandons its frame and  |
 |            | sends nothing until a new frame begins.                           |
@@ -398,21 +402,24 @@ directly, without their synchronizers.
 7.1 Access
 ----------
 
-The registers are 32 bits wide at word addresses. The slave takes a write
-address and its data in either order or together, and serves one write and
-one read at a time. The write takes effect in the axi_clk cycle in which the
-later of the two handshakes completes. A read whose address handshake falls
-in that same cycle returns the value before the write. An access to an
-unmapped address is answered SLVERR, and a read then returns 0. Writes to a
-read-only register are ignored and answered OKAY.
+The registers are 32 bits wide at word addresses. Address bits 1:0 are
+ignored. The slave takes a write address and its data in either order or
+together, and serves one write and one read at a time. The write takes
+effect in the axi_clk cycle in which the later of the two handshakes
+completes. A read whose address handshake falls in that same cycle returns
+the value before the write. LINK_ENABLE and SYM_OFFSET change at the axi_clk
+edge after that of the later handshake, and a strobe uses the new value from
+the core cycle that begins there. An access to an unmapped address is
+answered SLVERR, and a read then returns 0. Writes to a read-only register
+are ignored and answered OKAY.
 
-A write of any value to a counter clears it at the axi_clk edge of the
-write. A read whose address handshake falls at that edge returns the events
-counted before it, and every later event counts after the clear, so a read
-followed by a clear in the same cycle loses no event. Up to two events can
-therefore stand in the counter right after the clear, one from the core
-cycle before that edge and one from the core cycle after it. Counters hold
-at ``16'hFFFF``.
+A write of any value and any strobes to a counter clears it at the axi_clk
+edge of the write. A read whose address handshake falls at that edge returns
+the events counted before it, and every later event counts after the clear,
+so a read followed by a clear in the same cycle loses no event. Up to two
+events can therefore stand in the counter right after the clear, one from
+the core cycle before that edge and one from the core cycle after it.
+Counters hold at ``16'hFFFF``.
 
 7.2 Map
 -------
@@ -426,13 +433,17 @@ The register map is given below. RW fields honour the write strobes.
 +---------+------------------+------+---------------------------------------------------------------+
 | 0x004   | LINK_ENABLE      | RW   | [3:0] receive enable of each link, reset 0                    |
 +---------+------------------+------+---------------------------------------------------------------+
-| 0x008   | SYM_OFFSET       | RW   | [14:0] strobe time, reset 0; a value of 22,080 or more is     |
-|         |                  |      | ignored and the write answered SLVERR                         |
+| 0x008   | SYM_OFFSET       | RW   | [14:0] strobe time, reset 0; a written value of 22,080 or     |
+|         |                  |      | more, with the strobed bytes merged into the current value,   |
+|         |                  |      | is ignored and the write answered SLVERR                      |
 +---------+------------------+------+---------------------------------------------------------------+
 | 0x00C   | LINK_STATE       | RO   | [2n+1:2n] link n: 0 searching, 1 waiting, 2 released,         |
-|         |                  |      | 3 released and dropped                                        |
+|         |                  |      | 3 released and dropped. A dropped link reads 3 while it       |
+|         |                  |      | searches, until it holds a good header (then 1) or its symbol |
+|         |                  |      | ends (then 0).                                                |
 +---------+------------------+------+---------------------------------------------------------------+
-| 0x010   | SYMBOL_TIMER     | RO   | [14:0] symbol timer                                           |
+| 0x010   | SYMBOL_TIMER     | RO   | [14:0] symbol timer of the second core cycle after the        |
+|         |                  |      | address handshake edge                                        |
 +---------+------------------+------+---------------------------------------------------------------+
 | 0x014   | DEADLINE_MISSES  | CNT  | [15:0] symbols cut by the next strobe                         |
 +---------+------------------+------+---------------------------------------------------------------+
@@ -454,7 +465,8 @@ The register map is given below. RW fields honour the write strobes.
 +---------+------------------+------+---------------------------------------------------------------+
 | 0x114   | CRC_ERRORS       | CNT  | link n at ``0x114 + 0x20n``                                   |
 +---------+------------------+------+---------------------------------------------------------------+
-| 0x118   | HIGH_WATER       | CLR  | [5:0] largest receive FIFO level, link n at ``0x118 + 0x20n`` |
+| 0x118   | HIGH_WATER       | CLR  | [5:0] largest receive FIFO level, link n at                   |
+|         |                  |      | ``0x118 + 0x20n``. A write sets it to the current level.      |
 +---------+------------------+------+---------------------------------------------------------------+
 | 0x11C   | HEADER_TIME      | RO   | [14:0] timer value when the last good header reached the      |
 |         |                  |      | FIFO head; [31] set once a good header has arrived since the  |
@@ -468,7 +480,8 @@ CNT marks a 16-bit counter and CLR a register that a write clears.
 
 After a core reset, software enables the links, reads HEADER_TIME of each
 link once headers arrive, and sets SYM_OFFSET a few cycles after the latest
-of them (modulo 22,080). The waiting headers are released at the following
+of them (at least one cycle after, so that the header is waiting at the
+strobe), modulo 22,080. The waiting headers are released at the following
 strobe. The strobe must come before a waiting link's FIFO reaches
 ``RX_FIFO_DEPTH - 4`` words, which is about 15 core cycles after a header
 at the full link rate, and the tolerated skew between links is

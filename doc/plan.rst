@@ -346,7 +346,7 @@ are set by test_mode and scan_en, as shown below.
 +----------+-----------+---------+------------------------------------------------+
 | Mode     | test_mode | scan_en | Clocks                                         |
 +==========+===========+=========+================================================+
-| func     | 0         | free    | core_clk, link_clk and axi_clk from their pins |
+| func     | 0         | 0       | core_clk, link_clk and axi_clk from their pins |
 +----------+-----------+---------+------------------------------------------------+
 | shift    | 1         | 1       | every domain on scan_clk                       |
 +----------+-----------+---------+------------------------------------------------+
