@@ -33,12 +33,13 @@ MARGIN        = 6            # header lead once HEADER_TIME is known
 EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
 RESTART_LEAD  = 15           # least lead of a header sent twice, whose second copy then meets the early level
 AXI_DELAY     = 4            # bench issue to register write, roughly
+AXI_CLEAR     = 4            # axi reset pin to the cleared registers, two axi cycles
 QUIET_CYCLES  = 3000         # cycles after a run in which the bench clears the counters
 LOOPBACK      = 40
 
 ACTIONS = {"none": 0, "on": 1, "late": 2, "early": 3, "badsync": 4, "badlink": 5, "crcbad": 6,
            "premature": 7, "stop": 8, "skew": 9, "continue": 10, "restart": 11, "holdcrc": 12}
-RESETS = {None: 0, "core": 1, "link": 2, "axi": 3}
+RESETS = {None: 0, "core": 1, "link": 2, "axi": 3, "axi_strobe": 5}
 LINK_RESET_PHASED = 4          # a link reset placed against the core clock edge
 
 FLAG_LOOPBACK   = 1
@@ -100,6 +101,7 @@ class Slot:
     reset_time: int = 0
     reset_length: int = 0
     reset_phase: int | None = None     # ps after a core rising edge, for a link reset
+    offset_restore: int = 0            # strobe to the SYM_OFFSET write, after an axi reset in the strobe cycle
     rebase: bool = False
     margin: int = MARGIN
 
@@ -220,6 +222,16 @@ def runs():
                       Slot(on_all(), reset="link", reset_time=17006, reset_length=40, reset_phase=2 * quarter),
                       Slot(on_all(), reset="link", reset_time=-4, reset_length=40, reset_phase=3 * quarter)],
                      data_base=2, flags=FLAG_LOOPBACK | FLAG_PARTIAL, end=2400, phase=3300))
+
+    # The axi reset falls inside the core cycle of the slot 1 strobe, at SYM_OFFSET 5,000, and
+    # SYM_OFFSET is written again only after the timer has passed 0, 17,080 cycles later. The
+    # registers clear after the synchronizer, so the strobe releases the links as planned and
+    # the next one follows a symbol period later.
+    plans.append(Run("reset_axi_strobe",
+                     [Slot(on_all(), margin=FIRST_MARGIN, offset_delta=4700, offset_write=5000),
+                      Slot(on_all(), reset="axi_strobe", reset_length=40, offset_restore=18000),
+                      Slot(on_all())],
+                     data_base=5, flags=FLAG_LOOPBACK | FLAG_TABLE_CRC | FLAG_PARTIAL, end=2400, phase=6100))
     return plans
 
 
@@ -304,6 +316,11 @@ def simulate(run, extra=0):
             receiver.write_offset(begin, 0)
             receiver.write_enables(begin + slot.reset_length + AXI_DELAY, run.slots[number + 1].enables if number + 1 < len(run.slots) else slot.enables)
             receiver.write_offset(begin + slot.reset_length + AXI_DELAY + 2, offset)
+        if slot.reset == "axi_strobe":
+            receiver.write_enables(strobe + AXI_CLEAR, 0)
+            receiver.write_offset(strobe + AXI_CLEAR, 0)
+            receiver.write_enables(strobe + slot.reset_length + AXI_DELAY, run.slots[number + 1].enables if number + 1 < len(run.slots) else slot.enables)
+            receiver.write_offset(strobe + slot.offset_restore + AXI_DELAY, offset)
     end = grid[-1] + run.end + extra
     start = -FIRST_OFFSET - 10
     rebase = [number for number, slot in enumerate(run.slots) if slot.rebase]
@@ -430,6 +447,7 @@ def plan_words(run):
             source, drop_low, drop_high = lane_list[link]
             words[at:at + LINK_WORDS] = [ACTIONS[action.kind], action.param, data_id, number,
                                          source, drop_low, drop_high, int(action.full_rate)]
+        words[base + 16 + model.LINKS * LINK_WORDS] = slot.offset_restore
     for link in receiver.links:
         for index, name in enumerate(model.COUNTERS):
             words[COUNTER_BASE + 6 * link.number + index] = link.counts[name]

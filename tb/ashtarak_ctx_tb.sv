@@ -1105,14 +1105,34 @@ module ashtarak_ctx_tb;
   end
 
   // A reset of either domain clears the transmit FIFOs and ends the running frames
-  // without CRC. A link reset stops them at once. After a core reset the framers
-  // may go on for a few link cycles until the clear reaches them, and every word
-  // they send then must still be the right sample.
-  localparam int CLEAR_CYCLES = 4;
+  // without CRC. A link reset stops them at once. After a core reset the clear
+  // reaches the framers at the second link edge after the pin, so they may send
+  // words at the first two edges, each the right sample, and nothing from the
+  // third on.
+  localparam int CLEAR_CYCLES = 2;
 
   int     clear_position [LINKS];
-  int     tx_clearing [LINKS];
+  longint tx_clear_edge [LINKS];
   longint tx_sample_edge = -1000;
+
+  // Link rising edges up to now, an edge at this very time included.
+  function automatic longint link_edges_by(longint time_ps);
+    longint edge_number;
+    edge_number = time_ps < link_phase_ps ? 0 : ((time_ps - link_phase_ps) * 1000) / link_period_fs + 1;
+    while (link_time_ps(edge_number + 1) <= time_ps)
+      edge_number++;
+    while (edge_number > 0 && link_time_ps(edge_number) > time_ps)
+      edge_number--;
+    return edge_number;
+  endfunction
+
+  // $realtime is read into a real first: inside a cast to longint this
+  // simulator takes it rounded to whole nanoseconds.
+  function automatic longint time_now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   function automatic void transmit_cleared(bit link_side);
     run_active = 0;
@@ -1121,7 +1141,7 @@ module ashtarak_ctx_tb;
       tx_cut[tx_symbols - 1] = 1;
     for (int n = 0; n < LINKS; n++) begin
       clear_position[n] = store_tiles;
-      tx_clearing[n] = link_side ? -1 : CLEAR_CYCLES;
+      tx_clear_edge[n] = link_side ? -1 : link_edges_by(time_now_ps()) + CLEAR_CYCLES;
     end
   endfunction
 
@@ -1160,18 +1180,19 @@ module ashtarak_ctx_tb;
 
     initial begin
       clear_position[n] = 0;
-      tx_clearing[n] = -1;
+      tx_clear_edge[n] = -1;
       frames_begun[n] = 0;
       idle_discards[n] = 0;
     end
 
     always @(negedge link_clk) begin
-      if (tx_clearing[n] > 0) begin
-        tx_clearing[n]--;
-      end else if (tx_clearing[n] == 0) begin
+      bit after_clear;
+      after_clear = 0;
+      if (tx_clear_edge[n] >= 0 && link_edge > tx_clear_edge[n]) begin
+        after_clear = link_edge == tx_clear_edge[n] + 1;
         active = 0;
         position = clear_position[n];
-        tx_clearing[n] = -1;
+        tx_clear_edge[n] = -1;
       end
 
       if (!checks_on) begin
@@ -1181,6 +1202,9 @@ module ashtarak_ctx_tb;
         active = 0;
         position = clear_position[n];
         frame_index = 0;
+      end else if (after_clear && tx_valid[n]) begin
+        error($sformatf("link_tx%0d sends 0x%08h (start %0d) at link edge %0d after core_rst_n fell, after the FIFO clear",
+                        n, tx_data[n], tx_start[n], CLEAR_CYCLES + 1));
       end else if (!tx_valid[n]) begin
         if (tx_start[n] || tx_data[n] != '0)
           error($sformatf("link_tx%0d data or start is not zero while valid is low", n));
@@ -1684,23 +1708,49 @@ module ashtarak_ctx_tb;
     expect_register(REG_LINK_ENABLE, 32'(enables), "LINK_ENABLE after the core reset");
   endtask
 
+  // The counters keep their values across an axi reset, where the run gives no event.
+  int axi_counts_before [LINKS][6];
+  int axi_deadline_before;
+  int axi_vec_before;
+
+  task automatic compare_axi_counters();
+    int after [LINKS][6];
+    int deadline_after;
+    int vec_after;
+    read_counters(after, deadline_after, vec_after);
+    for (int n = 0; n < LINKS; n++)
+      for (int index = 0; index < 6; index++)
+        if (after[n][index] != axi_counts_before[n][index])
+          error($sformatf("%s of link %0d changed across the axi reset", counter_name(index), n));
+    if (deadline_after != axi_deadline_before)
+      error($sformatf("DEADLINE_MISSES changed across the axi reset, from %0d to %0d", axi_deadline_before, deadline_after));
+  endtask
+
+  function automatic int offset_after(int slot);
+    return offset_at[slot + 1 < plan_slots ? slot + 1 : slot];
+  endfunction
+
   task automatic pulse_reset(int domain, int length, int slot);
     int offset_now;
     int enables;
     logic [31:0] value;
     logic [1:0] response;
     longint taken;
-    int counts_before [LINKS][6];
-    int deadline_before;
-    int vec_before;
     int reset_timer;
-    offset_now = offset_at[slot + 1 < plan_slots ? slot + 1 : slot];
+    offset_now = offset_after(slot);
     enables = slot + 1 < plan_slots ? slot_word(slot + 1, 1) : slot_word(slot, 1);
     case (domain)
       1: begin
         collect_latency();
         @(negedge core_clk);
         expect_transmit_busy("core_rst_n");
+        // placed against the link clock edge
+        if (reset_phase_ps > 0) begin
+          longint fall_ps;
+          #(real'(reset_phase_ps % (link_period_fs / 1000)) / 1000.0);
+          fall_ps = time_now_ps();
+          $display("NOTE core_rst_n falls %0d ps before a link rising edge", link_time_ps(link_edges_by(fall_ps) + 1) - fall_ps);
+        end
         core_rst_n = 0;
         $display("NOTE core_rst_n low at core cycle %0d for %0d cycles", cycle, length);
         repeat (length) @(negedge core_clk);
@@ -1751,11 +1801,22 @@ module ashtarak_ctx_tb;
                               n, value, reset_timer));
           end
       end
-      3: begin
-        read_counters(counts_before, deadline_before, vec_before);
-        axi_sync();
+      3, 5: begin
+        read_counters(axi_counts_before, axi_deadline_before, axi_vec_before);
+        if (domain == 5) begin
+          // inside the core cycle whose timer value equals SYM_OFFSET
+          if (cycle > slot_strobe(slot))
+            error($sformatf("the counter reads before the axi reset ended %0d cycles after the strobe",
+                            cycle - slot_strobe(slot)));
+          wait_cycle(slot_strobe(slot) + 1);
+        end else begin
+          axi_sync();
+        end
         axi_rst_n = 0;
         $display("NOTE axi_rst_n low at core cycle %0d for %0d axi cycles", cycle, length / 2);
+        if (domain == 5)
+          $display("NOTE axi_rst_n falls inside the core cycle at timer %0d",
+                   timer_mod(cycle - 1 - timer_zero_cycle));
         repeat (length / 2) axi_sync();
         axi_rst_n = 1;
         begin
@@ -1778,16 +1839,10 @@ module ashtarak_ctx_tb;
             error($sformatf("SYM_OFFSET reads %0d right after the axi reset, expected 0", offset_value));
         end
         expect_register(REG_LINK_ENABLE, 32'(enables), "LINK_ENABLE written right after the axi reset");
-        write_register(REG_SYM_OFFSET, 32'(offset_now));
-        begin
-          int after [LINKS][6];
-          int deadline_after;
-          int vec_after;
-          read_counters(after, deadline_after, vec_after);
-          for (int n = 0; n < LINKS; n++)
-            for (int index = 0; index < 6; index++)
-              if (after[n][index] != counts_before[n][index])
-                error($sformatf("%s of link %0d changed across the axi reset", counter_name(index), n));
+        // after a reset in the strobe cycle SYM_OFFSET stays 0 until its own event
+        if (domain == 3) begin
+          write_register(REG_SYM_OFFSET, 32'(offset_now));
+          compare_axi_counters();
         end
       end
       default: ;
@@ -1827,6 +1882,11 @@ module ashtarak_ctx_tb;
   localparam int EVENT_OFFSET    = 3;
   localparam int EVENT_RESET     = 4;
   localparam int EVENT_REBASE    = 5;
+  localparam int EVENT_RESTORE   = 6;
+
+  localparam int RESET_AXI_STROBE = 5;
+  localparam int SLOT_RESTORE     = 16 + LINKS * LINK_WORDS;
+  localparam int AXI_STROBE_LEAD  = 600;
 
   longint event_time [64];
   int     event_kind [64];
@@ -1891,7 +1951,10 @@ module ashtarak_ctx_tb;
       if (slot_word(slot, 3) != 0)
         add_event(slot_strobe(slot) + slot_word(slot, 4), EVENT_OFFSET, slot);
       if (slot_word(slot, 9) != 0)
-        add_event(slot_strobe(slot) + slot_word(slot, 10), EVENT_RESET, slot);
+        add_event(slot_strobe(slot) + slot_word(slot, 10) - (slot_word(slot, 9) == RESET_AXI_STROBE ? AXI_STROBE_LEAD : 0),
+                  EVENT_RESET, slot);
+      if (slot_word(slot, 9) == RESET_AXI_STROBE)
+        add_event(slot_strobe(slot) + slot_word(slot, SLOT_RESTORE), EVENT_RESTORE, slot);
       if (slot_word(slot, 12) != 0)
         add_event(slot_strobe(slot + 1) + 300, EVENT_REBASE, slot);
     end
@@ -1920,6 +1983,10 @@ module ashtarak_ctx_tb;
           pulse_reset(slot_word(slot, 9), slot_word(slot, 11), slot);
         EVENT_REBASE:
           rebase_offset(slot);
+        EVENT_RESTORE: begin
+          write_register(REG_SYM_OFFSET, 32'(offset_after(slot)));
+          compare_axi_counters();
+        end
         default: ;
       endcase
     end
@@ -2425,7 +2492,7 @@ module ashtarak_ctx_tb;
     vec_run = 0;
     case (test)
       "workload", "reset_core", "reset_link", "reset_axi", "skew", "link_events", "errors", "loopback_fast",
-      "loopback_slow", "offset", "reset_link_phase": begin
+      "loopback_slow", "offset", "reset_link_phase", "reset_axi_strobe": begin
         path = {"tests/cases/plan_", test, ".hex"};
         $readmemh(path, plan);
         link_ppm = int'(plan[2]);
