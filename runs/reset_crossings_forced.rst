@@ -1,0 +1,290 @@
+.. ============================================================================
+.. reset_crossings_forced.rst : forced runs at the reset crossings
+.. ============================================================================
+
+===============================================
+D2: forced runs F1 to F3 at the reset crossings
+===============================================
+
+Three reset crossings of the design rely on timing that nothing holds. A
+link reset and a core reset each reach the other side of the FIFOs twice,
+through the pointer synchronizers and through a clear synchronizer, and the
+axi reset clears LINK_ENABLE and SYM_OFFSET, which core_clk logic reads
+without a synchronizer. Each run below forces an order that a metastable
+stage or an uneven path can give. It must fail on the present RTL (commit
+1629a82, unchanged at 23c1404) and pass once the crossings are fixed. The
+modules reach inside the design, so they are compiled with the testbench
+for these runs alone and stay out of the bench list.
+
+1. Runs
+=======
+
+The runs and their results are listed below. Every command also gives
+``+period_ns=11.322``. The last column is for the runs on the fixed RTL.
+
++-----+--------------------------------------+------------------------------------+------------------------------+---------------+
+| Run | Module and run                       | What the module forces             | Result on the present RTL    | After the fix |
++=====+======================================+====================================+==============================+===============+
+| F1  | tests/cases/clear_sync_late.sv,      | u_core_fifo_reset_sync.sync_stage1 | fail in all 8 runs: EARLY 1, | not run yet   |
+|     | ``+test=reset_link_phase``, eight    | held at 1 over the first core edge | STALL 1 and HIGH_WATER 29 on |               |
+|     | values of ``+reset_phase_ps``        | after link_rst_n falls             | every link                   |               |
++-----+--------------------------------------+------------------------------------+------------------------------+---------------+
+| F2  | tests/cases/link_clear_sync_late.sv, | u_link_fifo_reset_sync.sync_stage1 | fail in all 8 runs: every    | not run yet   |
+|     | ``+test=reset_core``, eight values   | held at 1 over the first link edge | link_tx sends a sample at    |               |
+|     | of ``+reset_phase_ps``               | after core_rst_n falls             | the third link edge after    |               |
+|     |                                      |                                    | the pin                      |               |
++-----+--------------------------------------+------------------------------------+------------------------------+---------------+
+| F3  | tests/cases/axi_reset_split.sv,      | the aligner's link_enable and      | fail: DEADLINE_MISSES 1,     | not run yet   |
+|     | ``+test=reset_axi_strobe``           | sym_offset inputs held at their    | LATE 1 on every link, slot 1 |               |
+|     |                                      | old values over the core edge      | cut after 53 of 64 tiles,    |               |
+|     |                                      | after the axi reset changed them   | slot 2 never at vec_out      |               |
+|     |                                      | inside a core cycle, then          |                              |               |
+|     |                                      | hold_done and hold_count set as    |                              |               |
+|     |                                      | the new values leave them          |                              |               |
++-----+--------------------------------------+------------------------------------+------------------------------+---------------+
+
+Each new check was seen to fail once. The link_tx check after a core reset
+fails in F2, and the counter comparison across an axi reset fails in F3 on
+DEADLINE_MISSES and LATE. The check that the counter reads end before the
+strobe failed in a local copy of the testbench whose reads began 50 cycles
+before the strobe, and so ended 158 cycles after it.
+
+2. F1: link reset order
+=======================
+
+F1 is the forced run of record D1, unchanged, built with the testbench of
+this record. All eight runs failed as D1 reports, with the same last lines.
+
+::
+
+    ERROR at 783425.8 ns (core cycle 69195): STALL of link 3 reads 1, the model gives 0
+    ERROR at 783516.4 ns (core cycle 69203): HIGH_WATER of link 0 reads 29, expected 0 to 15
+    NOTE link 0: LATE 1 EARLY 1 STALL 1 OVERFLOW 0 HEADER_ERRORS 0 CRC_ERRORS 0 HIGH_WATER 29
+    BENCH FAIL: 12 errors in test reset_link_phase
+
+3. F2: core reset order
+=======================
+
+A core reset clears the core side of the receive and transmit FIFOs at
+once. The link side learns of it through the transmit FIFOs' write pointer
+synchronizers, which see the cleared Gray pointer, and through
+u_link_fifo_reset_sync, which takes core_rst_n in two stages on link_clk.
+Both first stages sample at the same link edge. The module
+tests/cases/link_clear_sync_late.sv holds the clear synchronizer's first
+stage at 1 over the first link edge after core_rst_n falls, so the link
+side sees the cleared pointers one link cycle before the clear.
+
+The reset_core run places its core reset while transmit tiles drain. A
+trace bound to the design in a local build found 11 or 12 words in every
+transmit FIFO on the core side at the pin, 9 as the link side counts them.
+The trace of link 0 is summarized below.
+
++-------------------------+--------------------------------+------------------------------------------+
+| Link edge after the pin | Unforced                       | Forced                                   |
++=========================+================================+==========================================+
+| 1                       | sample 14,698                  | as unforced                              |
++-------------------------+--------------------------------+------------------------------------------+
+| 2                       | sample 14,699; the clear       | sample 14,699; the synchronized write    |
+|                         | resets the read side after the | pointer reads 0 against read pointer 12, |
+|                         | edge                           | and no clear                             |
++-------------------------+--------------------------------+------------------------------------------+
+| 3                       | nothing                        | sample 14,700 (0x0a48b2ac on link 0);    |
+|                         |                                | the clear resets the read side after the |
+|                         |                                | edge                                     |
++-------------------------+--------------------------------+------------------------------------------+
+
+In the forced cycle the framer pops and sends the next sample as though the
+FIFO were whole, and the head register fetches a stale word against the
+cleared write pointer, which the clear wipes at the next edge. The receive
+FIFOs' link side is cleared at the same edge as before and keeps nothing.
+The forced order therefore adds one right sample on every link at the third
+link edge after the pin. A framer that is idle with a flagged word at its
+head would send a header there instead.
+
+The old check allowed the framers four link cycles after a core reset and
+took the extra sample. In the interface specification (section 6) the side
+that was not reset sees the clear two cycles after the pin, and a framer
+abandons its frame when its FIFO is cleared (section 5.2). With registered
+outputs, link_tx may carry words at the first two link edges after the pin
+and nothing from the third on, and the testbench now holds it to that. It
+counts link edges from the pin's time, and an edge at that very instant
+counts as before the pin, since the synchronizer may take either value.
+
+``+reset_phase_ps`` now also delays the core reset after its core falling
+edge, by the value modulo the link period, and 0 leaves the bench list's
+run as it was. The eight values below move the pin across one link cycle.
+
++---------------------+-------------------------------+----------+----------------+
+| ``+reset_phase_ps`` | Pin before the next link edge | Unforced | Forced         |
++=====================+===============================+==========+================+
+| 0                   | 12,795 ps                     | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 1,769               | 11,026 ps                     | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 3,538               | 9,257 ps                      | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 5,307               | 7,488 ps                      | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 7,076               | 5,719 ps                      | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 8,845               | 3,950 ps                      | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 10,614              | 2,181 ps                      | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+| 12,383              | 412 ps                        | pass     | fail, 4 errors |
++---------------------+-------------------------------+----------+----------------+
+
+Every forced run failed alike. A forced run takes 6 to 10 s, because the
+frame index run that follows cuts 16,385 more frames with a core reset, and
+the module acts on each.
+
+::
+
+    ERROR at 219196.8 ns (core cycle 19360): link_tx0 sends 0x0a48b2ac (start 0) at link edge 3 after core_rst_n fell, after the FIFO clear
+    ERROR at 219196.8 ns (core cycle 19360): link_tx3 sends 0x329e7e9c (start 0) at link edge 3 after core_rst_n fell, after the FIFO clear
+    NOTE 16385 frames on link 0 after the link reset, 337604 core cycles for the frame index run
+    BENCH FAIL: 4 errors in test reset_core
+
+4. F3: axi reset split
+======================
+
+In ctx_regs the axi reset clears LINK_ENABLE, SYM_OFFSET and clear_address
+at once through u_axi_reset_sync, and the aligner reads the first two in
+every core cycle. Zero-delay simulation gives every register the same new
+value, so tests/cases/axi_reset_split.sv models an uneven arrival. When
+u_regs.link_enable or u_regs.sym_offset changes at a time that is not a
+core rising edge, while the core runs, the module holds the aligner's two
+inputs at their old values over the next core edge. At the falling edge
+after it, it sets hold_done and hold_count to what the new values would
+have given. The aligner therefore takes a strobe due in that cycle, and the
+strobe hold does not. A change at a core edge is left alone, and the module
+then prints that it forced nothing.
+
+The new run reset_axi_strobe has three slots. In slot 0 SYM_OFFSET moves
+from 300 to 5,000. The axi reset falls at the core falling edge inside the
+cycle of the slot 1 strobe, at timer 5,000, and lasts 20 axi cycles.
+LINK_ENABLE is written again straight after it, SYM_OFFSET only 18,000
+cycles after the strobe, once the timer has passed 0. The testbench reads
+every counter before the reset and after that write and expects them
+unchanged, DEADLINE_MISSES included. The model clears the registers two
+axi cycles after the pin, so the strobe releases the links, timer 0 brings
+no strobe 17,080 cycles later, and slot 2 follows a symbol period after
+slot 1. The model and the two builds on the present RTL compare as follows.
+
++--------------------------+------------------------+------------------------+--------------------------+
+| Item                     | Model                  | Present RTL            | Present RTL with the     |
+|                          |                        |                        | split                    |
++==========================+========================+========================+==========================+
+| strobe at timer 5,000    | taken                  | lost                   | taken by the aligner,    |
+| (slot 1)                 |                        |                        | not by the strobe hold   |
++--------------------------+------------------------+------------------------+--------------------------+
+| next strobe              | timer 5,000, 22,080    | timer 0, 43,860 cycles | timer 0, 17,080 cycles   |
+|                          | cycles later (slot 2)  | after slot 0's,        | later, cutting slot 1    |
+|                          |                        | releasing nothing      |                          |
++--------------------------+------------------------+------------------------+--------------------------+
+| slot 1 at vec_out        | 64 tiles               | never                  | 53 tiles                 |
++--------------------------+------------------------+------------------------+--------------------------+
+| slot 2 at vec_out        | from its strobe        | never                  | never                    |
++--------------------------+------------------------+------------------------+--------------------------+
+| DEADLINE_MISSES          | 0                      | 0                      | 1                        |
++--------------------------+------------------------+------------------------+--------------------------+
+| LATE and EARLY of each   | 0 and 0                | 1 and 2                | 1 and 1                  |
+| link at the end          |                        |                        |                          |
++--------------------------+------------------------+------------------------+--------------------------+
+
+With the split, hold_done stayed 1 after the strobe at 5,000, so SYM_OFFSET
+0 gave a second strobe at timer 0 in the middle of slot 1. The last lines of
+the forced run follow.
+
+::
+
+    NOTE axi reset split at timer 5000: the aligner took LINK_ENABLE 0xf and SYM_OFFSET 5000 (strobe 1), the strobe hold took 0x0 and 0 (strobe 0)
+    ERROR at 513373.4 ns (core cycle 45343): LATE of link 3 changed across the axi reset
+    ERROR at 513373.4 ns (core cycle 45343): DEADLINE_MISSES changed across the axi reset, from 0 to 1
+    ERROR at 584294.5 ns (core cycle 51607): symbol of slot 1 ended (end of run) after 53 tiles, expected 64 to 64
+    ERROR at 584294.5 ns (core cycle 51607): the symbol of slot 2 never appeared at vec_out
+    BENCH FAIL: 16 errors in test reset_axi_strobe
+
+Without the module the present RTL fails the run as well. The cleared
+SYM_OFFSET reaches the strobe compare inside the strobe cycle, so the slot 1
+strobe is lost and its headers are discarded as early. The strobe at timer
+0 then counts every link late and holds off the slot 2 strobe.
+
+A local copy of ctx_regs, not committed, cleared the two registers and
+clear_address at the second axi edge after the pin instead. The module then
+printed that it forced nothing, and reset_axi_strobe and reset_axi passed
+with it compiled in.
+
+5. Bench list
+=============
+
+The testbench and the model were run as shown below. ``gen_cases.py
+--check`` passes, and the model changed no plan file but wrote the new one.
+
++--------------------------------+------------------------------+--------------------------------+
+| Runs                           | Build                        | Result                         |
++================================+==============================+================================+
+| the twelve runs of the bench   | sign-off lock, design,       | pass: bench 18 of 18 items,    |
+| list                           | bench, coverage and mutants  | coverage 3 of 3, mutants 2 of  |
+|                                |                              | 2                              |
++--------------------------------+------------------------------+--------------------------------+
+| the same twelve runs           | directed                     | pass                           |
++--------------------------------+------------------------------+--------------------------------+
+| vec_in_early, and              | directed                     | pass                           |
+| reset_link_phase with eight    |                              |                                |
+| values of ``+reset_phase_ps``  |                              |                                |
++--------------------------------+------------------------------+--------------------------------+
+| reset_core with the eight      | directed                     | pass                           |
+| values of F2                   |                              |                                |
++--------------------------------+------------------------------+--------------------------------+
+| vec_in_burst                   | directed                     | fail, as in run D1 (W3)        |
++--------------------------------+------------------------------+--------------------------------+
+| reset_axi_strobe               | directed                     | fail, the strobe is lost       |
+|                                |                              | (section 4)                    |
++--------------------------------+------------------------------+--------------------------------+
+
+6. Commands
+===========
+
+The runs use the SRAM and cell models that a sign-off bench run writes.
+
+::
+
+    signoff run signoff/ashtarak_ctx.toml --only lock,design,bench,coverage,mutants -j 4 --out build_hT/verify_final
+    signoff run signoff/ashtarak_ctx.toml --only lock,design,bench -j 4 --out build_hT/bench
+    verilator --binary --build-jobs 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+        --top-module ashtarak_ctx_tb --x-initial unique --x-assign unique \
+        -Mdir build_hT/forced_f1 -o bench build_hT/bench/bench/models.sv \
+        $(python3 -c 'import json; print(*json.load(open("design.json"))["files"])') \
+        tb/ashtarak_ctx_tb.sv tests/cases/clear_sync_late.sv
+    for ps in 0 354 708 1061 1415 1769 2123 2476; do
+        build_hT/forced_f1/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
+    done
+
+F2 is built the same way into build_hT/forced_f2 with
+tests/cases/link_clear_sync_late.sv, and F3 into build_hT/forced_f3 with
+tests/cases/axi_reset_split.sv, each in the place of clear_sync_late.sv.
+The unforced runs use build_hT/directed, built without a module.
+
+::
+
+    for ps in 0 1769 3538 5307 7076 8845 10614 12383; do
+        build_hT/forced_f2/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
+    done
+    build_hT/forced_f3/bench +test=reset_axi_strobe +period_ns=11.322
+
+7. Not done
+===========
+
+- reset_axi_strobe is not in the bench list, which holds the twelve runs
+  that the bench allows, and it fails on the present RTL.
+- The specification has every reset asserted asynchronously and gives no
+  time at which LINK_ENABLE and SYM_OFFSET return to 0 after the pin. The
+  model takes two axi cycles, as the fix intends. The section on resets
+  should state it, with the strobe that falls in between.
+- The clear_address split was not forced. An axi reset inside the core
+  cycle after a counter clear took effect leaves the toggle flipped and the
+  address cleared, so that clear is lost.
+- The core reset crossing's path delays are those of record D1 and were not
+  measured again on later layouts.
