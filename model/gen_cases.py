@@ -33,7 +33,7 @@ MARGIN        = 6            # header lead once HEADER_TIME is known
 EARLY_LEAD    = 60           # header lead that fills the FIFO before the strobe
 RESTART_LEAD  = 15           # least lead of a header sent twice, whose second copy then meets the early level
 AXI_DELAY     = 4            # bench issue to register write, roughly
-AXI_CLEAR     = 4            # axi reset pin to the cleared registers, two axi cycles
+AXI_CLEAR     = 5            # strobe cycle to the cleared registers: the third axi_clk edge after a pin inside it
 QUIET_CYCLES  = 3000         # cycles after a run in which the bench clears the counters
 LOOPBACK      = 40
 

@@ -857,6 +857,37 @@ module ashtarak_ctx_tb;
   always @(negedge link_clk)
     link_reset_held <= !link_rst_n;
 
+  // A pulse of core_rst_n or link_rst_n lasts at least 23 core cycles.
+  localparam int RESET_LEAST = 23;
+
+  int core_reset_cycles = 0;
+  int link_reset_cycles = 0;
+  int core_reset_least = 0;
+  int link_reset_least = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_reset_cycles++;
+    if (!link_rst_n)
+      link_reset_cycles++;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (core_reset_cycles < RESET_LEAST)
+      error($sformatf("core_rst_n pulse of %0d core cycles, shorter than %0d", core_reset_cycles, RESET_LEAST));
+    if (core_reset_least == 0 || core_reset_cycles < core_reset_least)
+      core_reset_least = core_reset_cycles;
+    core_reset_cycles = 0;
+  end
+
+  always @(posedge link_rst_n) begin
+    if (link_reset_cycles < RESET_LEAST)
+      error($sformatf("link_rst_n pulse of %0d core cycles, shorter than %0d", link_reset_cycles, RESET_LEAST));
+    if (link_reset_least == 0 || link_reset_cycles < link_reset_least)
+      link_reset_least = link_reset_cycles;
+    link_reset_cycles = 0;
+  end
+
   always @(negedge core_clk) begin
     if (checks_on) begin
       if (!vec_out_valid && (vec_out_data != '0 || vec_out_start))
@@ -1027,6 +1058,9 @@ module ashtarak_ctx_tb;
     return int'(vec_plan[8 + run * 8 + index]);
   endfunction
 
+  // The base is no later than SLOT_LEAD cycles after the tile's start.
+  localparam int SLOT_LEAD = 1025;
+
   function automatic void end_run();
     longint slot;
     bit     early;
@@ -1041,6 +1075,8 @@ module ashtarak_ctx_tb;
       gapped = run_length < TILE_WORDS;
       discarding = 0;
       slot_base = slot > run_start_cycle ? slot : run_start_cycle;
+      if (slot_base > run_start_cycle + SLOT_LEAD)
+        slot_base = run_start_cycle + SLOT_LEAD;
       if (run_first) begin
         if (tx_symbols >= MAX_SYMBOLS) begin
           error("too many transmit symbols");
@@ -2069,10 +2105,11 @@ module ashtarak_ctx_tb;
   // has reached 16,384 and set its top bits.
   localparam int INDEX_FRAMES = 16385;
   localparam int INDEX_WAIT   = 64;
+  localparam int INDEX_BUDGET = 64;      // core cycles per frame for the watchdog
 
   task automatic cut_frames();
     core_rst_n = 0;
-    repeat (4) @(negedge core_clk);
+    repeat (RESET_LEAST) @(negedge core_clk);
     core_rst_n = 1;
     @(negedge core_clk);
   endtask
@@ -2511,7 +2548,7 @@ module ashtarak_ctx_tb;
     link_period_fs = (2 * core_half_ps * 1250 * 1000000) / (1000000 + longint'(link_ppm));
     watchdog_cycles = test == "axi" ? 40000 : vec_run ? 70000 : 4 * SYMBOL_CYCLES;
     if (test == "reset_core")
-      watchdog_cycles += 32 * INDEX_FRAMES;
+      watchdog_cycles += INDEX_BUDGET * INDEX_FRAMES;
     for (int phase = 0; phase < 4; phase++)
       phase_known[phase] = 0;
     clocks_on = 1;
@@ -2557,6 +2594,8 @@ module ashtarak_ctx_tb;
           error($sformatf("a tile occupied %0d cycles at vec_out", tile_cycles_max));
       end
     end
+    $display("NOTE shortest reset pulses in core cycles: core_rst_n %0d, link_rst_n %0d", core_reset_least,
+             link_reset_least);
     finish_run();
   end
 
