@@ -16,38 +16,51 @@ stage or an uneven path can give. It must fail on the present RTL (commit
 modules reach inside the design, so they are compiled with the testbench
 for these runs alone and stay out of the bench list.
 
+The fix is commit e93d402. A reset domain clears its own FIFO sides only
+after the other side holds its clear, and LINK_ENABLE and SYM_OFFSET take
+a reset asserted on axi_clk. The runs after the fix use the testbench of
+commit aaed2c3, which holds every pulse of core_rst_n and link_rst_n for at
+least 23 core cycles (interface specification, section 6) and bounds its
+slot base (section 5.1).
+
 1. Runs
 =======
 
 The runs and their results are listed below. Every command also gives
-``+period_ns=11.322``. The last column is for the runs on the fixed RTL.
+``+period_ns=11.322``. The last column is for the runs on commit e93d402.
 
-+-----+--------------------------------------+------------------------------------+------------------------------+---------------+
-| Run | Module and run                       | What the module forces             | Result on the present RTL    | After the fix |
-+=====+======================================+====================================+==============================+===============+
-| F1  | tests/cases/clear_sync_late.sv,      | u_core_fifo_reset_sync.sync_stage1 | fail in all 8 runs: EARLY 1, | not run yet   |
-|     | ``+test=reset_link_phase``, eight    | held at 1 over the first core edge | STALL 1 and HIGH_WATER 29 on |               |
-|     | values of ``+reset_phase_ps``        | after link_rst_n falls             | every link                   |               |
-+-----+--------------------------------------+------------------------------------+------------------------------+---------------+
-| F2  | tests/cases/link_clear_sync_late.sv, | u_link_fifo_reset_sync.sync_stage1 | fail in all 8 runs: every    | not run yet   |
-|     | ``+test=reset_core``, eight values   | held at 1 over the first link edge | link_tx sends a sample at    |               |
-|     | of ``+reset_phase_ps``               | after core_rst_n falls             | the third link edge after    |               |
-|     |                                      |                                    | the pin                      |               |
-+-----+--------------------------------------+------------------------------------+------------------------------+---------------+
-| F3  | tests/cases/axi_reset_split.sv,      | the aligner's link_enable and      | fail: DEADLINE_MISSES 1,     | not run yet   |
-|     | ``+test=reset_axi_strobe``           | sym_offset inputs held at their    | LATE 1 on every link, slot 1 |               |
-|     |                                      | old values over the core edge      | cut after 53 of 64 tiles,    |               |
-|     |                                      | after the axi reset changed them   | slot 2 never at vec_out      |               |
-|     |                                      | inside a core cycle, then          |                              |               |
-|     |                                      | hold_done and hold_count set as    |                              |               |
-|     |                                      | the new values leave them          |                              |               |
-+-----+--------------------------------------+------------------------------------+------------------------------+---------------+
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
+| Run | Module and run                       | What the module forces             | Result on the present RTL    | After the fix                |
++=====+======================================+====================================+==============================+==============================+
+| F1  | tests/cases/clear_sync_late.sv,      | u_core_fifo_reset_sync.sync_stage1 | fail in all 8 runs: EARLY 1, | pass in all 8 runs, the      |
+|     | ``+test=reset_link_phase``, eight    | held at 1 over the first core edge | STALL 1 and HIGH_WATER 29 on | stage held at each of the 4  |
+|     | values of ``+reset_phase_ps``        | after link_rst_n falls             | every link                   | resets: LATE 1, no EARLY or  |
+|     |                                      |                                    |                              | STALL, HIGH_WATER 6 to 9     |
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
+| F2  | tests/cases/link_clear_sync_late.sv, | u_link_fifo_reset_sync.sync_stage1 | fail in all 8 runs: every    | fail in all 8 runs, 4        |
+|     | ``+test=reset_core``, eight values   | held at 1 over the first link edge | link_tx sends a sample at    | errors: every link_tx sends  |
+|     | of ``+reset_phase_ps``               | after core_rst_n falls             | the third link edge after    | the right next sample at the |
+|     |                                      |                                    | the pin                      | third link edge, from a FIFO |
+|     |                                      |                                    |                              | whose pointers are whole     |
+|     |                                      |                                    |                              | (section 3)                  |
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
+| F3  | tests/cases/axi_reset_split.sv,      | the aligner's link_enable and      | fail: DEADLINE_MISSES 1,     | pass: the registers change   |
+|     | ``+test=reset_axi_strobe``           | sym_offset inputs held at their    | LATE 1 on every link, slot 1 | at core edges only, and the  |
+|     |                                      | old values over the core edge      | cut after 53 of 64 tiles,    | module forces nothing        |
+|     |                                      | after the axi reset changed them   | slot 2 never at vec_out      |                              |
+|     |                                      | inside a core cycle, then          |                              |                              |
+|     |                                      | hold_done and hold_count set as    |                              |                              |
+|     |                                      | the new values leave them          |                              |                              |
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
 
 Each new check was seen to fail once. The link_tx check after a core reset
 fails in F2, and the counter comparison across an axi reset fails in F3 on
 DEADLINE_MISSES and LATE. The check that the counter reads end before the
 strobe failed in a local copy of the testbench whose reads began 50 cycles
-before the strobe, and so ended 158 cycles after it.
+before the strobe, and so ended 158 cycles after it. The check of the reset
+pulse length failed in a local copy whose frame index run held core_rst_n
+for 4 cycles, as the testbench did before, which then also lost the first
+vec_in word after each reset.
 
 2. F1: link reset order
 =======================
@@ -61,6 +74,19 @@ this record. All eight runs failed as D1 reports, with the same last lines.
     ERROR at 783516.4 ns (core cycle 69203): HIGH_WATER of link 0 reads 29, expected 0 to 15
     NOTE link 0: LATE 1 EARLY 1 STALL 1 OVERFLOW 0 HEADER_ERRORS 0 CRC_ERRORS 0 HIGH_WATER 29
     BENCH FAIL: 12 errors in test reset_link_phase
+
+On commit e93d402 the core side is held in clear from the link side's
+request until the link side has cleared its FIFO sides, so the late clear
+synchronizer finds the write pointers unchanged. All eight runs passed with
+the counters of the model. The last lines of the run with
+``+reset_phase_ps=0`` follow.
+
+::
+
+    NOTE link 3: LATE 1 EARLY 0 STALL 0 OVERFLOW 0 HEADER_ERRORS 0 CRC_ERRORS 0 HIGH_WATER 9
+    NOTE DEADLINE_MISSES 0, VEC_IN_ERRORS 0, vec_out tiles at least 320 cycles apart
+    NOTE shortest reset pulses in core cycles: core_rst_n 46, link_rst_n 39
+    BENCH PASS
 
 3. F2: core reset order
 =======================
@@ -145,6 +171,53 @@ the module acts on each.
     NOTE 16385 frames on link 0 after the link reset, 337604 core cycles for the frame index run
     BENCH FAIL: 4 errors in test reset_core
 
+On commit e93d402 all eight forced runs fail with the same four errors, and
+every unforced run passes. A trace bound to the design in a local build
+shows that the cause has changed. The core side keeps its write pointer
+until the link side holds its clear, so the extra sample comes from a FIFO
+whose pointers are whole. The trace of link 0 with ``+reset_phase_ps=0`` is
+summarized below, with times after the pin.
+
++-------------------------+-------------------------------+-----------------------------------------+
+| Link edge after the pin | Unforced                      | Forced                                  |
++=========================+===============================+=========================================+
+| 1 (at 12.8 ns)          | sample 14,698; write pointer  | as unforced                             |
+|                         | 20, read pointer 10           |                                         |
++-------------------------+-------------------------------+-----------------------------------------+
+| 2 (at 27.0 ns)          | sample 14,699; the clear      | sample 14,699; no clear                 |
+|                         | resets the read side after    |                                         |
+|                         | the edge                      |                                         |
++-------------------------+-------------------------------+-----------------------------------------+
+| 3 (at 41.1 ns)          | nothing                       | sample 14,700 (0x0a48b2ac) at read      |
+|                         |                               | pointer 12, synchronized write pointer  |
+|                         |                               | 20; the clear resets the read side      |
+|                         |                               | after the edge                          |
++-------------------------+-------------------------------+-----------------------------------------+
+| 4 (at 55.2 ns)          | nothing; the link side holds  | as unforced                             |
+|                         | its clear from the request    |                                         |
++-------------------------+-------------------------------+-----------------------------------------+
+
+In both runs the core side clears its write side in the core cycle that
+begins 84.9 ns after the pin, once the acknowledgement has returned, and
+the link side never sees the write pointer move while it runs. The forced
+run therefore no longer shows the order fault. It shows only that a clear
+synchronizer that settles late moves the clear to the third link edge,
+where the check of section 6 of the interface specification allows none.
+The check cannot tell the two causes apart, because both send the same
+right sample, so F2 stays a listed miss. The last lines of a forced run
+follow.
+
+::
+
+    ERROR at 219196.8 ns (core cycle 19360): link_tx3 sends 0x329e7e9c (start 0) at link edge 3 after core_rst_n fell, after the FIFO clear
+    NOTE 16385 frames on link 0 after the link reset, 655355 core cycles for the frame index run
+    NOTE shortest reset pulses in core cycles: core_rst_n 23, link_rst_n 46
+    BENCH FAIL: 4 errors in test reset_core
+
+The frame index run now holds each core reset for 23 cycles and takes 40
+core cycles a frame, 655,355 cycles in all. The watchdog allows 64 cycles
+a frame.
+
 4. F3: axi reset split
 ======================
 
@@ -166,31 +239,33 @@ cycle of the slot 1 strobe, at timer 5,000, and lasts 20 axi cycles.
 LINK_ENABLE is written again straight after it, SYM_OFFSET only 18,000
 cycles after the strobe, once the timer has passed 0. The testbench reads
 every counter before the reset and after that write and expects them
-unchanged, DEADLINE_MISSES included. The model clears the registers two
-axi cycles after the pin, so the strobe releases the links, timer 0 brings
-no strobe 17,080 cycles later, and slot 2 follows a symbol period after
-slot 1. The model and the two builds on the present RTL compare as follows.
+unchanged, DEADLINE_MISSES included. The model clears the registers at
+the third axi_clk edge after the pin (interface specification, section 6),
+five core cycles after the strobe cycle begins, so the strobe releases the
+links, timer 0 brings no strobe 17,080 cycles later, and slot 2 follows a
+symbol period after slot 1. Any clear after the strobe cycle gives the
+same plan. The model and the builds compare as follows.
 
-+--------------------------+------------------------+------------------------+--------------------------+
-| Item                     | Model                  | Present RTL            | Present RTL with the     |
-|                          |                        |                        | split                    |
-+==========================+========================+========================+==========================+
-| strobe at timer 5,000    | taken                  | lost                   | taken by the aligner,    |
-| (slot 1)                 |                        |                        | not by the strobe hold   |
-+--------------------------+------------------------+------------------------+--------------------------+
-| next strobe              | timer 5,000, 22,080    | timer 0, 43,860 cycles | timer 0, 17,080 cycles   |
-|                          | cycles later (slot 2)  | after slot 0's,        | later, cutting slot 1    |
-|                          |                        | releasing nothing      |                          |
-+--------------------------+------------------------+------------------------+--------------------------+
-| slot 1 at vec_out        | 64 tiles               | never                  | 53 tiles                 |
-+--------------------------+------------------------+------------------------+--------------------------+
-| slot 2 at vec_out        | from its strobe        | never                  | never                    |
-+--------------------------+------------------------+------------------------+--------------------------+
-| DEADLINE_MISSES          | 0                      | 0                      | 1                        |
-+--------------------------+------------------------+------------------------+--------------------------+
-| LATE and EARLY of each   | 0 and 0                | 1 and 2                | 1 and 1                  |
-| link at the end          |                        |                        |                          |
-+--------------------------+------------------------+------------------------+--------------------------+
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| Item                     | Model                  | Present RTL            | Present RTL with the     | Commit e93d402, with or  |
+|                          |                        |                        | split                    | without the split        |
++==========================+========================+========================+==========================+==========================+
+| strobe at timer 5,000    | taken                  | lost                   | taken by the aligner,    | taken                    |
+| (slot 1)                 |                        |                        | not by the strobe hold   |                          |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| next strobe              | timer 5,000, 22,080    | timer 0, 43,860 cycles | timer 0, 17,080 cycles   | timer 5,000, 22,080      |
+|                          | cycles later (slot 2)  | after slot 0's,        | later, cutting slot 1    | cycles later (slot 2)    |
+|                          |                        | releasing nothing      |                          |                          |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| slot 1 at vec_out        | 64 tiles               | never                  | 53 tiles                 | 64 tiles                 |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| slot 2 at vec_out        | from its strobe        | never                  | never                    | from its strobe          |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| DEADLINE_MISSES          | 0                      | 0                      | 1                        | 0                        |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
+| LATE and EARLY of each   | 0 and 0                | 1 and 2                | 1 and 1                  | 0 and 0                  |
+| link at the end          |                        |                        |                          |                          |
++--------------------------+------------------------+------------------------+--------------------------+--------------------------+
 
 With the split, hold_done stayed 1 after the strobe at 5,000, so SYM_OFFSET
 0 gave a second strobe at timer 0 in the middle of slot 1. The last lines of
@@ -215,33 +290,80 @@ clear_address at the second axi edge after the pin instead. The module then
 printed that it forced nothing, and reset_axi_strobe and reset_axi passed
 with it compiled in.
 
+On commit e93d402 the pin fell 5.7 ns into the strobe cycle, and the
+registers took 0 at the third axi_clk edge after it, 50.9 ns later, five
+core cycles after the strobe cycle began, as the model has it. The module printed
+that it forced nothing, and the run passed with the last lines below.
+
+::
+
+    NOTE axi reset split: LINK_ENABLE and SYM_OFFSET changed only at core edges, nothing forced
+    NOTE link 3: LATE 0 EARLY 0 STALL 0 OVERFLOW 0 HEADER_ERRORS 0 CRC_ERRORS 0 HIGH_WATER 9
+    NOTE DEADLINE_MISSES 0, VEC_IN_ERRORS 0, vec_out tiles at least 320 cycles apart
+    NOTE shortest reset pulses in core cycles: core_rst_n 46, link_rst_n 46
+    BENCH PASS
+
 5. Bench list
 =============
 
 The testbench and the model were run as shown below. ``gen_cases.py
 --check`` passes, and the model changed no plan file but wrote the new one.
+On commit e93d402 the model clears LINK_ENABLE and SYM_OFFSET five core
+cycles after the strobe cycle begins instead of four, and still gives every
+plan file unchanged. The last column holds the runs on commit e93d402 with
+the testbench of commit aaed2c3.
 
-+--------------------------------+------------------------------+--------------------------------+
-| Runs                           | Build                        | Result                         |
-+================================+==============================+================================+
-| the twelve runs of the bench   | sign-off lock, design,       | pass: bench 18 of 18 items,    |
-| list                           | bench, coverage and mutants  | coverage 3 of 3, mutants 2 of  |
-|                                |                              | 2                              |
-+--------------------------------+------------------------------+--------------------------------+
-| the same twelve runs           | directed                     | pass                           |
-+--------------------------------+------------------------------+--------------------------------+
-| vec_in_early, and              | directed                     | pass                           |
-| reset_link_phase with eight    |                              |                                |
-| values of ``+reset_phase_ps``  |                              |                                |
-+--------------------------------+------------------------------+--------------------------------+
-| reset_core with the eight      | directed                     | pass                           |
-| values of F2                   |                              |                                |
-+--------------------------------+------------------------------+--------------------------------+
-| vec_in_burst                   | directed                     | fail, as in run D1 (W3)        |
-+--------------------------------+------------------------------+--------------------------------+
-| reset_axi_strobe               | directed                     | fail, the strobe is lost       |
-|                                |                              | (section 4)                    |
-+--------------------------------+------------------------------+--------------------------------+
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| Runs                           | Build                        | Result on the present RTL      | After the fix                  |
++================================+==============================+================================+================================+
+| the twelve runs of the bench   | sign-off lock, design,       | pass: bench 18 of 18 items,    | pass: bench 18 of 18 items,    |
+| list                           | bench, coverage and mutants  | coverage 3 of 3, mutants 2 of  | coverage 3 of 3, mutants 2 of  |
+|                                |                              | 2                              | 2                              |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| the same twelve runs           | directed                     | pass                           | pass                           |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| vec_in_early, and              | directed                     | pass                           | pass; reset_link_phase LATE 1, |
+| reset_link_phase with eight    |                              |                                | no EARLY or STALL, HIGH_WATER  |
+| values of ``+reset_phase_ps``  |                              |                                | 6 to 9                         |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| reset_core with the eight      | directed                     | pass                           | pass                           |
+| values of F2                   |                              |                                |                                |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| vec_in_burst                   | directed                     | fail, as in run D1 (W3)        | pass: 22 vec_in runs, 11       |
+|                                |                              |                                | accepted, 4 as zeros, 7 beyond |
+|                                |                              |                                | the zero queue, VEC_IN_ERRORS  |
+|                                |                              |                                | 11                             |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+| reset_axi_strobe               | directed                     | fail, the strobe is lost       | pass                           |
+|                                |                              | (section 4)                    |                                |
++--------------------------------+------------------------------+--------------------------------+--------------------------------+
+
+vec_in_burst passes because the vector input rules now bound the slot base
+at 1,025 cycles after a tile's start (interface specification, section
+5.1), and the model, its case file and the testbench's own slot rule follow
+that bound. The testbench of commit 23c1404, whose slot rule has no bound,
+still fails the run on commit e93d402 with the new case file, at sample
+2,560 of every link.
+
+The sign-off run's mutants left three survivors, listed below.
+
++--------+---------+-------------------------------------------------------------------------------+
+| Mutant | Draw    | Change                                                                        |
++========+=========+===============================================================================+
+| 31     | all     | rtl/ctx_async_fifo.sv:39: bit 0 of u_link_tx3.u_fifo.u_write_gray_sync.       |
+|        |         | sync_stage2 stuck at 0 in the Gray decode of write_pointer_synced             |
++--------+---------+-------------------------------------------------------------------------------+
+| 110    | control | rtl/ctx_scatter.sv:194: ``tile_kind == TILE_KEEP`` stuck at 1 in              |
+|        |         | u_scatter.word_keep                                                           |
++--------+---------+-------------------------------------------------------------------------------+
+| 112    | control | rtl/ctx_aligner.sv:294: ``~fifo_start[link]`` stuck at 0 in                   |
+|        |         | u_link_rx3.u_fifo.rd_en                                                       |
++--------+---------+-------------------------------------------------------------------------------+
+
+The mutants caught 29 of 30 in the draw over all modules and 18 of 20 in
+the control draw. Coverage counted 859 of 863 lines and 298 of 299
+branches, and the lines left out are the recovery branch of ctx_fifo_clear
+for an unknown state.
 
 6. Commands
 ===========
@@ -274,17 +396,33 @@ The unforced runs use build_hT/directed, built without a module.
     done
     build_hT/forced_f3/bench +test=reset_axi_strobe +period_ns=11.322
 
+The runs after the fix used the same commands with build in the place of
+build_hT, and the sign-off run below. The unforced runs follow.
+
+::
+
+    signoff run signoff/ashtarak_ctx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/verify
+    for ps in 0 354 708 1061 1415 1769 2123 2476; do
+        build/directed/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
+    done
+    for ps in 0 1769 3538 5307 7076 8845 10614 12383; do
+        build/directed/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
+    done
+    build/directed/bench +test=vec_in_early +period_ns=11.322
+    build/directed/bench +test=vec_in_burst +period_ns=11.322
+    build/directed/bench +test=reset_axi_strobe +period_ns=11.322
+
 7. Not done
 ===========
 
 - reset_axi_strobe is not in the bench list, which holds the twelve runs
-  that the bench allows, and it fails on the present RTL.
-- The specification has every reset asserted asynchronously and gives no
-  time at which LINK_ENABLE and SYM_OFFSET return to 0 after the pin. The
-  model takes two axi cycles, as the fix intends. The section on resets
-  should state it, with the strobe that falls in between.
-- The clear_address split was not forced. An axi reset inside the core
-  cycle after a counter clear took effect leaves the toggle flipped and the
-  address cleared, so that clear is lost.
+  that the bench allows.
+- F2 fails on commit e93d402 for a late clear alone (section 3). A check
+  that tells it from the order fault, such as one on the link side's
+  synchronized write pointer, would reach inside the design and was not
+  made.
+- The clear_address split was not forced. On commit e93d402 the address
+  and the toggle return to 0 at the same axi_clk edge, which no run
+  checked.
 - The core reset crossing's path delays are those of record D1 and were not
   measured again on later layouts.

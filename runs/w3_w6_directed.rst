@@ -27,8 +27,10 @@ The runs and their results are listed below. Every command also gives
 | vec_in_early     | ``+test=vec_in_early``           | pass: 45 vec_in runs, 23 accepted, 22 sent  |
 |                  |                                  | as zeros, VEC_IN_ERRORS 22, latency 6 to 6  |
 +------------------+----------------------------------+---------------------------------------------+
-| vec_in_burst     | ``+test=vec_in_burst``           | fail: tile 16 leaves with its samples where |
-|                  |                                  | the slot rule gives zeros                   |
+| vec_in_burst     | ``+test=vec_in_burst``           | fail under the unbounded rule: tile 16      |
+|                  |                                  | leaves with its samples where the slot rule |
+|                  |                                  | gives zeros; pass under the bounded rule    |
+|                  |                                  | (section 2)                                 |
 +------------------+----------------------------------+---------------------------------------------+
 | reset_link_phase | ``+test=reset_link_phase``       | pass in 8 runs, 32 reset placements, no     |
 |                  | ``+reset_phase_ps=N``, N from 0  | STALL or EARLY, HIGH_WATER 6 to 9           |
@@ -112,6 +114,18 @@ The RTL is frozen, so the miss stays listed. A fix needs either a count
 wide enough for the longest lead under the rule (a symbol's 64 tiles give
 20,480 cycles, so 16 bits signed), or the bound stated in the
 specification's vector input rules and followed by the model.
+
+The bounded rule is now specified: the base is no later than 1,025 cycles
+after a tile's start (interface specification, section 5.1). The model,
+the case file and the testbench's own slot rule follow it, and tile 16
+now starts 5 cycles ahead of the bounded slot. vec_in_burst passes on
+commit e93d402 with the testbench of commit aaed2c3, with 11 of 22 vec_in
+runs accepted and VEC_IN_ERRORS 11, built as in section 4 into
+build/directed.
+
+::
+
+    build/directed/bench +test=vec_in_burst +period_ns=11.322
 
 3. W6: link reset order at the receive FIFOs
 ============================================
@@ -235,9 +249,9 @@ and tile_cycles 256.
   twelve runs, the most that the bench allows. An ``[[extra_bench]]`` entry
   is run only by coverage and mutants, where every run must pass, and a
   trial showed the bench check running the twelve runs alone. vec_in_burst
-  is therefore a listed miss in this record and in the design review, with
-  no pending row, and the passing runs are repeated only by the commands
-  above.
+  was therefore a listed miss in this record and in the design review, with
+  no pending row, until the bounded rule (section 2), and the runs are
+  repeated only by the commands above.
 - The forced run reaches inside the design, which the sign-off bench does
   not allow, so only the command above builds it.
 - vec_in_burst stops at the bench's error limit inside tile 16 and never
