@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================================
-D2: forced runs F1 to F3 at the reset crossings
+D2: forced runs K1 to K3 at the reset crossings
 ===============================================
 
 Three reset crossings of the design rely on timing that nothing holds. A
@@ -14,7 +14,8 @@ without a synchronizer. Each run below forces an order that a metastable
 stage or an uneven path can give. It must fail on the present RTL (commit
 1629a82, unchanged at 23c1404) and pass once the crossings are fixed. The
 modules reach inside the design, so they are compiled with the testbench
-for these runs alone and stay out of the bench list.
+for these runs alone and stay out of the bench list. Runs K1b and K2b
+were added after the fix and run on both.
 
 The fix is commit e93d402. A reset domain clears its own FIFO sides only
 after the other side holds its clear, and LINK_ENABLE and SYM_OFFSET take
@@ -32,19 +33,33 @@ The runs and their results are listed below. Every command also gives
 +-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
 | Run | Module and run                       | What the module forces             | Result on the present RTL    | After the fix                |
 +=====+======================================+====================================+==============================+==============================+
-| F1  | tests/cases/clear_sync_late.sv,      | u_core_fifo_reset_sync.sync_stage1 | fail in all 8 runs: EARLY 1, | pass in all 8 runs, the      |
+| K1  | tests/cases/clear_sync_late.sv,      | u_core_fifo_reset_sync.sync_stage1 | fail in all 8 runs: EARLY 1, | pass in all 8 runs, the      |
 |     | ``+test=reset_link_phase``, eight    | held at 1 over the first core edge | STALL 1 and HIGH_WATER 29 on | stage held at each of the 4  |
 |     | values of ``+reset_phase_ps``        | after link_rst_n falls             | every link                   | resets: LATE 1, no EARLY or  |
 |     |                                      |                                    |                              | STALL, HIGH_WATER 6 to 9     |
 +-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
-| F2  | tests/cases/link_clear_sync_late.sv, | u_link_fifo_reset_sync.sync_stage1 | fail in all 8 runs: every    | fail in all 8 runs, 4        |
+| K2  | tests/cases/link_clear_sync_late.sv, | u_link_fifo_reset_sync.sync_stage1 | fail in all 8 runs: every    | fail in all 8 runs, 4        |
 |     | ``+test=reset_core``, eight values   | held at 1 over the first link edge | link_tx sends a sample at    | errors: every link_tx sends  |
 |     | of ``+reset_phase_ps``               | after core_rst_n falls             | the third link edge after    | the right next sample at the |
 |     |                                      |                                    | the pin                      | third link edge, from a FIFO |
 |     |                                      |                                    |                              | whose pointers are whole     |
 |     |                                      |                                    |                              | (section 3)                  |
 +-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
-| F3  | tests/cases/axi_reset_split.sv,      | the aligner's link_enable and      | fail: DEADLINE_MISSES 1,     | pass: the registers change   |
+| K2b | tests/cases/                         | as K2, and checks each             | fail in all 8 runs: the      | pass in all 8 runs: no       |
+|     | link_clear_sync_late_pointers.sv,    | synchronized pointer at every edge | write pointer of u_link_tx0  | pointer moves back; the 4    |
+|     | ``+test=reset_core``, eight values   | of its side while that side is out | synchronized to the link     | link_tx errors of K2 remain  |
+|     | of ``+reset_phase_ps``               | of its clear and its reset         | side moves from 20 to 0 at   | (section 3)                  |
+|     |                                      |                                    | link edge 2, outside the     |                              |
+|     |                                      |                                    | clear                        |                              |
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
+| K1b | tests/cases/clear_sync_late.sv and   | as K1, with the checks of K2b      | fail in all 8 runs: the read | pass in all 8 runs: LATE 1,  |
+|     | link_clear_sync_late_pointers.sv     |                                    | pointer of u_link_tx0        | no EARLY or STALL,           |
+|     | with POINTERS_ONLY,                  |                                    | synchronized to the core     | HIGH_WATER 6 to 9, no        |
+|     | ``+test=reset_link_phase``, eight    |                                    | side moves from 4 to 0 at    | pointer moves back           |
+|     | values of ``+reset_phase_ps``        |                                    | core edge 2, outside the     |                              |
+|     |                                      |                                    | clear                        |                              |
++-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
+| K3  | tests/cases/axi_reset_split.sv,      | the aligner's link_enable and      | fail: DEADLINE_MISSES 1,     | pass: the registers change   |
 |     | ``+test=reset_axi_strobe``           | sym_offset inputs held at their    | LATE 1 on every link, slot 1 | at core edges only, and the  |
 |     |                                      | old values over the core edge      | cut after 53 of 64 tiles,    | module forces nothing        |
 |     |                                      | after the axi reset changed them   | slot 2 never at vec_out      |                              |
@@ -54,7 +69,7 @@ The runs and their results are listed below. Every command also gives
 +-----+--------------------------------------+------------------------------------+------------------------------+------------------------------+
 
 Each new check was seen to fail once. The link_tx check after a core reset
-fails in F2, and the counter comparison across an axi reset fails in F3 on
+fails in K2, and the counter comparison across an axi reset fails in K3 on
 DEADLINE_MISSES and LATE. The check that the counter reads end before the
 strobe failed in a local copy of the testbench whose reads began 50 cycles
 before the strobe, and so ended 158 cycles after it. The check of the reset
@@ -62,10 +77,10 @@ pulse length failed in a local copy whose frame index run held core_rst_n
 for 4 cycles, as the testbench did before, which then also lost the first
 vec_in word after each reset.
 
-2. F1: link reset order
+2. K1: link reset order
 =======================
 
-F1 is the forced run of record D1, unchanged, built with the testbench of
+K1 is the forced run of record D1, unchanged, built with the testbench of
 this record. All eight runs failed as D1 reports, with the same last lines.
 
 ::
@@ -88,7 +103,7 @@ the counters of the model. The last lines of the run with
     NOTE shortest reset pulses in core cycles: core_rst_n 46, link_rst_n 39
     BENCH PASS
 
-3. F2: core reset order
+3. K2: core reset order
 =======================
 
 A core reset clears the core side of the receive and transmit FIFOs at
@@ -204,7 +219,7 @@ run therefore no longer shows the order fault. It shows only that a clear
 synchronizer that settles late moves the clear to the third link edge,
 where the check of section 6 of the interface specification allows none.
 The check cannot tell the two causes apart, because both send the same
-right sample, so F2 stays a listed miss. The last lines of a forced run
+right sample, so K2 stays a listed miss. The last lines of a forced run
 follow.
 
 ::
@@ -218,7 +233,54 @@ The frame index run now holds each core reset for 23 cycles and takes 40
 core cycles a frame, 655,355 cycles in all. The watchdog allows 64 cycles
 a frame.
 
-4. F3: axi reset split
+Run K2b applies the forcing of K2 and checks the pointers that each side
+reads from the other. tests/cases/link_clear_sync_late_pointers.sv takes,
+at every falling edge of the side's clock, the synchronized write pointer
+of each transmit FIFO and the synchronized read pointer of each receive
+FIFO on the link side, and the two others on the core side. While the side
+is out of its clear and its own reset, a pointer may keep its value or
+step forward by 1 or 2 (modulo 32), and any other move is an error. A
+side in its own reset is left out, because it clears only once the other
+side holds its clear. The first error stops the run.
+
+On the present RTL (commit 7ad313f) all eight runs stop at the second link
+edge after the pin, one edge before the link_tx check, with the last lines
+below.
+
+::
+
+    NOTE link clear synchronizer held over one link edge
+    [219183000] %Error: link_clear_sync_late_pointers.sv:49: Assertion failed in ashtarak_ctx_tb.u_link_clear_sync_late_pointers.u_u_link_tx0: u_link_tx0 write pointer synchronized to the link side moves from 20 to 0 at link edge 2 after core_rst_n fell, outside the clear and the reset
+    %Error: tests/cases/link_clear_sync_late_pointers.sv:49: Verilog $stop
+    Aborting...
+
+On commit e93d402 no pointer moved back in any of the eight runs, over the
+16,385 core resets of the frame index run as well. The bench's verdict
+holds the 4 link_tx errors of K2 alone, as the last lines show.
+
+::
+
+    NOTE link clear synchronizer held over one link edge
+    NOTE 16385 frames on link 0 after the link reset, 655355 core cycles for the frame index run
+    NOTE shortest reset pulses in core cycles: core_rst_n 23, link_rst_n 46
+    BENCH FAIL: 4 errors in test reset_core
+
+Run K1b compiles the module with POINTERS_ONLY defined, so that it forces
+nothing, together with tests/cases/clear_sync_late.sv. On commit 7ad313f
+all eight runs stop at the second core edge after link_rst_n falls, with
+the last lines below.
+
+::
+
+    NOTE clear synchronizer held over one core edge
+    [60584000] %Error: link_clear_sync_late_pointers.sv:49: Assertion failed in ashtarak_ctx_tb.u_link_clear_sync_late_pointers.u_core_u_link_tx0: u_link_tx0 read pointer synchronized to the core side moves from 4 to 0 at core edge 2 after link_rst_n fell, outside the clear and the reset
+    %Error: tests/cases/link_clear_sync_late_pointers.sv:49: Verilog $stop
+    Aborting...
+
+On commit e93d402 all eight runs passed with the counters of K1 and the
+last lines of K1.
+
+4. K3: axi reset split
 ======================
 
 In ctx_regs the axi reset clears LINK_ENABLE, SYM_OFFSET and clear_address
@@ -327,7 +389,7 @@ the testbench of commit aaed2c3.
 | values of ``+reset_phase_ps``  |                              |                                | 6 to 9                         |
 +--------------------------------+------------------------------+--------------------------------+--------------------------------+
 | reset_core with the eight      | directed                     | pass                           | pass                           |
-| values of F2                   |                              |                                |                                |
+| values of K2                   |                              |                                |                                |
 +--------------------------------+------------------------------+--------------------------------+--------------------------------+
 | vec_in_burst                   | directed                     | fail, as in run D1 (W3)        | pass: 22 vec_in runs, 11       |
 |                                |                              |                                | accepted, 4 as zeros, 7 beyond |
@@ -377,24 +439,44 @@ The runs use the SRAM and cell models that a sign-off bench run writes.
     verilator --binary --build-jobs 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
         --top-module ashtarak_ctx_tb --x-initial unique --x-assign unique \
-        -Mdir build_hT/forced_f1 -o bench build_hT/bench/bench/models.sv \
+        -Mdir build_hT/forced_k1 -o bench build_hT/bench/bench/models.sv \
         $(python3 -c 'import json; print(*json.load(open("design.json"))["files"])') \
         tb/ashtarak_ctx_tb.sv tests/cases/clear_sync_late.sv
     for ps in 0 354 708 1061 1415 1769 2123 2476; do
-        build_hT/forced_f1/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
+        build_hT/forced_k1/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
     done
 
-F2 is built the same way into build_hT/forced_f2 with
-tests/cases/link_clear_sync_late.sv, and F3 into build_hT/forced_f3 with
+K2 is built the same way into build_hT/forced_k2 with
+tests/cases/link_clear_sync_late.sv, and K3 into build_hT/forced_k3 with
 tests/cases/axi_reset_split.sv, each in the place of clear_sync_late.sv.
 The unforced runs use build_hT/directed, built without a module.
 
 ::
 
     for ps in 0 1769 3538 5307 7076 8845 10614 12383; do
-        build_hT/forced_f2/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
+        build_hT/forced_k2/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
     done
-    build_hT/forced_f3/bench +test=reset_axi_strobe +period_ns=11.322
+    build_hT/forced_k3/bench +test=reset_axi_strobe +period_ns=11.322
+
+K2b is built as K1 into build/forced_k2b with
+tests/cases/link_clear_sync_late_pointers.sv in the place of
+clear_sync_late.sv, and into build/forced_k2b_old from build/old_rtl, which
+holds the files of design.json at commit 7ad313f, each taken with
+``git show 7ad313f:FILE``. K1b is built into build/forced_k1b and
+build/forced_k1b_old with ``-DPOINTERS_ONLY``, clear_sync_late.sv and the
+new module. The models come from build/bench, and every build also gives
+``-j 4``.
+
+::
+
+    for ps in 0 354 708 1061 1415 1769 2123 2476; do
+        build/forced_k1b_old/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
+        build/forced_k1b/bench +test=reset_link_phase +period_ns=11.322 +reset_phase_ps=$ps
+    done
+    for ps in 0 1769 3538 5307 7076 8845 10614 12383; do
+        build/forced_k2b_old/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
+        build/forced_k2b/bench +test=reset_core +period_ns=11.322 +reset_phase_ps=$ps
+    done
 
 The runs after the fix used the same commands with build in the place of
 build_hT, and the sign-off run below. The unforced runs follow.
@@ -417,10 +499,8 @@ build_hT, and the sign-off run below. The unforced runs follow.
 
 - reset_axi_strobe is not in the bench list, which holds the twelve runs
   that the bench allows.
-- F2 fails on commit e93d402 for a late clear alone (section 3). A check
-  that tells it from the order fault, such as one on the link side's
-  synchronized write pointer, would reach inside the design and was not
-  made.
+- K2 fails on commit e93d402 for a late clear alone (section 3) and stays
+  a listed miss. K2b tells it from the order fault.
 - The clear_address split was not forced. On commit e93d402 the address
   and the toggle return to 0 at the same axi_clk edge, which no run
   checked.
