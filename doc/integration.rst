@@ -546,7 +546,12 @@ a macro row beside them. S39's Liberty and OCC table differ from S36's in
 their clock figures, its LEF only in the lower edge of the obstruction
 over the core (6.16 um for 10.64 um), and its SDC files only in the
 reference registers of the port budgets (section 3.2). They were not read
-back. The committed views are listed below.
+back. ``views/`` now holds the views of run S40 (commit e93d402), whose
+FIFO clears wait for the other domain (section 2). Its die is 0.92 um
+wider, 3,451.38 by 1,738.08 um, the north and east pins move by up to
+0.92 um with it, and its Liberty, OCC table and SDC reference registers
+differ in their figures and names. S40's views were not read back
+either. The committed views are listed below.
 
 +--------------------------------+----------------------------------------------------+
 | File                           | Contents                                           |

@@ -76,7 +76,7 @@ source; each round's record gives the clock report and hold slack before
 and after it. The views of release 1.0 are those of S36, read back in run
 H5, and sign-off's `rebuilt` check compares the views in `views/` with the
 ones built from the layout. `runs/signoff.csv` holds the figures of run
-S39r. The design is a single
+S40s (below). The design is a single
 flat level, so flat timing across a hierarchy does not apply.
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
@@ -88,8 +88,9 @@ a clean clone of commit 24959a4 with an empty home folder, `.ci/run`
 passed in 24 min 33 s beside two six-thread flow runs (run N2); its flow
 part took 1,473 s and placed the 44,248 cells of S5. From a clean clone
 of commit 986cdef with an empty home folder and nothing else running,
-`.ci/run` passed in 10 min 1 s (run N3), and from one of commit 3c1cc1c
-beside S36's flow in 11 min 1 s (run N5). On a new machine
+`.ci/run` passed in 10 min 1 s (run N3), from one of commit 3c1cc1c
+beside S36's flow in 11 min 1 s (run N5), and from one of commit d992dce
+beside S40's sign-off in 15 min 29 s (run N9). On a new machine
 with nothing else running, the flow through the second repair round took
 101 min 43 s and `make signoff` 28 min 19 s (run S10).
 
@@ -98,40 +99,66 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,877 flops (S38) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass on both (S38) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S38, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,333 logic cells against 35,323 planned (S38) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S38) |
-| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S38) |
-| Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S36's placement, N5) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,897 flops (S40s) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | RTL passes, final netlist fails: link_tx start and valid unknown in 209 of 209 cycles (S40s, pending) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S40s, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,483 logic cells against 35,323 planned (S40s) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S40s) |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S40s) |
+| Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S40's placement from a clean clone, N9) |
 
 ## Since release 1.0
 
-Main now builds the clock tree of run S39 (commit da94fed,
-`runs/q17_t11_remote_taps.rst`): a region in the strip beyond a macro row,
-behind a macro as seen from the die centre, takes its tap beside it, and
-one trunk inverter at the centre drives the single wire through the row
-to its group. The views in `views/` are S39's. S39's sign-off has no pin
-over the slew limit at ss, so the slew row is gone from `signoff/pending`,
-and the own clock report is the one item left. S39 is not a release: it
-was built in a clone from the clock stage on, not from a clean checkout.
-Its sign-off with `--record` on the committed views (run S39r) gave
-SIGNOFF PASS, 32 checks passed, but the block is not signed off while the
-own clock report fails. The
-figures that moved most are listed below. Clock pin slew at tt is 145.74
-ps at worst (S38: 143.41 ps), setup in shift +2.448 ns at ss, and the
-other figures of the next section are within rounding of S38's.
+Main now builds the layout of run S40 (commit e93d402,
+`runs/s40_reset_exchange.rst`), whose RTL changes two reset crossings.
+A reset domain clears its sides of the link FIFOs only after the other
+domain, through a synchronizer, holds its own sides in clear, so no
+pointer of the reset domain moves while the other side reads it. The
+control registers that core_clk logic reads (LINK_ENABLE, SYM_OFFSET and
+the counter clear) take a reset asserted on axi_clk, so they change only
+at an edge that both clocks share. Pulses of core_rst_n and link_rst_n
+must now last at least 250 ns (interface specification, section 6). The
+forced runs K1 and K3 that failed before the change pass after it (record
+D2). K2 still fails, on the late clear that its module forces, and K2b,
+which checks the design's pointers in the same run, finds none moving
+back after the change and one on every run before it. S40 also keeps S39's clock
+tree (commit da94fed). The views in `views/` are S40's, and the die is
+0.92 um wider than release 1.0's.
 
-| Figure | S38 (release 1.0) | S39 (main) |
+S40 came from a clean clone of e93d402 with an empty build folder
+(`make handoff`, 1 h 48 min 28 s). `make signoff SIGNOFF_ARGS=--record` on
+a copy of that build in a clone of commit d992dce (run S40s, 34 min 8 s)
+ended `make signoff: FAIL: checks` on two own checks, and the sign-off
+command in it ended SIGNOFF OPEN with 30 checks passed and `clocks`
+and `electrical` open on their pending rows. `runs/signoff.csv` holds its
+figures. The block is not signed off. Four items stand open in `signoff/pending`:
+
+- one SRAM write data pin 0.1 ps over the 0.75 ns slew limit at ss;
+- 17 clock pins behind one transmit FIFO word buffer at up to 154.76 ps
+  of slew at tt, against 150 ps;
+- the four-state reset simulation of the final netlist, in which the
+  flops of the FIFO clear exchange, which have no reset, keep link_tx
+  start and valid unknown (the RTL passes);
+- the own clock report at ss, core_clk 3.608 / 0.886 ns and link_clk 3.763
+  ns in shift, while link_clk in func and capture passes at ss for the
+  first time (3.343 / 0.552 ns).
+
+The figures that moved are listed below. The routed layout of S40 is drawn
+in `doc/images/s40.png`.
+
+| Figure | S38 (release 1.0) | S40 (main) |
 |---|---|---|
-| Setup at ss, func and capture (estimate) | +0.325 ns | +0.209 ns |
-| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.374 / +0.164 / +0.058 ns |
-| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | none |
-| Port registers from the clock mean at ss | 0.390 ns | 0.308 ns |
-| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.583 / 0.920 ns |
-| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.250 / 0.654 ns, 3.639 ns |
-| Placed cells, cell area | 47,395, 499,834 um2 | 47,336, 499,664 um2 |
+| Setup at ss, func and capture (estimate) | +0.325 ns | +0.133 ns |
+| Setup in shift at ss | +2.526 ns | +1.900 ns |
+| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.331 / +0.145 / +0.053 ns |
+| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | 1, 0.7501 ns |
+| Clock pin slew at tt | 143.41 ps | 154.76 ps, 17 pins over 150 ps |
+| Port registers from the clock mean at ss | 0.390 ns | 0.478 ns |
+| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.608 / 0.886 ns |
+| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.343 / 0.552 ns, 3.763 ns |
+| Placed cells, cell area | 47,395, 499,834 um2 | 47,884, 504,116 um2 |
+| Die | 3,450.46 x 1,738.08 um | 3,451.38 x 1,738.08 um |
+| Power on the workload, static drop | 167.7 mW, 0.52 % | 166.3 mW, 0.52 % |
 
 ## Targets and results
 
