@@ -179,6 +179,7 @@ module ashtarak_ctx #(
         .own_clk        (core_clock),
         .own_rst_n      (core_rst_n),
         .other_clk      (link_clock),
+        .idle_rst_n     (link_clear_n),
         .test_mode      (test_mode),
         .own_fifo_rst_n (core_own_fifo_reset_n),
         .other_hold     (link_side_hold)
@@ -188,6 +189,7 @@ module ashtarak_ctx #(
         .own_clk        (link_clock),
         .own_rst_n      (link_rst_n),
         .other_clk      (core_clock),
+        .idle_rst_n     (core_clear_n),
         .test_mode      (test_mode),
         .own_fifo_rst_n (link_own_fifo_reset_n),
         .other_hold     (core_side_hold)

@@ -7,11 +7,13 @@
 // clear, and the other domain holds the clear until that request is
 // withdrawn. The other domain therefore never sees a pointer of this domain
 // jump while its own running logic reads the FIFO, however the two
-// synchronizers resolve.
+// synchronizers resolve. While the other domain's reset is applied, the
+// exchange rests idle: that reset clears this domain's FIFO sides itself.
 module ctx_fifo_clear (
     input  logic own_clk,
     input  logic own_rst_n,
     input  logic other_clk,
+    input  logic idle_rst_n,
     input  logic test_mode,
     output logic own_fifo_rst_n,
     output logic other_hold
@@ -37,34 +39,41 @@ module ctx_fifo_clear (
     );
 
     // Request and acknowledge
-    // The states step one flop at a time. An unknown state leaves for idle,
-    // or for a request while the pin is low.
-    always_ff @(posedge own_clk) begin
-        case ({cleared, clearing, requested})
-            3'b000: begin
-                requested <= ~request_n & ~acknowledged;
-            end
+    // idle_rst_n is the other domain's reset, asserted and released on this
+    // clock. The states step one flop at a time, and a state outside the four
+    // leaves for idle, or for a request while the pin is low.
+    always_ff @(posedge own_clk or negedge idle_rst_n) begin
+        if (!idle_rst_n) begin
+            requested <= 1'b0;
+            clearing <= 1'b0;
+            cleared <= 1'b0;
+        end else begin
+            case ({cleared, clearing, requested})
+                3'b000: begin
+                    requested <= ~request_n & ~acknowledged;
+                end
 
-            3'b001: begin
-                requested <= ~acknowledged;
-                clearing <= acknowledged;
-            end
+                3'b001: begin
+                    requested <= ~acknowledged;
+                    clearing <= acknowledged;
+                end
 
-            3'b010: begin
-                clearing <= 1'b0;
-                cleared <= 1'b1;
-            end
+                3'b010: begin
+                    clearing <= 1'b0;
+                    cleared <= 1'b1;
+                end
 
-            3'b100: begin
-                cleared <= ~request_n;
-            end
+                3'b100: begin
+                    cleared <= ~request_n;
+                end
 
-            default: begin
-                requested <= ~request_n;
-                clearing <= 1'b0;
-                cleared <= 1'b0;
-            end
-        endcase
+                default: begin
+                    requested <= ~request_n;
+                    clearing <= 1'b0;
+                    cleared <= 1'b0;
+                end
+            endcase
+        end
     end
 
     always_ff @(posedge own_clk) begin

@@ -25,7 +25,7 @@ set region_leaves 8
 set region_span   400.0
 set gate_count    4
 set gate_span     250.0
-set word_span     300.0
+set word_span     270.0
 set trunk_taps    6
 set remote_span   600.0
 set macro_margin  12.0
@@ -200,8 +200,10 @@ proc domain_tree {prefix root_net centre} {
   # Word gates with two word buffers each, and a half whose flops span
   # over word_span um (width and height) split again: at tt the link word
   # halves of 346 to 384 um gave their clock pins up to 154.72 ps of slew
-  # against 150 (run S16). Eight halves spanned over 300 um there; a
-  # split of all 22 over 250 um made the link tree later (trial S11).
+  # against 150 (run S16), and in run S40 a core half of 281 um with 19
+  # flops gave 154.76 ps. 22 of S40's 268 halves spanned over 270 um. A
+  # split of all 22 link halves over 250 um made the link tree later
+  # (trial S11), since each split adds a load to its gate.
   set gates {}
   set sinks {}
   set words 0

@@ -40,9 +40,21 @@ eco_parasitics $::env(CTX_ECO_SPEF) [eco_changed_nets pins_before]
 # The pins over a slew or load limit in the source's extraction, before
 # any repair, for the limit buffers below and the main session (eco.tcl),
 # and the pins of their nets
+# A pin within 5 % under the slew limit counts as over it for this list:
+# in run S40 a scatter SRAM write data pin, whose 847 um net the rounds
+# left as it was, read under 0.75 ns in the second round's source and
+# 0.7501 ns in sign-off.
 if {$mode eq "flow"} {
   set limit_report $::env(REPORTS_DIR)/eco_flow_limits.rpt
+  set handle [open $::env(CTX_ROOT)/constraints/ashtarak_ctx_common.sdc]
+  set common [read $handle]
+  close $handle
+  if {![regexp -line {^set_max_transition (\S+) \[current_design\]$} $common - slew_limit]} {
+    error "eco_mode: no design slew limit in ashtarak_ctx_common.sdc"
+  }
+  set_max_transition [expr {0.95 * $slew_limit}] [current_design]
   report_check_types -max_slew -max_capacitance -violators > $limit_report
+  set_max_transition $slew_limit [current_design]
   array set limit_nets_before {}
   foreach item [eco_limit_pins $limit_report] {
     set pin [get_pins -quiet [lindex $item 1]]
