@@ -120,20 +120,6 @@ module ashtarak_ctx #(
     logic link_logic_reset_n;
     logic fifo_clear;
 
-    ctx_reset_sync u_core_reset_sync (
-        .clk       (core_clock),
-        .rst_n_in  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_reset_n)
-    );
-
-    ctx_reset_sync u_link_reset_sync (
-        .clk       (link_clock),
-        .rst_n_in  (link_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (link_reset_n)
-    );
-
     ctx_reset_sync u_axi_reset_sync (
         .clk       (axi_clock),
         .rst_n_in  (axi_rst_n),
@@ -156,7 +142,7 @@ module ashtarak_ctx #(
     // other domain is asserted on this side's clock, so that the FIFO head
     // and the aligner, which keep running, see the clear in the same cycle.
     // The reset domain clears its own sides only once the other side holds
-    // its clear (ctx_fifo_clear).
+    // its clear, and its logic leaves reset only after that (ctx_fifo_clear).
     ctx_reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_fifo_reset_sync (
@@ -176,23 +162,25 @@ module ashtarak_ctx #(
     );
 
     ctx_fifo_clear u_core_fifo_clear (
-        .own_clk        (core_clock),
-        .own_rst_n      (core_rst_n),
-        .other_clk      (link_clock),
-        .idle_rst_n     (link_clear_n),
-        .test_mode      (test_mode),
-        .own_fifo_rst_n (core_own_fifo_reset_n),
-        .other_hold     (link_side_hold)
+        .own_clk         (core_clock),
+        .own_rst_n       (core_rst_n),
+        .other_clk       (link_clock),
+        .idle_rst_n      (link_clear_n),
+        .test_mode       (test_mode),
+        .own_fifo_rst_n  (core_own_fifo_reset_n),
+        .own_logic_rst_n (core_reset_n),
+        .other_hold      (link_side_hold)
     );
 
     ctx_fifo_clear u_link_fifo_clear (
-        .own_clk        (link_clock),
-        .own_rst_n      (link_rst_n),
-        .other_clk      (core_clock),
-        .idle_rst_n     (core_clear_n),
-        .test_mode      (test_mode),
-        .own_fifo_rst_n (link_own_fifo_reset_n),
-        .other_hold     (core_side_hold)
+        .own_clk         (link_clock),
+        .own_rst_n       (link_rst_n),
+        .other_clk       (core_clock),
+        .idle_rst_n      (core_clear_n),
+        .test_mode       (test_mode),
+        .own_fifo_rst_n  (link_own_fifo_reset_n),
+        .own_logic_rst_n (link_reset_n),
+        .other_hold      (core_side_hold)
     );
 
     assign core_fifo_reset_n = core_own_fifo_reset_n & link_clear_n & ~core_side_hold;

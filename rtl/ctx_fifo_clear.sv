@@ -16,6 +16,7 @@ module ctx_fifo_clear (
     input  logic idle_rst_n,
     input  logic test_mode,
     output logic own_fifo_rst_n,
+    output logic own_logic_rst_n,
     output logic other_hold
 );
 
@@ -27,6 +28,9 @@ module ctx_fifo_clear (
     logic acknowledged;
     logic request_stage1;
     logic request_seen;
+    logic exchange_done;
+    logic logic_sync_stage1;
+    logic logic_sync_stage2;
 
     // Request, asserted on this clock
     ctx_reset_sync #(
@@ -86,12 +90,37 @@ module ctx_fifo_clear (
         request_seen <= request_stage1;
     end
 
+    // Logic reset
+    // A reset synchronizer whose second stage also waits for the exchange,
+    // so that the domain's logic leaves reset only once its own FIFO sides
+    // have been cleared, by the exchange or by the other domain's reset.
+    // After a pulse shorter than the exchange, the logic otherwise ran for
+    // a few cycles against the other side's cleared pointers.
+    assign exchange_done = ~requested & ~clearing & (request_n | cleared | ~idle_rst_n);
+
+    always_ff @(posedge own_clk or negedge own_rst_n) begin
+        if (!own_rst_n) begin
+            logic_sync_stage1 <= 1'b0;
+            logic_sync_stage2 <= 1'b0;
+        end else begin
+            logic_sync_stage1 <= 1'b1;
+            logic_sync_stage2 <= logic_sync_stage1 & exchange_done;
+        end
+    end
+
     // Outputs with test bypass
     sky130_fd_sc_hd__mux2_1 u_test_bypass (
         .A0 (~clearing),
         .A1 (own_rst_n),
         .S  (test_mode),
         .X  (own_fifo_rst_n)
+    );
+
+    sky130_fd_sc_hd__mux2_1 u_logic_bypass (
+        .A0 (logic_sync_stage2),
+        .A1 (own_rst_n),
+        .S  (test_mode),
+        .X  (own_logic_rst_n)
     );
 
     assign other_hold = request_seen & ~test_mode;

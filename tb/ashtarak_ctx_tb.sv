@@ -872,19 +872,34 @@ module ashtarak_ctx_tb;
       link_reset_cycles++;
   end
 
+  // The one pulse of run_short_pulse is exempt and kept out of the figures:
+  // the interface allows a shorter pulse and says what it must still clear.
+  bit short_pulse_phase = 0;
+  int short_pulse_cycles = 0;
+
   always @(posedge core_rst_n) begin
-    if (core_reset_cycles < RESET_LEAST)
-      error($sformatf("core_rst_n pulse of %0d core cycles, shorter than %0d", core_reset_cycles, RESET_LEAST));
-    if (core_reset_least == 0 || core_reset_cycles < core_reset_least)
-      core_reset_least = core_reset_cycles;
+    if (short_pulse_phase) begin
+      short_pulse_cycles = core_reset_cycles;
+      short_pulse_phase = 0;
+    end else begin
+      if (core_reset_cycles < RESET_LEAST)
+        error($sformatf("core_rst_n pulse of %0d core cycles, shorter than %0d", core_reset_cycles, RESET_LEAST));
+      if (core_reset_least == 0 || core_reset_cycles < core_reset_least)
+        core_reset_least = core_reset_cycles;
+    end
     core_reset_cycles = 0;
   end
 
   always @(posedge link_rst_n) begin
-    if (link_reset_cycles < RESET_LEAST)
-      error($sformatf("link_rst_n pulse of %0d core cycles, shorter than %0d", link_reset_cycles, RESET_LEAST));
-    if (link_reset_least == 0 || link_reset_cycles < link_reset_least)
-      link_reset_least = link_reset_cycles;
+    if (short_pulse_phase) begin
+      short_pulse_cycles = link_reset_cycles;
+      short_pulse_phase = 0;
+    end else begin
+      if (link_reset_cycles < RESET_LEAST)
+        error($sformatf("link_rst_n pulse of %0d core cycles, shorter than %0d", link_reset_cycles, RESET_LEAST));
+      if (link_reset_least == 0 || link_reset_cycles < link_reset_least)
+        link_reset_least = link_reset_cycles;
+    end
     link_reset_cycles = 0;
   end
 
@@ -2505,6 +2520,153 @@ module ashtarak_ctx_tb;
   endtask
 
   // ===========================================================================
+  // Short reset pulse
+  // ===========================================================================
+  // A pulse of a few cycles ends before the FIFO clear exchange does, so the
+  // side that was not reset stays in clear only as long as the exchange holds
+  // it. The pulse falls as every framer begins a new frame and the links keep
+  // sending, where a clear released too early shows as stale words.
+  localparam int SHORT_LINK_CYCLES = 3;
+  localparam int SHORT_CORE_CYCLES = 3;
+  localparam int SHORT_QUIET       = 700;
+  localparam int SHORT_SETTLE      = 600;
+  localparam int SHORT_TILE_ID     = 11;
+
+  bit     tx_quiet = 0;
+  longint tx_quiet_from = 0;
+  string  short_pulse_name = "";
+
+  // a framer sends nothing until a new frame begins
+  always @(negedge link_clk)
+    if (tx_quiet && link_edge > tx_quiet_from)
+      for (int n = 0; n < LINKS; n++)
+        if (tx_valid[n] || tx_start[n] || tx_data[n] != '0)
+          error($sformatf("link_tx%0d sends 0x%08h (start %0d) at link edge %0d after the short %s pulse, before a new frame",
+                          n, tx_data[n], tx_start[n], link_edge, short_pulse_name));
+
+  function automatic bit every_link_sent(int earlier [LINKS]);
+    for (int n = 0; n < LINKS; n++)
+      if (headers_sent[n] == earlier[n])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic run_short_pulse(int domain);
+    int          earlier [LINKS];
+    int          counts_before [LINKS][6];
+    int          counts_after [LINKS][6];
+    int          deadline;
+    int          vec_in_errors;
+    int          waited;
+    logic [31:0] value;
+
+    short_pulse_name = domain == 1 ? "core_rst_n" : "link_rst_n";
+
+    // quiet vec_in, then counters and marks before the pulse
+    loopback = 0;
+    @(negedge core_clk);
+    vec_in_data <= '0;
+    vec_in_start <= 0;
+    vec_in_valid <= 0;
+    repeat (SHORT_QUIET) @(negedge core_clk);
+    for (int n = 0; n < LINKS; n++)
+      write_register(link_register(n, REG_HIGH_WATER), 32'hFFFF_FFFF);
+    read_counters(counts_before, deadline, vec_in_errors);
+
+    // tile 0 of a new symbol
+    for (int n = 0; n < LINKS; n++)
+      earlier[n] = headers_sent[n];
+    for (int word = 0; word < TILE_WORDS; word++) begin
+      vec_in_data <= vec_word(SHORT_TILE_ID, 0, word);
+      vec_in_start <= word == 0;
+      vec_in_valid <= 1;
+      @(negedge core_clk);
+    end
+    vec_in_data <= '0;
+    vec_in_start <= 0;
+    vec_in_valid <= 0;
+    waited = 0;
+    while (!every_link_sent(earlier) && waited < 4 * INDEX_WAIT) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (!every_link_sent(earlier))
+      error($sformatf("no header on every link within %0d link cycles of the tile before the short %s pulse",
+                      4 * INDEX_WAIT, short_pulse_name));
+
+    // the pulse
+    short_pulse_phase = 1;
+    if (domain == 1) begin
+      tx_quiet_from = link_edges_by(time_now_ps()) + CLEAR_CYCLES;
+      tx_quiet = 1;
+      core_rst_n = 0;
+      $display("NOTE short core_rst_n pulse at core cycle %0d, link edge %0d", cycle, link_edge);
+      repeat (SHORT_CORE_CYCLES) @(negedge core_clk);
+      core_rst_n = 1;
+    end else begin
+      @(negedge link_clk);
+      tx_quiet_from = link_edge;
+      tx_quiet = 1;
+      link_rst_n = 0;
+      $display("NOTE short link_rst_n pulse at core cycle %0d, link edge %0d", cycle, link_edge);
+      repeat (SHORT_LINK_CYCLES) @(negedge link_clk);
+      link_rst_n = 1;
+    end
+    @(negedge core_clk);
+    $display("NOTE the short %s pulse spans %0d core cycles", short_pulse_name, short_pulse_cycles);
+    for (int n = 0; n < LINKS; n++)
+      earlier[n] = headers_sent[n];
+
+    // core side after the pulse, with the links still sending
+    repeat (SHORT_SETTLE) @(negedge core_clk);
+    read_counters(counts_after, deadline, vec_in_errors);
+    for (int n = 0; n < LINKS; n++) begin
+      for (int index = 1; index <= 2; index++)
+        if (counts_after[n][index] != (domain == 1 ? 0 : counts_before[n][index]))
+          error($sformatf("%s of link %0d reads %0d after the short %s pulse, %0d before it", counter_name(index), n,
+                          counts_after[n][index], short_pulse_name, counts_before[n][index]));
+      read_register(link_register(n, REG_HIGH_WATER), value);
+      if (int'(value) > RX_FIFO_DEPTH)
+        error($sformatf("HIGH_WATER of link %0d reads %0d after the short %s pulse", n, value, short_pulse_name));
+      $display("NOTE link %0d after the short pulse: EARLY %0d STALL %0d HIGH_WATER %0d", n, counts_after[n][1],
+               counts_after[n][2], value);
+    end
+    expect_register(REG_LINK_STATE, 32'h0, $sformatf("LINK_STATE after the short %s pulse", short_pulse_name));
+    for (int n = 0; n < LINKS; n++)
+      if (headers_sent[n] != earlier[n])
+        error($sformatf("link_tx%0d sent %0d headers after the short %s pulse with no vec_in", n,
+                        headers_sent[n] - earlier[n], short_pulse_name));
+
+    // a new frame on every link, with the index kept by a core reset and restarted by a link reset
+    tx_quiet = 0;
+    index_checks = 1;
+    @(negedge core_clk);
+    vec_in_valid <= 1;
+    vec_in_start <= 1;
+    @(negedge core_clk);
+    vec_in_valid <= 0;
+    vec_in_start <= 0;
+    waited = 0;
+    while (!every_link_sent(earlier) && waited < INDEX_WAIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!every_link_sent(earlier))
+      error($sformatf("no header on every link within %0d cycles of the vec_in_start after the short %s pulse", INDEX_WAIT,
+                      short_pulse_name));
+    repeat (TILE_WORDS * 2) @(negedge core_clk);
+    for (int n = 0; n < LINKS; n++)
+      if (headers_sent[n] != earlier[n] + 1)
+        error($sformatf("link_tx%0d sent %0d headers for the vec_in_start after the short %s pulse", n,
+                        headers_sent[n] - earlier[n], short_pulse_name));
+    if (domain == 2)
+      for (int n = 0; n < LINKS; n++)
+        if (headers_sent[n] != 1)
+          error($sformatf("link_tx%0d counts %0d frames since the short link_rst_n pulse", n, headers_sent[n]));
+    index_checks = 0;
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
   initial begin : main
@@ -2574,6 +2736,10 @@ module ashtarak_ctx_tb;
       run_registers();
     end else begin
       run_plan(test);
+      if (test == "reset_core")
+        run_short_pulse(1);
+      if (test == "reset_link")
+        run_short_pulse(2);
       if (test == "reset_core")
         run_frame_index();
       if (test == "workload") begin
