@@ -368,8 +368,11 @@ running logic never sees the FIFO change inside a cycle. The side that was
 reset clears its own FIFO sides only after it has learned, through a
 synchronizer, that the other side holds its clear, and the other side holds
 the clear until that request is withdrawn. A pointer of the reset domain
-therefore never changes while the other side's running logic reads it. The
-aligner sees the clear no later than the first word written after the
+therefore never changes while the other side's running logic reads it,
+and the logic of the reset domain leaves reset only once its own sides are
+cleared. While the other domain is in reset as well, the exchange waits until that
+reset ends, and each domain's synchronized reset holds the other's FIFO
+sides in clear meanwhile. The aligner sees the clear no later than the first word written after the
 reset. The effect of each reset alone is given below.
 
 +------------+-------------------------------------------------------------------+
@@ -400,8 +403,8 @@ reset. The effect of each reset alone is given below.
 
 A pulse of core_rst_n or link_rst_n must last at least 250 ns (23 cycles of
 core_clk), so that the exchange above ends within it. A shorter pulse still
-clears both sides in this order, but words offered in the first cycles
-after it can be lost. A pulse of axi_rst_n must last at least two cycles of
+clears both sides in this order and holds the domain's logic in reset
+until then, but words offered in the first cycles after it can be lost. A pulse of axi_rst_n must last at least two cycles of
 axi_clk. In test_mode the reset pins act directly, without their
 synchronizers.
 

@@ -67,9 +67,11 @@ because the floorplan and constraint scripts find cells by them.
 
 The cell wrappers ``ctx_clock_gate``, ``ctx_clock_mux``, ``ctx_sync`` and
 ``ctx_reset_sync`` hold every clock gate, clock mux, synchronizer and reset
-synchronizer. One ``ctx_fifo_clear`` for core_rst_n and one for link_rst_n
-let the reset domain clear its FIFO sides only once the other domain holds
-its own in clear (interface specification, section 6).
+synchronizer, except the logic resets of core_clk and link_clk. One
+``ctx_fifo_clear`` for core_rst_n and one for link_rst_n let the reset
+domain clear its FIFO sides only once the other domain holds its own in
+clear, and release the domain's logic reset only after that clear
+(interface specification, section 6).
 
 3. Sizes and margins
 ====================

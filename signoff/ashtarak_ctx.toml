@@ -69,7 +69,7 @@ reason = "scan flops replace plain ones at the floorplan and the chains are stit
 scheme = "reset"
 from   = ["core_rst_n", "link_rst_n", "axi_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, released through ctx_reset_sync in their own domain"
+reason = "asynchronous resets, released through a two-stage synchronizer in their own domain (ctx_reset_sync, and ctx_fifo_clear for the core and link logic)"
 
 [[crossing]]
 scheme = "other"

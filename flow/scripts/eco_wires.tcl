@@ -458,9 +458,10 @@ proc eco_unobstruct {obstructions} {
 # on u_status/vec_in_count[3] RESET_B. The error names the pin only in the
 # log, so the router's messages are copied to a file as well, the wires of
 # the nets whose pins it names are destroyed, and the route runs again, at
-# most twice more. Any other error, a DRT-1231 on a clock net or one whose
-# pin cannot be read from the log stops the round. Returns the names of
-# the nets whose wires were destroyed.
+# most seven times more. In run S41 each of three attempts stopped on the
+# RESET_B pin of another flop. Any other error, a DRT-1231 on a clock net
+# or one whose pin cannot be read from the log stops the round. Returns the
+# names of the nets whose wires were destroyed.
 proc eco_detailed_route {route_args log_file clock_nets} {
   set block [ord::get_db_block]
   set destroyed {}
@@ -472,7 +473,7 @@ proc eco_detailed_route {route_args log_file clock_nets} {
     if {!$failed} {
       return $destroyed
     }
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    if {![string match *DRT-1231* $message] || $attempt >= 8} {
       error "eco: detailed route attempt $attempt stopped: $message"
     }
     set handle [open $log_file]
