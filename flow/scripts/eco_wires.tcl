@@ -455,30 +455,37 @@ proc eco_unobstruct {obstructions} {
 # ------------------------------------------------------------------------------
 # The detailed router can stop with DRT-1231 (a pin without an access
 # point) on a net that the round did not change: in trial S11 it stopped
-# on u_status/vec_in_count[3] RESET_B. The error names the pin only in the
-# log, so the router's messages are copied to a file as well, the wires of
-# the nets whose pins it names are destroyed, and the route runs again, at
-# most seven times more. In run S41 each of three attempts stopped on the
-# RESET_B pin of another flop. Any other error, a DRT-1231 on a clock net
-# or one whose pin cannot be read from the log stops the round. Returns the
-# names of the nets whose wires were destroyed.
+# on u_status/vec_in_count[3] RESET_B. A route that stops so leaves this
+# session's database unfit for another: in run S41 each of three attempts
+# in one session stopped on the RESET_B pin of another flop, and a fourth
+# (S41b) ended its 64 iterations at 9,185 shorts. So the first iteration
+# runs first on a copy of the database in a session of its own. When it
+# stops with DRT-1231, the wires of the nets whose pins its log names are
+# destroyed here, and the copy is written and tried again, up to eight
+# times. Only then does this session route. Any other error, a DRT-1231 on
+# a clock net or one whose pin cannot be read from the log stops the
+# round. Returns the names of the nets whose wires were destroyed.
 proc eco_detailed_route {route_args log_file clock_nets} {
   set block [ord::get_db_block]
   set destroyed {}
+  set probe_db $::env(RESULTS_DIR)/eco_route_probe.odb
+  set probe_args [dict replace $route_args -droute_end_iter 1 -output_drc $log_file.drc]
   for {set attempt 1} {1} {incr attempt} {
+    write_db $probe_db
     file delete $log_file
-    utl::teeFileBegin $log_file
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
+    set failed [catch {exec env CTX_ECO_PROBE_DB=$probe_db CTX_ECO_PROBE_ARGS=$probe_args \
+      $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $::env(CTX_ROOT)/flow/scripts/eco_route_probe.tcl >$log_file 2>@1} message]
     if {!$failed} {
-      return $destroyed
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= 8} {
-      error "eco: detailed route attempt $attempt stopped: $message"
+      break
     }
     set handle [open $log_file]
-    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    set text [read $handle]
     close $handle
+    if {![string match *DRT-1231* $text] || $attempt >= 8} {
+      error "eco: detailed route probe $attempt stopped: $message"
+    }
+    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
     set nets {}
     foreach {line pin} $pins {
       # The database keeps the escaped brackets of the netlist's names
@@ -497,7 +504,7 @@ proc eco_detailed_route {route_args log_file clock_nets} {
       lappend nets [$term getNet]
     }
     if {![llength $nets]} {
-      error "eco: detailed route stopped with DRT-1231, and no pin was read from $log_file"
+      error "eco: detailed route probe stopped with DRT-1231, and no pin was read from $log_file"
     }
     foreach net [lsort -unique $nets] {
       if {[lsearch -exact $clock_nets $net] >= 0} {
@@ -508,9 +515,20 @@ proc eco_detailed_route {route_args log_file clock_nets} {
         odb::dbWire_destroy $wire
       }
       lappend destroyed [$net getName]
-      puts "eco: DRT-1231 on [$net getName]: its wire destroyed, route attempt [expr {$attempt + 1}]"
+      puts "eco: DRT-1231 on [$net getName]: its wire destroyed, probe [expr {$attempt + 1}]"
     }
   }
+  file delete $probe_db $log_file.drc
+  puts "eco: the first iteration passed in probe $attempt, detailed route follows"
+
+  file delete $log_file
+  utl::teeFileBegin $log_file
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {$failed} {
+    error "eco: detailed route stopped after probe $attempt passed: $message"
+  }
+  return $destroyed
 }
 
 # ------------------------------------------------------------------------------
