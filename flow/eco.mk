@@ -14,7 +14,7 @@ CTX_ECO_ORFS = $(MAKE) --no-print-directory -C $(CTX_FLOW_ROOT) -f $(FLOW_HOME)/
 
 # The round's scripts, which both rounds hash
 CTX_ECO_SCRIPTS = $(foreach script,eco.tcl eco_source.tcl eco_mode.tcl spef_drop.py \
-  eco_wires.tcl eco_route_probe.tcl eco_wire_type.py eco_clock_shapes.py eco_antenna.tcl eco_finish.tcl \
+  eco_wires.tcl eco_wire_type.py eco_clock_shapes.py eco_antenna.tcl eco_finish.tcl \
   eco_check.tcl fastroute.tcl route_setup.tcl cell_padding.tcl supply_connect.tcl \
   layout_image.tcl,--input $(CTX_FLOW_TCL)/$(script))
 

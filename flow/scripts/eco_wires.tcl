@@ -459,7 +459,8 @@ proc eco_unobstruct {obstructions} {
 # session's database unfit for another: in run S41 each of three attempts
 # in one session stopped on the RESET_B pin of another flop, and a fourth
 # (S41b) ended its 64 iterations at 9,185 shorts. So the first iteration
-# runs first on a copy of the database in a session of its own. When it
+# runs first on a copy of the database in a session of its own, from a
+# script written here (so that the round's hash covers it). When it
 # stops with DRT-1231, the wires of the nets whose pins its log names are
 # destroyed here, and the copy is written and tried again, up to eight
 # times. Only then does this session route. Any other error, a DRT-1231 on
@@ -470,12 +471,16 @@ proc eco_detailed_route {route_args log_file clock_nets} {
   set destroyed {}
   set probe_db $::env(RESULTS_DIR)/eco_route_probe.odb
   set probe_args [dict replace $route_args -droute_end_iter 1 -output_drc $log_file.drc]
+  set probe_script $::env(RESULTS_DIR)/eco_route_probe.tcl
+  set handle [open $probe_script w]
+  puts $handle "read_db $probe_db"
+  puts $handle "detailed_route $probe_args"
+  close $handle
   for {set attempt 1} {1} {incr attempt} {
     write_db $probe_db
     file delete $log_file
-    set failed [catch {exec env CTX_ECO_PROBE_DB=$probe_db CTX_ECO_PROBE_ARGS=$probe_args \
-      $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-      $::env(CTX_ROOT)/flow/scripts/eco_route_probe.tcl >$log_file 2>@1} message]
+    set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $probe_script >$log_file 2>@1} message]
     if {!$failed} {
       break
     }
@@ -518,7 +523,7 @@ proc eco_detailed_route {route_args log_file clock_nets} {
       puts "eco: DRT-1231 on [$net getName]: its wire destroyed, probe [expr {$attempt + 1}]"
     }
   }
-  file delete $probe_db $log_file.drc
+  file delete $probe_db $probe_script $log_file.drc
   puts "eco: the first iteration passed in probe $attempt, detailed route follows"
 
   file delete $log_file
