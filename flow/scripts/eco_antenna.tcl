@@ -110,12 +110,22 @@ dict for {name net_pins} $pins {
   }
   set gate [$block findInst [file dirname [lindex $net_pins 0]]]
   set input [[$buffer findITerm A] getNet]
+  if {$gate eq "NULL" || $input eq "NULL" || $input in $clock_nets} {
+    error "eco: net $name: gate or input not found"
+  }
+
+  # An input port's buffer takes the port as its source (run S42)
   set source [driver_of $input]
-  if {$gate eq "NULL" || $source eq "" || $input in $clock_nets} {
-    error "eco: net $name: gate, input or its driver not found"
+  if {$source ne ""} {
+    lassign [centre $source] sx sy
+  } elseif {[llength [$input getBTerms]] == 1} {
+    set box [[lindex [$input getBTerms] 0] getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    error "eco: net $name: its buffer's input has neither a driver nor a port"
   }
   lassign [centre $gate]   gx gy
-  lassign [centre $source] sx sy
   lassign [centre $buffer] bx by
   set span  [expr {abs($sx - $gx) + abs($sy - $gy)}]
   set now   [expr {abs($bx - $gx) + abs($by - $gy)}]
