@@ -66,10 +66,11 @@ reason = "scan flops replace plain ones at the floorplan and the chains are stit
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "link_rst_n", "axi_rst_n"]
-modes  = ["func"]
-reason = "asynchronous resets, released through a two-stage synchronizer in their own domain (ctx_reset_sync, and ctx_fifo_clear for the core and link logic)"
+scheme   = "reset"
+from     = ["core_rst_n", "link_rst_n", "axi_rst_n"]
+modes    = ["func"]
+gated_by = ["u_*_fifo_clear.requested", "u_*_fifo_clear.clearing", "u_*_fifo_clear.cleared", "u_*_fifo_clear.u_request_sync.sync_stage2", "u_core_fifo_reset_sync.sync_stage2", "u_link_fifo_reset_sync.sync_stage2"]
+reason   = "asynchronous resets, released through a two-stage synchronizer in their own domain (ctx_reset_sync, and ctx_fifo_clear for the core and link logic); the second stage of the core and link logic resets also waits for the FIFO clear exchange of its own domain, whose state flops and synchronized resets are registers of that clock"
 
 [[crossing]]
 scheme = "other"
