@@ -191,7 +191,9 @@ and it takes its first transfer at the third. While a domain is in reset,
 no port behind it accepts a transfer and its outputs are zero. A pulse of
 core_rst_n or link_rst_n must last at least 250 ns (23 cycles of core_clk),
 so that both sides of each FIFO are cleared within it, and a pulse of
-axi_rst_n at least two cycles of axi_clk. In test_mode the reset pins act directly,
+axi_rst_n at least two cycles of axi_clk. After a shorter pulse of
+core_rst_n or link_rst_n the logic of that domain stays in reset until its
+own FIFO sides are cleared, which can be later than the second edge. In test_mode the reset pins act directly,
 without their synchronizers. The effect of each reset alone is given
 below, as section 6 of the interface specification states it.
 
@@ -551,7 +553,12 @@ FIFO clears wait for the other domain (section 2). Its die is 0.92 um
 wider, 3,451.38 by 1,738.08 um, the north and east pins move by up to
 0.92 um with it, and its Liberty, OCC table and SDC reference registers
 differ in their figures and names. S40's views were not read back
-either. The committed views are listed below.
+either. ``views/`` now holds the views of run S42 (commit 1bdfc8d), whose
+core and link logic also wait for their own FIFO clear (section 2). Its
+die is 0.46 um wider again, 3,451.84 by 1,738.08 um, the east pins move by
+0.46 um and the north pins by up to 0.92 um, and its Liberty, OCC table
+and SDC reference registers differ in their figures and names. S42's
+views were not read back either. The committed views are listed below.
 
 +--------------------------------+----------------------------------------------------+
 | File                           | Contents                                           |

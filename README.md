@@ -76,7 +76,7 @@ source; each round's record gives the clock report and hold slack before
 and after it. The views of release 1.0 are those of S36, read back in run
 H5, and sign-off's `rebuilt` check compares the views in `views/` with the
 ones built from the layout. `runs/signoff.csv` holds the figures of run
-S40s (below). The design is a single
+S42s (below). The design is a single
 flat level, so flat timing across a hierarchy does not apply.
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
@@ -90,7 +90,8 @@ part took 1,473 s and placed the 44,248 cells of S5. From a clean clone
 of commit 986cdef with an empty home folder and nothing else running,
 `.ci/run` passed in 10 min 1 s (run N3), from one of commit 3c1cc1c
 beside S36's flow in 11 min 1 s (run N5), and from one of commit d992dce
-beside S40's sign-off in 15 min 29 s (run N9). On a new machine
+beside S40's sign-off in 15 min 29 s (run N9), and from one of commit
+ae37606 beside S42's sign-off in 12 min 17 s (run N10). On a new machine
 with nothing else running, the flow through the second repair round took
 101 min 43 s and `make signoff` 28 min 19 s (run S10).
 
@@ -99,66 +100,67 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,897 flops (S40s) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | RTL passes, final netlist fails: link_tx start and valid unknown in 209 of 209 cycles (S40s, pending) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S40s, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,483 logic cells against 35,323 planned (S40s) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S40s) |
-| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S40s) |
-| Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S40's placement from a clean clone, N9) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,897 flops (S42s) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass, 209 cycles without an unknown output in the RTL and the final netlist (S42s) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S42s, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,475 logic cells against 35,323 planned (S42s) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S42s) |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S42s) |
+| Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S42's placement, and in N10) |
 
 ## Since release 1.0
 
-Main now builds the layout of run S40 (commit e93d402,
-`runs/s40_reset_exchange.rst`), whose RTL changes two reset crossings.
-A reset domain clears its sides of the link FIFOs only after the other
+Main now builds the layout of run S42 (`runs/s41_s42_logic_reset.rst`),
+whose RTL changes the reset crossings of release 1.0 in three steps. A
+reset domain clears its sides of the link FIFOs only after the other
 domain, through a synchronizer, holds its own sides in clear, so no
-pointer of the reset domain moves while the other side reads it. The
-control registers that core_clk logic reads (LINK_ENABLE, SYM_OFFSET and
-the counter clear) take a reset asserted on axi_clk, so they change only
-at an edge that both clocks share. Pulses of core_rst_n and link_rst_n
-must now last at least 250 ns (interface specification, section 6). The
-forced runs K1 and K3 that failed before the change pass after it (record
-D2). K2 still fails, on the late clear that its module forces, and K2b,
-which checks the design's pointers in the same run, finds none moving
-back after the change and one on every run before it. S40 also keeps S39's clock
-tree (commit da94fed). The views in `views/` are S40's, and the die is
-0.92 um wider than release 1.0's.
+pointer of the reset domain moves while the other side reads it (commit
+e93d402, `runs/s40_reset_exchange.rst`). The exchange's flops take a reset
+from the other domain's synchronized reset, so the netlist leaves reset
+known (commit 3f8bee7). The logic of core_clk and link_clk leaves reset
+only once its own FIFO sides are cleared, also after a pulse shorter than
+the exchange (commit b8377be). The control registers that core_clk logic
+reads (LINK_ENABLE, SYM_OFFSET and the counter clear) take a reset
+asserted on axi_clk, so they change only at an edge that both clocks
+share. Pulses of core_rst_n and link_rst_n must last at least 250 ns
+(interface specification, section 6). The forced runs K1 and K3 that
+failed before the first change pass after it (record D2), and K2 still
+fails on the late clear that its module forces. The views in `views/`
+are S42's.
 
-S40 came from a clean clone of e93d402 with an empty build folder
-(`make handoff`, 1 h 48 min 28 s). `make signoff SIGNOFF_ARGS=--record` on
-a copy of that build in a clone of commit d992dce (run S40s, 34 min 8 s)
-ended `make signoff: FAIL: checks` on two own checks, and the sign-off
-command in it ended SIGNOFF OPEN with 30 checks passed and `clocks`
-and `electrical` open on their pending rows. `runs/signoff.csv` holds its
-figures. The block is not signed off. Four items stand open in `signoff/pending`:
+S42 is `make handoff` on a clean clone of commit b8377be with an empty
+build folder, updated to commit 1bdfc8d before its repair rounds, whose
+detailed route and antenna round commits 71c424d, 1308065 and 1bdfc8d
+mended. `make signoff SIGNOFF_ARGS=--record` in that clone at commit
+05a9d89 (run S42s, 28 min 57 s) ended `make signoff: FAIL: checks` on the
+own clock report, and the sign-off command in it ended SIGNOFF FAIL with
+30 checks passed, `drc` and `lvs` among them, and `clocks` and
+`electrical` failed only because their pending rows (clock pin slew at tt
+and SRAM pin slew at ss) found nothing failing under them. With those rows
+removed, `signoff run --only lock,electrical,clocks` on the same build
+passed 28 of 28 and 27 of 27 (run S42c). `runs/signoff.csv` holds its figures. The block is not
+signed off. One item stands open in
+`signoff/pending`: the own clock report at ss, core_clk 3.971 / 1.425 ns
+and 3.894 ns in shift, and link_clk 3.656 ns in shift, while link_clk in
+func and capture passes (3.258 / 0.494 ns). The four-state reset of the
+final netlist passes.
 
-- one SRAM write data pin 0.1 ps over the 0.75 ns slew limit at ss;
-- 17 clock pins behind one transmit FIFO word buffer at up to 154.76 ps
-  of slew at tt, against 150 ps;
-- the four-state reset simulation of the final netlist, in which the
-  flops of the FIFO clear exchange, which have no reset, keep link_tx
-  start and valid unknown (the RTL passes);
-- the own clock report at ss, core_clk 3.608 / 0.886 ns and link_clk 3.763
-  ns in shift, while link_clk in func and capture passes at ss for the
-  first time (3.343 / 0.552 ns).
+The figures that moved are listed below. The routed layout of S42 is drawn
+in `doc/images/s42.png`.
 
-The figures that moved are listed below. The routed layout of S40 is drawn
-in `doc/images/s40.png`.
-
-| Figure | S38 (release 1.0) | S40 (main) |
-|---|---|---|
-| Setup at ss, func and capture (estimate) | +0.325 ns | +0.133 ns |
-| Setup in shift at ss | +2.526 ns | +1.900 ns |
-| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.331 / +0.145 / +0.053 ns |
-| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | 1, 0.7501 ns |
-| Clock pin slew at tt | 143.41 ps | 154.76 ps, 17 pins over 150 ps |
-| Port registers from the clock mean at ss | 0.390 ns | 0.478 ns |
-| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.608 / 0.886 ns |
-| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.343 / 0.552 ns, 3.763 ns |
-| Placed cells, cell area | 47,395, 499,834 um2 | 47,884, 504,116 um2 |
-| Die | 3,450.46 x 1,738.08 um | 3,451.38 x 1,738.08 um |
-| Power on the workload, static drop | 167.7 mW, 0.52 % | 166.3 mW, 0.52 % |
+| Figure | S38 (release 1.0) | S40 | S42 (main) |
+|---|---|---|---|
+| Setup at ss, func and capture (estimate) | +0.325 ns | +0.133 ns | +0.187 ns |
+| Setup in shift at ss | +2.526 ns | +1.900 ns | +1.348 ns |
+| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.331 / +0.145 / +0.053 ns | +0.271 / +0.124 / +0.058 ns |
+| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | 1, 0.7501 ns | none, worst 0.5881 ns |
+| Clock pin slew at tt | 143.41 ps | 154.76 ps, 17 pins over 150 ps | 143.67 ps |
+| Port registers from the clock mean at ss | 0.390 ns | 0.478 ns | 0.365 ns |
+| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.608 / 0.886 ns | 3.971 / 1.425 ns |
+| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.343 / 0.552 ns, 3.763 ns | 3.258 / 0.494 ns, 3.656 ns |
+| Placed cells, cell area | 47,395, 499,834 um2 | 47,884, 504,116 um2 | 48,039, 505,152 um2 |
+| Die | 3,450.46 x 1,738.08 um | 3,451.38 x 1,738.08 um | 3,451.84 x 1,738.08 um |
+| Power on the workload, static drop | 167.7 mW, 0.52 % | 166.3 mW, 0.52 % | 167.3 mW, 0.52 % |
 
 ## Targets and results
 
@@ -216,7 +218,7 @@ and a C compiler for x86-64.
 | `make handoff-readback` | the views in `build/handoff/` read back with KLayout, OpenROAD and OpenSTA, without building them again |
 | `make signoff` | the flow to GDS, the hand-off views, every sign-off check into `build/signoff/ashtarak_ctx/`, the own checks into `build/checks/` and the static drop's worst points |
 | `make check-faults` | each own check on its bad input, on the routed layout, its extraction at ss and ff and the hand-off netlist |
-| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, on which the second round runs (runs E4, E9); it routes again the nets over a limit that run far round, buffers the direct ones, and retries the detailed route after DRT-1231 (runs E11 to E13); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
+| `make eco` | the repair round on the detailed route, written to `build/flow/results/sky130hd/ashtarak_ctx/eco/`, on which the second round runs (runs E4, E9); it routes again the nets over a limit that run far round, buffers the direct ones, and tries the detailed route's first iteration on a copy in a session of its own until no DRT-1231 remains (runs E11 to E13, S41 to S41c); `CTX_ECO_RESUME=1` keeps the results of its repair sessions |
 | `make eco2` | a second repair round on the first round's result, written to `.../eco2/`, which sign-off, the own checks and the hand-off read (runs E7, E10, S9) |
 | `make eco-clock-report` | the own clock report before and after the repair round |
 | `make eco-check-fault` | the round's clock check on a snapshot with one clock cell moved, which it must reject |
