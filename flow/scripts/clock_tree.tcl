@@ -4,7 +4,8 @@
 
 # Every sink of a domain sits behind the same five levels after its mux: a
 # root buffer beside the mux, a trunk buffer at the domain's centre, a
-# tap, a region inverter or word gate, and a leaf or word buffer. Group
+# tap, a region inverter or word gate, and a leaf or word buffer; behind
+# a word gate, the gate's own buffer beside it comes between. Group
 # taps are inverters side by side at the centre, each driving the long
 # wire to its region, whose inverter restores the polarity. Taps of the
 # regions behind a macro row are buffers beside their regions, and their
@@ -27,6 +28,7 @@ set gate_count    4
 set gate_span     250.0
 set word_span     270.0
 set trunk_taps    6
+set root_trunks   3
 set remote_span   600.0
 set macro_margin  12.0
 
@@ -213,6 +215,15 @@ proc domain_tree {prefix root_net centre} {
       $inst swapMaster $gate_master
       set word_net [[$inst findITerm GCLK] getNet]
       set flops [lmap load [$word_net getITerms] {expr {[$load isInputSignal] ? [list {*}[term_xy $load] $load] : [continue]}}]
+      # The gate drives one clock buffer beside it, and that buffer the
+      # wire to the word buffers. Driving that wire itself, the gate took
+      # 0.685 ns to a slew of 0.609 ns at ss in run S42, where the three
+      # and four word buffers of the split halves loaded it with 0.132 pF,
+      # and the word buffer behind it took 0.547 ns more at that slew; its
+      # flops were core_clk's latest at 3.971 ns. The buffer made core_clk
+      # 0.108 ns and link_clk 0.045 ns earlier in the tree trial on S42's
+      # placement (trials T12 and T12a).
+      set word_net [new_cell clkbuf_16 ${prefix}_gate_buf_[llength $gates] {*}[term_xy [$inst findITerm GCLK]] $word_net]
       set parts {}
       foreach half [halves $flops] {
         lassign [extent $half] width height
@@ -386,9 +397,14 @@ proc domain_tree {prefix root_net centre} {
     move_terms [lmap item $chunk {lindex $item 2}] [new_cell $type $name {*}$centre $root_net]
     lappend trunks [list {*}$centre [[$::block findInst $name] findITerm A]]
   }
+  # Each root buffer drives root_trunks trunk buffers. At six, in run S42,
+  # the root buffer of the gate trunks drove 0.364 pF, with 0.558 ns of
+  # slew at ss at its output, and every trunk behind it was slowed by that
+  # slew; with three, core_clk's tree trial on S42's placement came out
+  # 0.123 ns earlier and 0.168 ns narrower (trial T12b).
   set roots 0
-  for {set start 0} {$start < [llength $trunks]} {incr start $trunk_taps} {
-    set chunk [lrange $trunks $start [expr {$start + $trunk_taps - 1}]]
+  for {set start 0} {$start < [llength $trunks]} {incr start $::root_trunks} {
+    set chunk [lrange $trunks $start [expr {$start + $::root_trunks - 1}]]
     move_terms [lmap item $chunk {lindex $item 2}] [new_cell clkbuf_16 ${prefix}_root_$roots $mux_x $mux_y $root_net]
     incr roots
   }
@@ -549,6 +565,42 @@ proc size_taps {prefix} {
   }
   dict for {inst region} $region_of {
     $region swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_[expr {[dict exists $region_choice $inst] ? [dict get $region_choice $inst] : 16}]]
+  }
+
+  # Early group taps are sized once more, below their size, now that their
+  # regions are sized: a region inverter sized down loads its tap less, so
+  # a smaller tap then keeps its slew. In run S42 the earliest core_clk
+  # sinks (2.545 ns at ss) hung on a clkinv_4 region inverter behind a
+  # clkinv_16 tap. Alone, this second sizing made core_clk's skew in the
+  # tree trial on S42's placement 0.062 ns narrower (1.159 to 1.097 ns,
+  # trials T12 and T12c), and with the gate buffers and three trunks a
+  # root that tap became a clkinv_4 (trial T12f).
+  set means [tap_means $taps 0.45]
+  set retried [lmap inst $groups {expr {[dict get $means $inst] < $target - 0.1 ? $inst : [continue]}}]
+  set latest [dict create]
+  foreach inst $retried {
+    dict set latest $inst [dict get $means $inst]
+  }
+  foreach size {8 4 2 1} {
+    set trial [lmap inst $retried {expr {$size < [dict get $choice $inst] ? $inst : [continue]}}]
+    if {![llength $trial]} {
+      continue
+    }
+    set masters [lmap inst $trial {[$inst getMaster] getName}]
+    swap_all $trial $size
+    set means [tap_means $trial 0.45]
+    foreach inst $trial master $masters {
+      set mean [dict get $means $inst]
+      if {$mean <= $target + 0.03 && $mean > [dict get $latest $inst]} {
+        dict set choice $inst $size
+        dict set latest $inst $mean
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+  foreach inst $taps {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[family $inst]_[dict get $choice $inst]]
   }
 
   # One step back up for a tap that the lighter trunk load left late
