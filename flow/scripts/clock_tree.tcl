@@ -634,15 +634,21 @@ proc size_taps {prefix} {
 # round are measured at one size at once, and a buffer loads its trunk
 # buffer less than the inverter it stands in front of, which makes the
 # trunk's other taps earlier; a second round picks those up (trials T9b
-# to T9e). Only link_clk's taps take buffers: with the core taps buffered
-# as well, core_clk came out later and wider after routing (S31), and the
-# repair round of S35 did not route.
-set pad_early  0.15
-set pad_margin 0.02
-set pad_rounds 2
+# to T9e). A core_clk tap takes a buffer only when its mean lies more
+# than core_pad_early before the target: with every core tap 0.15 ns
+# early buffered, core_clk came out later and wider after routing (S31),
+# and the repair round of S35 did not route. In the tree trial on S42's
+# placement, buffers ahead of 46 core taps at 0.3 ns took core_clk's skew
+# at ss from 0.822 to 0.634 ns and its insertion from 3.511 to 3.541 ns,
+# and at 0.15 ns, ahead of 61 taps, to 0.700 and 3.607 ns (trials T12f,
+# T12e and T12d).
+set pad_early      0.15
+set core_pad_early 0.3
+set pad_margin     0.02
+set pad_rounds     2
 
-proc pad_taps {prefix} {
-  global pad_early pad_margin pad_rounds
+proc pad_taps {prefix pad_early} {
+  global pad_margin pad_rounds
   set groups [lmap inst [$::block getInsts] {expr {[regexp "^${prefix}_tap_\\d+$" [$inst getName]] ? $inst : [continue]}}]
   set gate_taps [lmap inst [$::block getInsts] {expr {[regexp "^${prefix}_gate_tap_" [$inst getName]] ? $inst : [continue]}}]
   set taps [concat $groups $gate_taps]
