@@ -26,6 +26,7 @@ set region_leaves 8
 set region_span   400.0
 set gate_count    4
 set gate_span     250.0
+set untapped      {clock_link}
 set word_span     270.0
 set trunk_taps    6
 set root_trunks   3
@@ -342,8 +343,18 @@ proc domain_tree {prefix root_net centre} {
     }
   }
 
-  # Gate taps beside groups of gates
-  set gate_groups [expr {[llength $gates] ? [clusters $gates $gate_count $gate_span] : {}}]
+  # Gate taps beside groups of gates. In the trees named in untapped, the
+  # gates hang on their trunk buffer's wire instead, up to two groups'
+  # worth a trunk, and their clock pins see the slew at the end of that
+  # wire. link_clk's latest sinks sat behind its gate taps: without them,
+  # link_clk came out 0.225 ns earlier in the tree trial on S42's placement
+  # (3.277 to 3.052 ns, trials T12f and T12h). Without core_clk's gate taps
+  # as well, the global route of run S45 ended congested (GRT-0116) along
+  # the core tap row at the die centre.
+  set gate_groups {}
+  if {$prefix ni $::untapped && [llength $gates]} {
+    set gate_groups [clusters $gates $gate_count $gate_span]
+  }
   set index 0
   foreach group $gate_groups {
     set net [lindex [place_taps clkbuf_16 ${prefix}_gate_tap_$index $root_net [centroid $group] 1] 0]
@@ -353,7 +364,8 @@ proc domain_tree {prefix root_net centre} {
 
   # Trunk buffers at the centre, one for up to trunk_taps group taps at the
   # centre, one for each group of taps beside their regions and one for
-  # each pair of gate taps, which drives the long wire to them.
+  # each pair of gate taps, or for each group of up to twice gate_count
+  # untapped gates within 600 um, which drives the long wire to them.
   # Root buffers beside the mux drive the wire to the centre, so that no
   # cell of the trunk drives more than a few loads and its wire.
   set driver [[lindex [lmap term [$root_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
@@ -368,7 +380,7 @@ proc domain_tree {prefix root_net centre} {
     set item [list {*}[term_xy $term] $term]
     set name [[$term getInst] getName]
     set group [lsearch -index 0 -all [lmap names $remote_groups {list [expr {$name in $names}]}] 1]
-    if {[string match *gate_tap* $name]} {
+    if {[string match *gate_tap* $name] || [string match *dlclkp* [[[$term getInst] getMaster] getName]]} {
       lappend gate_terms $item
     } elseif {[llength $group]} {
       dict lappend remote_terms [lindex $group 0] $item
@@ -387,7 +399,7 @@ proc domain_tree {prefix root_net centre} {
   }
   set remote_chunks [list $remote_chunks [expr {[llength $chunks] - 1}]]
   if {[llength $gate_terms]} {
-    lappend chunks {*}[clusters $gate_terms 2 600.0]
+    lappend chunks {*}[clusters $gate_terms [expr {[llength $gate_groups] ? 2 : 2 * $gate_count}] 600.0]
   }
   set trunks {}
   foreach chunk $chunks {
