@@ -89,9 +89,11 @@ passed in 24 min 33 s beside two six-thread flow runs (run N2); its flow
 part took 1,473 s and placed the 44,248 cells of S5. From a clean clone
 of commit 986cdef with an empty home folder and nothing else running,
 `.ci/run` passed in 10 min 1 s (run N3), from one of commit 3c1cc1c
-beside S36's flow in 11 min 1 s (run N5), and from one of commit d992dce
-beside S40's sign-off in 15 min 29 s (run N9), and from one of commit
-ae37606 beside S42's sign-off in 12 min 17 s (run N10). On a new machine
+beside S36's flow in 11 min 1 s (run N5), from one of commit d992dce
+beside S40's sign-off in 15 min 29 s (run N9), from one of commit
+ae37606 beside S42's sign-off in 12 min 17 s (run N10), from one of
+commit fb4301e beside the S44 and S46 flows in 14 min 45 s (run N11), and
+from one of commit 61a7055 beside S46's sign-off in 11 min 8 s (run N12). On a new machine
 with nothing else running, the flow through the second repair round took
 101 min 43 s and `make signoff` 28 min 19 s (run S10).
 
@@ -143,7 +145,15 @@ signed off. One item stands open in
 `signoff/pending`: the own clock report at ss, core_clk 3.971 / 1.425 ns
 and 3.894 ns in shift, and link_clk 3.656 ns in shift, while link_clk in
 func and capture passes (3.258 / 0.494 ns). The four-state reset of the
-final netlist passes.
+final netlist passes. The causes of the core_clk figures were read from
+S42's paths (`runs/s43_s46_clock_trees.rst`): gates loaded by the word
+buffers of split halves, root buffers that drive six trunks, and taps
+sized before their regions. Layouts S44 and S46, whose trees mend these
+(commits 693b06b, ebaed00 and fb4301e), reached core_clk 3.579 / 0.728
+and 3.661 / 0.858 ns, and S46 link_clk 3.091 / 0.538 ns and 3.527 ns in
+shift, but both failed sign-off's slew at ss on the tap wire of the core
+region in the north-west corner (S46: 1.08 ns against 0.75 ns), so main
+keeps S42's trees and views (commit 61a7055).
 
 The figures that moved are listed below. The routed layout of S42 is drawn
 in `doc/images/s42.png`.
