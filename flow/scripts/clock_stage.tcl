@@ -110,7 +110,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer met3
 size_taps clock_core
 size_taps clock_link
-pad_taps clock_link
+pad_taps clock_link $pad_early
+pad_taps clock_core $core_pad_early
 balance_axi [dict get $muxes core] [dict get $muxes axi]
 foreach {domain pattern} {link {^link_(rx|tx)\d_} core {^vec_(in|out)_}} {
   balance_ports clock_$domain [dict get $muxes $domain] \

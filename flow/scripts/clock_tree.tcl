@@ -4,7 +4,8 @@
 
 # Every sink of a domain sits behind the same five levels after its mux: a
 # root buffer beside the mux, a trunk buffer at the domain's centre, a
-# tap, a region inverter or word gate, and a leaf or word buffer. Group
+# tap, a region inverter or word gate, and a leaf or word buffer; behind
+# a word gate, the gate's own buffer beside it comes between. Group
 # taps are inverters side by side at the centre, each driving the long
 # wire to its region, whose inverter restores the polarity. Taps of the
 # regions behind a macro row are buffers beside their regions, and their
@@ -25,8 +26,10 @@ set region_leaves 8
 set region_span   400.0
 set gate_count    4
 set gate_span     250.0
+set untapped      {clock_link}
 set word_span     270.0
 set trunk_taps    6
+set root_trunks   3
 set remote_span   600.0
 set macro_margin  12.0
 
@@ -213,6 +216,15 @@ proc domain_tree {prefix root_net centre} {
       $inst swapMaster $gate_master
       set word_net [[$inst findITerm GCLK] getNet]
       set flops [lmap load [$word_net getITerms] {expr {[$load isInputSignal] ? [list {*}[term_xy $load] $load] : [continue]}}]
+      # The gate drives one clock buffer beside it, and that buffer the
+      # wire to the word buffers. Driving that wire itself, the gate took
+      # 0.685 ns to a slew of 0.609 ns at ss in run S42, where the three
+      # and four word buffers of the split halves loaded it with 0.132 pF,
+      # and the word buffer behind it took 0.547 ns more at that slew; its
+      # flops were core_clk's latest at 3.971 ns. The buffer made core_clk
+      # 0.108 ns and link_clk 0.045 ns earlier in the tree trial on S42's
+      # placement (trials T12 and T12a).
+      set word_net [new_cell clkbuf_16 ${prefix}_gate_buf_[llength $gates] {*}[term_xy [$inst findITerm GCLK]] $word_net]
       set parts {}
       foreach half [halves $flops] {
         lassign [extent $half] width height
@@ -331,8 +343,18 @@ proc domain_tree {prefix root_net centre} {
     }
   }
 
-  # Gate taps beside groups of gates
-  set gate_groups [expr {[llength $gates] ? [clusters $gates $gate_count $gate_span] : {}}]
+  # Gate taps beside groups of gates. In the trees named in untapped, the
+  # gates hang on their trunk buffer's wire instead, up to two groups'
+  # worth a trunk, and their clock pins see the slew at the end of that
+  # wire. link_clk's latest sinks sat behind its gate taps: without them,
+  # link_clk came out 0.225 ns earlier in the tree trial on S42's placement
+  # (3.277 to 3.052 ns, trials T12f and T12h). Without core_clk's gate taps
+  # as well, the global route of run S45 ended congested (GRT-0116) along
+  # the core tap row at the die centre.
+  set gate_groups {}
+  if {$prefix ni $::untapped && [llength $gates]} {
+    set gate_groups [clusters $gates $gate_count $gate_span]
+  }
   set index 0
   foreach group $gate_groups {
     set net [lindex [place_taps clkbuf_16 ${prefix}_gate_tap_$index $root_net [centroid $group] 1] 0]
@@ -342,7 +364,8 @@ proc domain_tree {prefix root_net centre} {
 
   # Trunk buffers at the centre, one for up to trunk_taps group taps at the
   # centre, one for each group of taps beside their regions and one for
-  # each pair of gate taps, which drives the long wire to them.
+  # each pair of gate taps, or for each group of up to twice gate_count
+  # untapped gates within 600 um, which drives the long wire to them.
   # Root buffers beside the mux drive the wire to the centre, so that no
   # cell of the trunk drives more than a few loads and its wire.
   set driver [[lindex [lmap term [$root_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
@@ -357,7 +380,7 @@ proc domain_tree {prefix root_net centre} {
     set item [list {*}[term_xy $term] $term]
     set name [[$term getInst] getName]
     set group [lsearch -index 0 -all [lmap names $remote_groups {list [expr {$name in $names}]}] 1]
-    if {[string match *gate_tap* $name]} {
+    if {[string match *gate_tap* $name] || [string match *dlclkp* [[[$term getInst] getMaster] getName]]} {
       lappend gate_terms $item
     } elseif {[llength $group]} {
       dict lappend remote_terms [lindex $group 0] $item
@@ -376,7 +399,7 @@ proc domain_tree {prefix root_net centre} {
   }
   set remote_chunks [list $remote_chunks [expr {[llength $chunks] - 1}]]
   if {[llength $gate_terms]} {
-    lappend chunks {*}[clusters $gate_terms 2 600.0]
+    lappend chunks {*}[clusters $gate_terms [expr {[llength $gate_groups] ? 2 : 2 * $gate_count}] 600.0]
   }
   set trunks {}
   foreach chunk $chunks {
@@ -386,9 +409,14 @@ proc domain_tree {prefix root_net centre} {
     move_terms [lmap item $chunk {lindex $item 2}] [new_cell $type $name {*}$centre $root_net]
     lappend trunks [list {*}$centre [[$::block findInst $name] findITerm A]]
   }
+  # Each root buffer drives root_trunks trunk buffers. At six, in run S42,
+  # the root buffer of the gate trunks drove 0.364 pF, with 0.558 ns of
+  # slew at ss at its output, and every trunk behind it was slowed by that
+  # slew; with three, core_clk's tree trial on S42's placement came out
+  # 0.123 ns earlier and 0.168 ns narrower (trial T12b).
   set roots 0
-  for {set start 0} {$start < [llength $trunks]} {incr start $trunk_taps} {
-    set chunk [lrange $trunks $start [expr {$start + $trunk_taps - 1}]]
+  for {set start 0} {$start < [llength $trunks]} {incr start $::root_trunks} {
+    set chunk [lrange $trunks $start [expr {$start + $::root_trunks - 1}]]
     move_terms [lmap item $chunk {lindex $item 2}] [new_cell clkbuf_16 ${prefix}_root_$roots $mux_x $mux_y $root_net]
     incr roots
   }
@@ -551,6 +579,42 @@ proc size_taps {prefix} {
     $region swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_[expr {[dict exists $region_choice $inst] ? [dict get $region_choice $inst] : 16}]]
   }
 
+  # Early group taps are sized once more, below their size, now that their
+  # regions are sized: a region inverter sized down loads its tap less, so
+  # a smaller tap then keeps its slew. In run S42 the earliest core_clk
+  # sinks (2.545 ns at ss) hung on a clkinv_4 region inverter behind a
+  # clkinv_16 tap. Alone, this second sizing made core_clk's skew in the
+  # tree trial on S42's placement 0.062 ns narrower (1.159 to 1.097 ns,
+  # trials T12 and T12c), and with the gate buffers and three trunks a
+  # root that tap became a clkinv_4 (trial T12f).
+  set means [tap_means $taps 0.45]
+  set retried [lmap inst $groups {expr {[dict get $means $inst] < $target - 0.1 ? $inst : [continue]}}]
+  set latest [dict create]
+  foreach inst $retried {
+    dict set latest $inst [dict get $means $inst]
+  }
+  foreach size {8 4 2 1} {
+    set trial [lmap inst $retried {expr {$size < [dict get $choice $inst] ? $inst : [continue]}}]
+    if {![llength $trial]} {
+      continue
+    }
+    set masters [lmap inst $trial {[$inst getMaster] getName}]
+    swap_all $trial $size
+    set means [tap_means $trial 0.45]
+    foreach inst $trial master $masters {
+      set mean [dict get $means $inst]
+      if {$mean <= $target + 0.03 && $mean > [dict get $latest $inst]} {
+        dict set choice $inst $size
+        dict set latest $inst $mean
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+  foreach inst $taps {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[family $inst]_[dict get $choice $inst]]
+  }
+
   # One step back up for a tap that the lighter trunk load left late
   set sizes {16 8 4 2}
   set means [tap_means $taps 0.45]
@@ -582,15 +646,21 @@ proc size_taps {prefix} {
 # round are measured at one size at once, and a buffer loads its trunk
 # buffer less than the inverter it stands in front of, which makes the
 # trunk's other taps earlier; a second round picks those up (trials T9b
-# to T9e). Only link_clk's taps take buffers: with the core taps buffered
-# as well, core_clk came out later and wider after routing (S31), and the
-# repair round of S35 did not route.
-set pad_early  0.15
-set pad_margin 0.02
-set pad_rounds 2
+# to T9e). A core_clk tap takes a buffer only when its mean lies more
+# than core_pad_early before the target: with every core tap 0.15 ns
+# early buffered, core_clk came out later and wider after routing (S31),
+# and the repair round of S35 did not route. In the tree trial on S42's
+# placement, buffers ahead of 46 core taps at 0.3 ns took core_clk's skew
+# at ss from 0.822 to 0.634 ns and its insertion from 3.511 to 3.541 ns,
+# and at 0.15 ns, ahead of 61 taps, to 0.700 and 3.607 ns (trials T12f,
+# T12e and T12d).
+set pad_early      0.15
+set core_pad_early 0.3
+set pad_margin     0.02
+set pad_rounds     2
 
-proc pad_taps {prefix} {
-  global pad_early pad_margin pad_rounds
+proc pad_taps {prefix pad_early} {
+  global pad_margin pad_rounds
   set groups [lmap inst [$::block getInsts] {expr {[regexp "^${prefix}_tap_\\d+$" [$inst getName]] ? $inst : [continue]}}]
   set gate_taps [lmap inst [$::block getInsts] {expr {[regexp "^${prefix}_gate_tap_" [$inst getName]] ? $inst : [continue]}}]
   set taps [concat $groups $gate_taps]

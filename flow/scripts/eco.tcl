@@ -304,16 +304,13 @@ set route_args [eco_route_args $drc_report]
 clock_nets_without_wire "global route"
 file delete $drc_report
 set obstructions [eco_obstruct_wide_clocks $::env(CTX_ECO_WIDE_SHAPES)]
-set retried [eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_detailed_route.log $clock_nets]
-eco_unobstruct $obstructions
+set first $work/eco_routed_first.odb
+set retried [eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_detailed_route.log $clock_nets $obstructions $first]
 if {[llength $retried]} {
   lappend changed {*}$retried
   puts $summary "eco route: DRT-1231 on [llength $retried] nets, whose wires were destroyed and routed again: $retried"
 }
 puts "eco: detailed route left [markers $drc_report] violations"
-if {[clock_nets_without_wire "detailed route"]} {
-  error "eco: the detailed route took the wires of clock nets"
-}
 
 # ------------------------------------------------------------------------------
 # Antenna rounds and the finish, in sessions of their own
@@ -325,9 +322,8 @@ if {[clock_nets_without_wire "detailed route"]} {
 # antenna round runs in a session of its own (eco_antenna.tcl), and the
 # fill, the check against the source and the extraction follow in another
 # (eco_finish.tcl), which reads the changed nets and the wire checksums
-# written here.
-set first $work/eco_routed_first.odb
-log_cmd write_db $first
+# written here. The routed database was written by the route's own
+# session.
 set ::env(CTX_ECO_CHANGED)   $work/eco_changed.txt
 set ::env(CTX_ECO_WIRE_SUMS) $work/eco_wire_sums.txt
 write_names $::env(CTX_ECO_CHANGED) $changed

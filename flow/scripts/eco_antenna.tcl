@@ -245,15 +245,11 @@ if {[clock_nets_without_wire "antenna repair $round"]} {
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete $drc_report
 set obstructions [eco_obstruct_wide_clocks $::env(CTX_ECO_WIDE_SHAPES)]
-set retried [eco_detailed_route [eco_route_args $drc_report] $::env(REPORTS_DIR)/eco_antenna_${round}_route.log $clock_nets]
-eco_unobstruct $obstructions
+set retried [eco_detailed_route [eco_route_args $drc_report] $::env(REPORTS_DIR)/eco_antenna_${round}_route.log $clock_nets \
+  $obstructions $::env(CTX_ECO_OUT)]
 if {[llength $retried]} {
   puts $summary "eco antenna round $round: DRT-1231 on [llength $retried] nets, whose wires were destroyed and routed again: $retried"
 }
 puts "eco: detailed route after antenna round $round left [markers $drc_report] violations"
 puts $summary "eco antenna round $round: detailed route left [markers $drc_report] violations"
-if {[clock_nets_without_wire "detailed route of antenna round $round"]} {
-  error "eco: the detailed route took the wires of clock nets"
-}
-log_cmd write_db $::env(CTX_ECO_OUT)
 close $summary

@@ -444,12 +444,6 @@ proc eco_obstruct_wide_clocks {files} {
   return $obstructions
 }
 
-proc eco_unobstruct {obstructions} {
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Detailed route with a retry
 # ------------------------------------------------------------------------------
@@ -458,37 +452,70 @@ proc eco_unobstruct {obstructions} {
 # on u_status/vec_in_count[3] RESET_B. A route that stops so leaves this
 # session's database unfit for another: in run S41 each of three attempts
 # in one session stopped on the RESET_B pin of another flop, and a fourth
-# (S41b) ended its 64 iterations at 9,185 shorts. So the first iteration
-# runs first on a copy of the database in a session of its own, from a
-# script written here (so that the round's hash covers it). When it
-# stops with DRT-1231, the wires of the nets whose pins its log names are
-# destroyed here, and the copy is written and tried again, up to eight
-# times. Only then does this session route. Any other error, a DRT-1231 on
-# a clock net or one whose pin cannot be read from the log stops the
-# round. Returns the names of the nets whose wires were destroyed.
-proc eco_detailed_route {route_args log_file clock_nets} {
+# (S41b) ended its 64 iterations at 9,185 shorts. So the route runs on a
+# copy of the database in a session of its own, from a script written
+# here (so that the round's hash covers it). When it stops with DRT-1231,
+# the wires of the nets whose pins its log names are destroyed here, and
+# the copy is written and routed again, up to eight times. Any other
+# error, a DRT-1231 on a clock net or one whose pin cannot be read from
+# the log stops the round. Until run S46 only the first iteration ran on
+# the copy, and this session routed once it passed; in S46's first repair
+# round the copy's first iteration passed, and this session's route then
+# stopped on DRT-1231 at u_link_rx0/u_fifo/rd_data[31] RESET_B.
+# The routing session removes the obstructions given, fails if a clock
+# net is left without a wire, and writes the routed database to output;
+# this session's database stays unrouted and is not written. Returns the
+# names of the nets whose wires were destroyed.
+proc eco_detailed_route {route_args log_file clock_nets obstructions output} {
   set block [ord::get_db_block]
   set destroyed {}
   set probe_db $::env(RESULTS_DIR)/eco_route_probe.odb
-  set probe_args [dict replace $route_args -droute_end_iter 1 -output_drc $log_file.drc]
+  set lists $::env(RESULTS_DIR)/eco_route_lists.tcl
+  set handle [open $lists w]
+  puts $handle [list set obstructions [lmap obstruction $obstructions {
+    set box [$obstruction getBBox]
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  puts $handle [list set clock_names [lmap net $clock_nets {$net getName}]]
+  close $handle
   set probe_script $::env(RESULTS_DIR)/eco_route_probe.tcl
   set handle [open $probe_script w]
   puts $handle "read_db $probe_db"
-  puts $handle "detailed_route $probe_args"
+  puts $handle "detailed_route $route_args"
+  puts $handle [list source $lists]
+  puts $handle {set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $obstructions} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != [llength $obstructions]} {
+  error "eco: $removed of [llength $obstructions] routing obstructions found after the route"
+}
+set bare [lmap name $clock_names {expr {[[$block findNet $name] getWire] eq "NULL" ? $name : [continue]}}]
+puts "eco: [llength $bare] clock nets without a wire after detailed route [lrange $bare 0 9]"
+if {[llength $bare]} {
+  error "eco: the detailed route took the wires of clock nets"
+}}
+  puts $handle [list write_db $output]
   close $handle
+  file delete $output
   for {set attempt 1} {1} {incr attempt} {
     write_db $probe_db
     file delete $log_file
     set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
       $probe_script >$log_file 2>@1} message]
-    if {!$failed} {
+    if {!$failed && [file exists $output]} {
       break
     }
     set handle [open $log_file]
     set text [read $handle]
     close $handle
     if {![string match *DRT-1231* $text] || $attempt >= 8} {
-      error "eco: detailed route probe $attempt stopped: $message"
+      error "eco: detailed route $attempt stopped: $message"
     }
     set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
     set nets {}
@@ -509,7 +536,7 @@ proc eco_detailed_route {route_args log_file clock_nets} {
       lappend nets [$term getNet]
     }
     if {![llength $nets]} {
-      error "eco: detailed route probe stopped with DRT-1231, and no pin was read from $log_file"
+      error "eco: detailed route stopped with DRT-1231, and no pin was read from $log_file"
     }
     foreach net [lsort -unique $nets] {
       if {[lsearch -exact $clock_nets $net] >= 0} {
@@ -520,19 +547,14 @@ proc eco_detailed_route {route_args log_file clock_nets} {
         odb::dbWire_destroy $wire
       }
       lappend destroyed [$net getName]
-      puts "eco: DRT-1231 on [$net getName]: its wire destroyed, probe [expr {$attempt + 1}]"
+      puts "eco: DRT-1231 on [$net getName]: its wire destroyed, route [expr {$attempt + 1}]"
     }
   }
-  file delete $probe_db $probe_script $log_file.drc
-  puts "eco: the first iteration passed in probe $attempt, detailed route follows"
-
-  file delete $log_file
-  utl::teeFileBegin $log_file
-  set failed [catch {detailed_route {*}$route_args} message]
-  utl::teeFileEnd
-  if {$failed} {
-    error "eco: detailed route stopped after probe $attempt passed: $message"
-  }
+  set handle [open $log_file]
+  puts -nonewline [read $handle]
+  close $handle
+  file delete $probe_db $probe_script $lists
+  puts "eco: detailed route $attempt passed in a session of its own"
   return $destroyed
 }
 
