@@ -322,6 +322,14 @@ proc domain_tree {prefix root_net centre} {
       dict lappend remote $side $region
     }
   }
+  # The taps at the centre stand in one row, west to east in the order of
+  # their regions' x, so that no tap wire runs back along the row past the
+  # other taps. In the order of the bisection, the north-west regions had
+  # their taps 250 to 350 um east of the row's west end, and in run S46 the
+  # detailed router took tap 23's wire along the crowded row on met1 (646
+  # um of met1 and 254 um of met2 in 2,082 um, 1,968 ohm), which left 1.08
+  # ns of slew at its region's input at ss.
+  set central [lsort -integer -index 0 $central]
   set tap_count 0
   foreach region $central net [place_taps clkinv_16 ${prefix}_tap $root_net $centre [llength $central]] {
     move_terms [list [lindex $region 2]] $net
