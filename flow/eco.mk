@@ -71,7 +71,14 @@ eco: route
 # second round repairs with those nets and diodes extracted (run E5).
 CTX_ECO2_VARIANT = eco2
 CTX_ECO2_RESULTS = $(CTX_FLOW_BUILD)/results/sky130hd/ashtarak_ctx/$(CTX_ECO2_VARIANT)
-CTX_ECO2_ORFS    = $(subst FLOW_VARIANT=$(CTX_ECO_VARIANT),FLOW_VARIANT=$(CTX_ECO2_VARIANT),$(CTX_ECO_ORFS))
+CTX_ECO2_ORFS    = $(subst FLOW_VARIANT=$(CTX_ECO_VARIANT),FLOW_VARIANT=$(CTX_ECO2_VARIANT),$(CTX_ECO_ORFS)) \
+  SETUP_SLACK_MARGIN=$(CTX_ECO2_SETUP_MARGIN)
+# The second round repairs setup to 0.15 ns, the flow's margin elsewhere
+# being 0.05 ns. In run S47 the round's own figure, with the nets that it
+# changes estimated from placement, ended at +0.078 ns in func at ss, and
+# sign-off read -0.0107 ns on its database, from core_clk's FIFO reset
+# synchronizer through the aligner to a read pointer of link_rx3's FIFO.
+CTX_ECO2_SETUP_MARGIN = 0.15
 
 .PHONY: eco2
 eco2: eco
