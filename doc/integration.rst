@@ -539,29 +539,23 @@ arrays are not covered by scan.
 -------------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the database
-that sign-off reads, which is that of the second repair round (S36),
+that sign-off reads, which is that of the second repair round,
 and ``make handoff-copy`` copies the small text views into ``views/``,
 which is committed. ``views/GENERATED`` says so, and the files must not be
 edited by hand. Sign-off compares each committed view with the one just
 built (``[[rebuilt]]`` in ``signoff/ashtarak_ctx.toml``), Liberty figures
 within 1 %. Release 1.0 (commit b9754c5) holds the views of S36, which
-these notes describe. After the release, ``views/`` took those of run S39
-(commit da94fed), whose clock tree places the taps of the regions behind
-a macro row beside them. S39's Liberty and OCC table differ from S36's in
-their clock figures, its LEF only in the lower edge of the obstruction
-over the core (6.16 um for 10.64 um), and its SDC files only in the
-reference registers of the port budgets (section 3.2). They were not read
-back. ``views/`` now holds the views of run S40 (commit e93d402), whose
-FIFO clears wait for the other domain (section 2). Its die is 0.92 um
-wider, 3,451.38 by 1,738.08 um, the north and east pins move by up to
-0.92 um with it, and its Liberty, OCC table and SDC reference registers
-differ in their figures and names. S40's views were not read back
-either. ``views/`` now holds the views of run S42 (commit 1bdfc8d), whose
-core and link logic also wait for their own FIFO clear (section 2). Its
-die is 0.46 um wider again, 3,451.84 by 1,738.08 um, the east pins move by
-0.46 um and the north pins by up to 0.92 um, and its Liberty, OCC table
-and SDC reference registers differ in their figures and names. S42's
-views were not read back either. The committed views are listed below.
+these notes describe. ``views/`` now holds the views of run S50 (commit
+7245d4f), whose FIFO clears wait for the other domain and whose core and
+link logic wait for their own FIFO clear (section 2), and whose clock
+trees place the taps at the die centre in the order of their regions' x.
+Against S36's views, its die is 1.38 um wider, 3,451.84 by 1,738.08 um,
+the east pins move by 1.38 um and the north pins by 0.92 um, the lower
+edge of the obstruction over the core lies at 5.11 um for 10.64 um, and
+its Liberty, OCC table and SDC reference registers differ in their
+figures and names. S50's views were read back in run H7: the LEF, pin file and Liberty
+views agree on the 663 signal pins, and every SPEF and SDC reads without
+a warning. The committed views are listed below.
 
 +--------------------------------+----------------------------------------------------+
 | File                           | Contents                                           |
@@ -609,18 +603,15 @@ committed.
 +------------------------------------------+----------------------------------------------------+
 
 ``make handoff-readback`` reads the views in ``build/handoff/`` back with
-KLayout, OpenROAD and OpenSTA without building them again. On the S36
-views (run H5) all 161 cells of the kit's SRAM GDS were found unchanged in
+KLayout, OpenROAD and OpenSTA without building them again. On the S50
+views (run H7) all 161 cells of the kit's SRAM GDS were found unchanged in
 the layout with the eight instances, the top cell's outline equals the LEF
 size, and the LEF, the pin order file and the three Liberty views agree on
 every one of the 663 signal pins. Each SPEF read without a warning against
-the netlist (47,403 instances), and its 314 drivers without parasitics
+the netlist (47,812 instances), and its 311 drivers without parasitics
 drive no load. Each mode's SDC read without a warning. Sign-off's
-``rebuilt`` check of S36 compared the views then committed, which were
-still those of S22, and found the LEF and the pin file equal and the other
-seven views different. The committed views were copied from S36's hand-off
-afterwards, and in the sign-off run with ``--record`` that followed (run
-S36r) all 9 equal the ones built. A hand-off from another database is built with
+``rebuilt`` check of S50 (run S50s) found all 9 committed views equal to
+the ones built. A hand-off from another database is built with
 ``CTX_HANDOFF_SOURCE``, and an empty ``CTX_HANDOFF_STAGE`` builds it
 without remaking the flow.
 
@@ -640,31 +631,28 @@ The views leave out the 5 % OCV derate and the transition at the block's
 inputs, including its clock pins. A chip STA that derates the block's cell
 arcs by 5 % recovers the derate on clock to output arcs, but not on setup
 and hold arcs. The comparison below was made at ss in func mode on the
-S36 views (H5). The flat figures come from the netlist with the ss SPEF
+S50 views (H7). The flat figures come from the netlist with the ss SPEF
 and the func SDC, with propagated clocks and without clock uncertainty.
-Each row names the worst port of the flat timing as handed off. Without
-driver and derate the worst vec_in port is another one, which is named in
-its cell. A setup figure counts from the clock edge at the block pin.
+Each row names the worst port of the flat timing as handed off, which is
+also the worst without driver and derate. A setup figure counts from the clock edge at the block pin.
 Figures are in ns.
 
 +-------------------------+-------------------+--------+--------+-------------------+
 | Arc                     | Worst port        | View   | Flat   | Flat without      |
 |                         |                   |        |        | driver and derate |
 +=========================+===================+========+========+===================+
-| vec_in setup            | vec_in_start      | -0.341 | +0.011 | -0.279 at         |
-|                         |                   |        |        | vec_in_data[78]   |
+| vec_in setup            | vec_in_start      | -0.123 | +0.250 | -0.123            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_rx setup           | link_rx2_valid    | -1.325 | -1.181 | -1.325            |
+| link_rx setup           | link_rx1_valid    | -1.052 | -0.844 | -1.052            |
 +-------------------------+-------------------+--------+--------+-------------------+
-| vec_out clock to output | vec_out_data[99]  | 5.238  | 5.606  | 5.238             |
+| vec_out clock to output | vec_out_data[8]   | 4.654  | 4.964  | 4.654             |
 +-------------------------+-------------------+--------+--------+-------------------+
-| link_tx clock to output | link_tx3_data[24] | 4.559  | 4.872  | 4.559             |
+| link_tx clock to output | link_tx3_data[11] | 3.968  | 4.253  | 3.968             |
 +-------------------------+-------------------+--------+--------+-------------------+
 
 The view equals the flat timing without driver and derate at each of its
-worst ports (H5). The views are therefore up to 0.37 ns optimistic at ss
-on these arcs, against 0.32 ns on the S22 views (H4), 0.31 ns on the S10
-views (H3) and 0.33 ns on the S5 views (H2). The views serve
+worst ports within 0.001 ns (H7). The views are therefore up to 0.37 ns
+optimistic at ss on these arcs, as the S36 views were (H5). The views serve
 floorplanning and early chip timing, and the block's interfaces must be
 signed off flat with the netlist and SPEF.
 

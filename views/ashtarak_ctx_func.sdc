@@ -58,7 +58,7 @@ set_max_transition 0.75 [current_design]
 # Vector interface (core_clk)
 # ------------------------------------------------------------------------------
 if {$ctx_mode in {func capture flow}} {
-    set core_arrival [list -clock core_clk -reference_pin [get_pins {u_gather/write_data[61]$_DFFE_PP_/CLK}]]
+    set core_arrival [list -clock core_clk -reference_pin [get_pins {u_status/link_count[153]$_DFFE_PN0P_/CLK}]]
     set_input_delay  {*}$core_arrival -max 4.0 [get_ports vec_in*]
     set_input_delay  {*}$core_arrival -min 0.0 [get_ports vec_in*]
     set_output_delay {*}$core_arrival -max 4.0 [get_ports vec_out*]
@@ -69,7 +69,7 @@ if {$ctx_mode in {func capture flow}} {
 # Link interface (link_clk)
 # ------------------------------------------------------------------------------
 if {$ctx_mode in {func capture flow}} {
-    set link_arrival [list -clock link_clk -reference_pin [get_pins {u_link_rx2/u_fifo/g_word[10].word_data[7]$_DFF_P_/CLK}]]
+    set link_arrival [list -clock link_clk -reference_pin [get_pins {u_link_rx1/u_fifo/g_word[6].word_data[15]$_DFF_P_/CLK}]]
     set_input_delay  {*}$link_arrival -max 7.1 [get_ports link_rx*]
     set_input_delay  {*}$link_arrival -min 0.6 [get_ports link_rx*]
     set_output_delay {*}$link_arrival -max 7.1 [get_ports link_tx*]

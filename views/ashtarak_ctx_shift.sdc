@@ -95,7 +95,7 @@ if {$ctx_mode in {func flow}} {
 # bounded from the pin, below. The implementation constraints bound it the
 # same way, so that the flow's repair sees the bound that capture holds.
 if {$ctx_mode in {shift capture flow}} {
-    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_link_tx2/crc[8]$_DFFE_PN1P_/CLK}]]
+    set scan_arrival [list -clock scan_clk -reference_pin [get_pins {u_link_tx3/crc[2]$_DFFE_PN1P_/CLK}]]
     set scan_inputs  [get_ports [expr {$ctx_mode in {capture flow} ? "scan_in*" : "scan_in* scan_en"}]]
     set_input_delay  {*}$scan_arrival -max 16.0 $scan_inputs
     set_input_delay  {*}$scan_arrival -min 0.0  $scan_inputs

@@ -76,7 +76,7 @@ source; each round's record gives the clock report and hold slack before
 and after it. The views of release 1.0 are those of S36, read back in run
 H5, and sign-off's `rebuilt` check compares the views in `views/` with the
 ones built from the layout. `runs/signoff.csv` holds the figures of run
-S42s (below). The design is a single
+S50s (below). The design is a single
 flat level, so flat timing across a hierarchy does not apply.
 
 The RTL is frozen from commit 2cf4f1f on. Later RTL changes need a reason from
@@ -93,7 +93,9 @@ beside S36's flow in 11 min 1 s (run N5), from one of commit d992dce
 beside S40's sign-off in 15 min 29 s (run N9), from one of commit
 ae37606 beside S42's sign-off in 12 min 17 s (run N10), from one of
 commit fb4301e beside the S44 and S46 flows in 14 min 45 s (run N11), and
-from one of commit 61a7055 beside S46's sign-off in 11 min 8 s (run N12). On a new machine
+from one of commit 61a7055 beside S46's sign-off in 11 min 8 s (run N12),
+and from one of commit 7245d4f beside S50's sign-off in 11 min 2 s (run
+N13). On a new machine
 with nothing else running, the flow through the second repair round took
 101 min 43 s and `make signoff` 28 min 19 s (run S10).
 
@@ -102,17 +104,17 @@ input (run F2, `make check-faults`).
 
 | Check | Script | Last result |
 |---|---|---|
-| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,897 flops (S42s) |
-| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass, 209 cycles without an unknown output in the RTL and the final netlist (S42s) |
-| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss, passes at ff (S42s, pending) |
-| Utilization and placed cell count | `checks/utilization.py` | pass, 35,475 logic cells against 35,323 planned (S42s) |
-| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S42s) |
-| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S42s) |
+| Scan shift through every chain, final netlist | `checks/scan_shift.py` | pass, 8 chains, 7,897 flops (S50s) |
+| Four-state reset, RTL and final netlist | `checks/reset_x.py` | pass, 209 cycles without an unknown output in the RTL and the final netlist (S50s) |
+| Clock insertion and skew per mode at ss and ff | `checks/clock_report.tcl` | fails at ss for core_clk, passes at ff (S50s, pending) |
+| Utilization and placed cell count | `checks/utilization.py` | pass, 35,477 logic cells against 35,323 planned (S50s) |
+| OCC pulses at ss and ff, layout delays | `checks/occ_sim.py` | pass, two pulses per trigger (S50s) |
+| Worst points of the static drop | `checks/ir_points.py` | report, 0.52 % worst (S50s) |
 | Floorplan, pin and scan rules | `flow/scripts/check_floorplan.py` | pass (S42's placement, and in N10) |
 
 ## Since release 1.0
 
-Main now builds the layout of run S42 (`runs/s41_s42_logic_reset.rst`),
+Main now builds the layout of run S50 (`runs/s47_s50_tap_order.rst`),
 whose RTL changes the reset crossings of release 1.0 in three steps. A
 reset domain clears its sides of the link FIFOs only after the other
 domain, through a synchronizer, holds its own sides in clear, so no
@@ -128,49 +130,49 @@ share. Pulses of core_rst_n and link_rst_n must last at least 250 ns
 (interface specification, section 6). The forced runs K1 and K3 that
 failed before the first change pass after it (record D2), and K2 still
 fails on the late clear that its module forces. The views in `views/`
-are S42's.
+are S50's.
 
-S42 is `make handoff` on a clean clone of commit b8377be with an empty
-build folder, updated to commit 1bdfc8d before its repair rounds, whose
-detailed route and antenna round commits 71c424d, 1308065 and 1bdfc8d
-mended. `make signoff SIGNOFF_ARGS=--record` in that clone at commit
-05a9d89 (run S42s, 28 min 57 s) ended `make signoff: FAIL: checks` on the
-own clock report, and the sign-off command in it ended SIGNOFF FAIL with
-30 checks passed, `drc` and `lvs` among them, and `clocks` and
-`electrical` failed only because their pending rows (clock pin slew at tt
-and SRAM pin slew at ss) found nothing failing under them. With those rows
-removed, `signoff run --only lock,electrical,clocks` on the same build
-passed 28 of 28 and 27 of 27 (run S42c). `runs/signoff.csv` holds its figures. The block is not
-signed off. One item stands open in
-`signoff/pending`: the own clock report at ss, core_clk 3.971 / 1.425 ns
-and 3.894 ns in shift, and link_clk 3.656 ns in shift, while link_clk in
-func and capture passes (3.258 / 0.494 ns). The four-state reset of the
-final netlist passes. The causes of the core_clk figures were read from
-S42's paths (`runs/s43_s46_clock_trees.rst`): gates loaded by the word
-buffers of split halves, root buffers that drive six trunks, and taps
-sized before their regions. Layouts S44 and S46, whose trees mend these
-(commits 693b06b, ebaed00 and fb4301e), reached core_clk 3.579 / 0.728
-and 3.661 / 0.858 ns, and S46 link_clk 3.091 / 0.538 ns and 3.527 ns in
-shift, but both failed sign-off's slew at ss on the tap wire of the core
-region in the north-west corner (S46: 1.08 ns against 0.75 ns), so main
-keeps S42's trees and views (commit 61a7055).
+The clock trees of S50 give each word gate a clock buffer beside it that
+drives its word buffers, let each root buffer drive three trunks, size
+the early group taps once more after their regions, put a buffer ahead
+of core_clk taps more than 0.3 ns early, hang link_clk's word gates on
+their trunk wire without gate taps, and place the taps at the die centre
+in the order of their regions' x, so that no tap wire runs back along
+the tap row. The repair rounds route in a session of their own, and the
+second repairs setup to 0.15 ns.
 
-The figures that moved are listed below. The routed layout of S42 is drawn
-in `doc/images/s42.png`.
+S50 is the flow of commit 7245d4f. Its stages up to placement are those
+of S42 (RTL of b8377be), whose inputs they share; the tree, routes and
+first repair round are those of run S47 (commit 9a1732e), and the second
+round ran at 7245d4f. `make signoff SIGNOFF_ARGS=--record` in that
+clone (run S50s, 28 min 21 s) ended `make signoff: FAIL: checks` on the
+own clock report alone, and the sign-off command in it ended SIGNOFF PASS
+with 32 checks passed, `slack`, `electrical`, `clocks`, `drc`, `lvs` and
+`rebuilt` among them. `runs/signoff.csv` holds its figures. One item
+stands open in `signoff/pending`: the own clock report at ss, core_clk
+3.532 ns of insertion and 0.740 ns of skew in func and capture, and 0.740
+ns of skew in shift (3.464 ns of insertion), against 3.5 and 0.6 ns.
+link_clk meets both in every mode (3.069 / 0.514 ns, 3.474 ns in shift),
+and ff passes. core_clk's latest sinks are link_tx3's FIFO word registers
+behind their word gates, and its earliest two leaves of one sink each
+under a small region; the pending row gives the figures.
 
-| Figure | S38 (release 1.0) | S40 | S42 (main) |
-|---|---|---|---|
-| Setup at ss, func and capture (estimate) | +0.325 ns | +0.133 ns | +0.187 ns |
-| Setup in shift at ss | +2.526 ns | +1.900 ns | +1.348 ns |
-| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.331 / +0.145 / +0.053 ns | +0.271 / +0.124 / +0.058 ns |
-| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | 1, 0.7501 ns | none, worst 0.5881 ns |
-| Clock pin slew at tt | 143.41 ps | 154.76 ps, 17 pins over 150 ps | 143.67 ps |
-| Port registers from the clock mean at ss | 0.390 ns | 0.478 ns | 0.365 ns |
-| core_clk insertion / skew at ss | 3.738 / 1.062 ns | 3.608 / 0.886 ns | 3.971 / 1.425 ns |
-| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.343 / 0.552 ns, 3.763 ns | 3.258 / 0.494 ns, 3.656 ns |
-| Placed cells, cell area | 47,395, 499,834 um2 | 47,884, 504,116 um2 | 48,039, 505,152 um2 |
-| Die | 3,450.46 x 1,738.08 um | 3,451.38 x 1,738.08 um | 3,451.84 x 1,738.08 um |
-| Power on the workload, static drop | 167.7 mW, 0.52 % | 166.3 mW, 0.52 % | 167.3 mW, 0.52 % |
+The figures that moved are listed below. The routed layout of S50 is drawn
+in `doc/images/s50.png`.
+
+| Figure | S38 (release 1.0) | S50 (main) |
+|---|---|---|
+| Setup at ss, func and capture (estimate) | +0.325 ns | +0.162 ns |
+| Setup in shift at ss | +2.526 ns | +1.311 ns |
+| Hold, ss / tt / ff | +0.311 / +0.132 / +0.053 ns | +0.327 / +0.113 / +0.048 ns |
+| Pins over 0.75 ns of slew at ss | 2, 0.7915 ns | none, worst 0.678 ns |
+| Clock pin slew at tt | 143.41 ps | 147.08 ps |
+| Port registers from the clock mean at ss | 0.390 ns | 0.314 ns |
+| core_clk insertion / skew at ss, and in shift | 3.738 / 1.062 ns, 3.615 ns | 3.532 / 0.740 ns, 3.464 ns |
+| link_clk insertion / skew at ss, and in shift | 3.222 / 0.640 ns, 3.597 ns | 3.069 / 0.514 ns, 3.474 ns |
+| Placed cells, cell area | 47,395, 499,834 um2 | 47,804, 506,881 um2 |
+| Die | 3,450.46 x 1,738.08 um | 3,451.84 x 1,738.08 um |
+| Power on the workload, static drop | 167.7 mW, 0.52 % | 168.1 mW, 0.52 % |
 
 ## Targets and results
 
