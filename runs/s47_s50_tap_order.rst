@@ -270,5 +270,6 @@ of the netlist with the view's own constraints equals the Liberty view's
 within 0.001 ns at every port group.
 
 ``.ci/run`` on a clean clone of commit 7245d4f with an empty home folder
-passed in 11 min 2 s beside S50s (run N13). The commits after it change
-the views, the records and the documents only.
+passed in 11 min 2 s beside S50s (run N13), and on one of commit 2df0523,
+which adds S50's views, the records and the documents, in 10 min 53 s with
+nothing else running (run N14).
