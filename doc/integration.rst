@@ -189,16 +189,18 @@ released through a two-stage synchronizer in its own clock. The domain
 leaves reset at the second rising edge of its clock after the pin rises,
 and it takes its first transfer at the third. While a domain is in reset,
 no port behind it accepts a transfer and its outputs are zero. A pulse of
-core_rst_n or link_rst_n must last at least 250 ns (23 cycles of core_clk),
-so that both sides of each FIFO are cleared within it, and a pulse of
-axi_rst_n at least two cycles of axi_clk. When both pins are low
+core_rst_n or link_rst_n must last at least 250 ns (23 cycles of
+core_clk), so that both sides of each FIFO are cleared within it, and a
+pulse of axi_rst_n at least two cycles of axi_clk. When both pins are low
 together, a domain whose pin rises less than 250 ns after the other's
-leaves reset when its exchange ends, no later than 250 ns after the other
-pin rose, and words offered before then can be lost. After a shorter pulse of
-core_rst_n or link_rst_n the logic of that domain stays in reset until its
-own FIFO sides are cleared, which can be later than the second edge. In test_mode the reset pins act directly,
-without their synchronizers. The effect of each reset alone is given
-below, as section 6 of the interface specification states it.
+leaves reset at the later of its second edge and the end of its exchange,
+which comes no later than 250 ns after the other pin rose, and words
+offered before then can be lost. After a shorter pulse of core_rst_n or
+link_rst_n the logic of that domain stays in reset until its own FIFO
+sides are cleared, which can be later than the second edge. In test_mode
+the reset pins act directly, without their synchronizers. The effect of
+each reset alone is given below, as section 6 of the interface
+specification states it.
 
 +------------+----------------------------------------------------+----------------------+
 | Reset      | Effect of this reset alone at the ports            | First transfer       |

@@ -401,15 +401,16 @@ reset. The effect of each reset alone is given below.
 |            | synchronized reset ends.                                          |
 +------------+-------------------------------------------------------------------+
 
-A pulse of core_rst_n or link_rst_n must last at least 250 ns (23 cycles of
-core_clk), so that the exchange above ends within it. A shorter pulse still
-clears both sides in this order and holds the domain's logic in reset
-until then, but words offered in the first cycles after it can be lost.
-When both pins are low together, a domain whose pin rises less than
-250 ns after the other's leaves reset when its exchange ends, no later
-than 250 ns after the other pin rose, and words offered before then can
-be lost. A pulse of axi_rst_n must last at least two cycles of axi_clk.
-In test_mode the reset pins act directly, without their synchronizers.
+A pulse of core_rst_n or link_rst_n must last at least 250 ns (23 cycles
+of core_clk), so that the exchange above ends within it. A shorter pulse
+still clears both sides in this order and holds the domain's logic in
+reset until then, but words offered in the first cycles after it can be
+lost. When both pins are low together, a domain whose pin rises less than
+250 ns after the other's leaves reset at the later of its second edge and
+the end of its exchange, which comes no later than 250 ns after the other
+pin rose, and words offered before then can be lost. A pulse of axi_rst_n
+must last at least two cycles of axi_clk. In test_mode the reset pins act
+directly, without their synchronizers.
 
 7. Registers
 ============
